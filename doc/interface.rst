@@ -75,8 +75,11 @@ Bits       Field    Meaning
 =========  =======  ===========================================================
 
 All other bits are reserved. The address bits 2:0 and 63:52 are not stored and
-are 0 in the DMA command. The fence bit, address and operand of a WRITE are
-ignored. The fence bit of a FLUSH or ATOMIC WRITE is honoured.
+are 0 in the DMA command. The address and operand of a WRITE are ignored. The
+fence bit is honoured on all three operations.
+
+The tag selects the operation's slot in the reorder buffer: bank = tag mod BANKS
+and row = tag div BANKS.
 
 A configuration packet has opcode 8 (CFG_WRITE) or 9 (CFG_READ) and the fields
 below. Its tag, qp, psn and fence fields are ignored.
@@ -111,9 +114,11 @@ An operation is refused, in this order of precedence, when:
 6. the QP is not enabled (syndrome 2).
 
 An accepted operation's tag is busy from the cycle after its descriptor transfers
-until the operation is retired or drained. A tag is freed when the ACK or DRAINED
-descriptor that covers its PSN is sent, and the transport engine may reuse it
-from the cycle after that descriptor transfers.
+until the operation is retired or drained, which is before the ACK or DRAINED
+descriptor that covers its PSN is sent. The transport engine reuses a tag only
+after that descriptor has transferred. A descriptor whose tag is still busy is
+refused with syndrome 3. A tag reused after the retire but before its ACK breaks
+the rule of the transport engine, and is not detected.
 
 The intake holds at most three outstanding fences. While a fourth fenced
 operation waits at the intake, ``req_ready`` stays low and no descriptor behind it
@@ -150,7 +155,10 @@ its DMA command. A completion is taken as follows.
 * A tag that is not busy gives CPL_ERROR syndrome 2.
 * A completion for a WRITE that already has its completion, or for a FLUSH or
   ATOMIC WRITE whose DMA command has not been issued or whose completion has
-  already arrived, gives CPL_ERROR syndrome 3.
+  already arrived, gives CPL_ERROR syndrome 3. A command counts as issued from
+  the cycle in which the ordering engine requests it, a few cycles before it
+  transfers, so a completion that the DMA engine returns before the command has
+  transferred is only detected up to that cycle.
 * Otherwise the operation is marked done.
 
 A CPL_ERROR descriptor carries the tag and changes nothing else apart from the
@@ -297,14 +305,14 @@ in order with the operations, and sets the QP's next retire PSN to the start PSN
 and its enable bit as written. A write with enable 0 disables the QP. It is
 accepted only when the QP has no operation in flight and no ACK pending, and then
 answers with status 0. Otherwise it answers with status 1 and changes nothing. An
-operation for the QP that arrives after the response is checked against the new
-state. After reset every QP is disabled, with next PSN 0.
+operation for the QP that arrives after the QP_SETUP packet is checked against
+the new state, as arrival order requires. After reset every QP is disabled, with next PSN 0.
 
 7.2 Error injection
 -------------------
 
-INJECT selects one memory (0 to 7 ROB bank, 8 and 9 QP context macro, 10 and 11
-atomic-buffer word) and a mode (0 off, 1 one bit, 2 two bits). The next codeword
+INJECT selects one memory (0 to BANKS - 1 ROB bank, 12 and 13 QP context macro,
+14 and 15 atomic-buffer word) and a mode (0 off, 1 one bit, 2 two bits). The next codeword
 written to that memory is written with bit ``bit`` inverted, and in mode 2 also
 bit ``bit + 1`` modulo 64. For a QP context macro, ``codeword`` selects the low
 (0) or high (1) codeword of the 128-bit word. The mode returns to 0 after that
@@ -328,11 +336,12 @@ Bits     Field  Value
 12:9     ait    4: the address word holds a memory row
 15:13    tst    2: the timestamp is the NIC time in ns
 23:16    ec     0x20 corrected, 0x21 uncorrectable (codes of this block)
-31:24    cid    Memory: 0 to 7 ROB bank, 8 and 9 QP context, 10 and 11 atomic buffer
+31:24    cid    Memory: 0 to 11 ROB bank, 12 and 13 QP context, 14 and 15 buffer
 =======  =====  ===============================================================
 
 The address word holds the row in bits 7:0 and, for a QP context macro, the
-codeword in bit 8. The timestamp is bits 31:0 of the NIC time when the word was
+codeword in bit 8. The row of a ROB word is its tag div BANKS, that of a context
+word is QP bits 7:0, and that of a buffer word is the buffer slot. The timestamp is bits 31:0 of the NIC time when the word was
 read. An invalid record reads as 0.
 
 8 Error handling
@@ -422,7 +431,7 @@ Append racing the tail's retire          The new operation is linked or made hea
 QP set-up of a QP in use                 Refused with status 1 (section 7.1).
 Config write then read of one register   The read returns the written value (arrival order).
 Tag reused after its ACK                 Accepted as a new operation.
-Tag reused before its ACK                Refused, REJECT syndrome 3.
+Tag reused while still busy              Refused, REJECT syndrome 3.
 Duplicate completion                     CPL_ERROR syndrome 3.
 Completion after rst_n                   Discarded until ops_enable is set.
 Held ``dma_ready`` or ``ack_ready``      Retirement stalls; nothing is lost or reordered.
@@ -434,7 +443,7 @@ Held ``dma_ready`` or ``ack_ready``      Retirement stalls; nothing is lost or r
 At peak the block accepts one request and one completion and retires one
 operation per cycle. Retirement of consecutive done operations of one QP runs at
 one per cycle. Over a sustained mixed workload with sequential or random tags
-(section 13 of the specification), at least 800 operations retire per 1,000
+(design specification, section 10), at least 800 operations retire per 1,000
 cycles. A completion that makes a FLUSH or ATOMIC WRITE retirable, with nothing
 else in flight, gives its DMA command on ``dma_valid`` at most 9 cycles after the
 completion's transfer edge.

@@ -299,3 +299,609 @@ Edge  Step
 ====  ===================================================================
 
 This gives 8 against the limit of 9 (interface section 12).
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. Their domains are listed
+below.
+
+=========  ==========  =========  ==================================================
+Clock      Frequency   Period     Registers and macros
+=========  ==========  =========  ==================================================
+``clk``    875 MHz     1142.8 ps  All macros, and every register outside the tsclk
+                                  side of the time base
+``tsclk``  156.25 MHz  6400 ps    The tsclk side of the time base: held snapshot,
+                                  request toggle, acknowledge synchronizer and the
+                                  ``ts_rst_n`` register
+=========  ==========  =========  ==================================================
+
+``clk`` enters on the west edge and ``tsclk`` on the east edge beside the time
+base, and each drives one tree. The clock pins of the macros are balanced with
+the registers on the clk tree rather than on a tree of their own, because the
+walk and the SEC-DED paths of section 6.3 run between SRAMs and registers. Clock
+gates are the kit's integrated clock gate behind ``clock_gate``, with its test
+enable (SE) on ``scan_en``, so that gated registers shift in scan mode.
+
+5.2 Time snapshot
+-----------------
+
+The time snapshot is the only path between the two domains. It is a toggle
+handshake that works as follows.
+
+1. The tsclk side is idle while its synchronized copy of the acknowledge toggle
+   equals its request toggle. When idle, it samples ``ts_time`` into the held
+   register (48 bits), sets the held valid bit and inverts the request toggle.
+2. The request toggle passes a two-flop synchronizer (``sync_cell``) on clk.
+   When the synchronized request differs from the acknowledge toggle, the clk
+   side copies the held register and its valid bit, and the acknowledge toggle
+   takes the synchronized value.
+3. The acknowledge toggle passes a two-flop synchronizer on tsclk, which makes
+   the tsclk side idle again.
+
+A round trip takes three or four tsclk cycles. The clk side takes a copied
+snapshot as the NIC time only if its valid bit is set and it is not earlier than
+the current time. The time inside the block therefore never runs backwards,
+and a time source that restarts from a lower value is refused. The time then
+turns stale until the source has passed the old value again or ``rst_n`` clears
+it.
+
+Because the held register does not change between a request and its
+acknowledgement, its paths into the clk domain need only a bound on their delay.
+Each path from the held register and valid bit to clk registers, and from each
+toggle to the first stage of its synchronizer, has a maximum delay of 1.1 ns
+without clock latency and no hold check. The bound is shorter than one clk
+period, so the snapshot has settled at the clk side before the synchronized
+request, which arrives at least one clk edge after the toggle, enables its
+capture.
+
+5.3 Resets
+----------
+
+Both resets are synchronous and active low. Each is registered at its pin by its
+own clock and reaches the registers of its domain through a buffer tree within
+one cycle. What the ports do during and after each reset is given in the
+Interface Specification, section 10. The effect inside the block is described
+here.
+
+A reset of ``rst_n`` alone clears the clk domain: the busy, done and head bits
+of every slot, the valid bits of the tail table, the fence epochs and their
+counts, the context cache, the pending ACKs, the ECC log, the counters and
+registers, and the time and stale state of the time base. The QP context macros
+are then initialized in 256 cycles. The ROB and atomic-buffer macros keep their
+contents, which are harmless because no slot is busy. The request synchronizer
+and the acknowledge toggle on the clk side have no reset, so a clk reset never
+fakes a handshake step while the tsclk side may be writing its held register.
+The handshake keeps running through the reset, the snapshots that arrive during
+it are dropped, and the first snapshot after the release is current.
+
+A reset of ``ts_rst_n`` alone clears the held valid bit, the request toggle and
+the acknowledge synchronizer of the tsclk side. The held time itself is not
+reset and is not written while ``ts_rst_n`` is low. A request toggle that the
+reset turns back is answered by the clk side within four clk cycles, and the
+copy it takes is invalid and dropped. After the release the tsclk side is idle,
+and a valid snapshot reaches the clk side within four tsclk cycles. Meanwhile
+the clk domain keeps its last time and works on.
+
+Because the clk side of the handshake takes its state from the tsclk side,
+``ts_rst_n`` must be asserted at power-up with both clocks running, even where
+only the clk domain is to be reset afterwards.
+
+5.4 Scan
+--------
+
+All registers are scan flops on 16 chains, and no chain crosses a clock domain.
+The chains are listed below.
+
+=========  ==========  ===========================  =============================
+Chains     Clock       Registers                    Length
+=========  ==========  ===========================  =============================
+0 to 14    ``clk``     the clk domain, by location  about 1,270 each, balanced
+                                                    within one flop
+15         ``tsclk``   the tsclk side of the time   about 50
+                       base
+=========  ==========  ===========================  =============================
+
+The RTL carries the scan ports, with the outputs tied low. The layout flow
+replaces the flops with scan flops after the floorplan and stitches the chains
+by location after the first global placement. The kit's scan flop has an
+inverting output, so a chain of odd length returns its pattern inverted. No
+chain ends on the first stage of a synchronizer, to avoid driving ``scan_out``
+from a flop that may be metastable.
+
+The block is timed in the two modes below.
+
+=========  ========  ========  ============================  ======================
+Mode       clk       tsclk     ``scan_en``                   Port budgets
+=========  ========  ========  ============================  ======================
+func       875 MHz   156.25    0 by case analysis            section 6.2
+                     MHz
+shift      100 MHz   100 MHz   timed as an input on both     50% of 10 ns on every
+                               clocks                        port
+=========  ========  ========  ============================  ======================
+
+Capture runs with ``scan_en`` at 0 and is covered by func. A load of a clk chain
+takes about 1,270 cycles, which is 12.7 us at 100 MHz.
+
+6 Timing budgets
+================
+
+6.1 Period and derates
+----------------------
+
+Setup is timed at the SS corner (0.63 V, 100 C) and hold at SS and FF, with
+extracted parasitics. The terms that every path carries are listed below.
+
+============================  ==================================================
+Term                          Value
+============================  ==================================================
+clk period                    1142.8 ps
+Uncertainty                   35 ps setup, 8 ps hold, on both clocks and modes
+Derate, cells and nets        0.95 early, 1.05 late
+Derate, SRAM macros           0.90 early, 1.10 late, on delays and checks
+Time for a register path      1107.8 ps (period less setup uncertainty)
+============================  ==================================================
+
+The SRAM macros have a typical Liberty view only. They carry 10% in place of the
+5% of the cells, and every figure that rests on them is an estimate.
+
+The estimates in this section use the kit's SS Liberty in LVT. A gate stage is
+taken as 40 ps with its derate (two-input gates and AO22 give 33 to 43 ps, XOR2
+50 ps, at a 20 ps input slew and 2.9 fF). The scan flop has 72 ps from clock to
+output and 24 ps of setup, and a buffer driving 5 fF takes 34 ps. The SRAM has
+218 ps from clock to output and 50 ps of setup, which become 240 ps and 55 ps
+with the derate.
+
+6.2 Port budgets
+----------------
+
+Every port is registered inside the block. Port budgets count from the mean
+clock arrival at the registers once the tree is built, so only the spread of the
+port registers about that mean is taken from the port, not the insertion delay.
+The tree keeps every port register within 30 ps of that mean. The budgets and
+what they leave inside are listed below (period less external delay less setup
+uncertainty).
+
+======================================  ========  ======  ======
+Ports                                   Outside   Inside  Needed
+======================================  ========  ======  ======
+``req_valid``, ``req_data``             400       708     70
+``req_ready``                           400       708     120
+``dma_valid``, ``dma_data``             515       593     120
+``dma_ready``                           515       593     280
+``cpl_valid``, ``cpl_data``             460       648     70
+``cpl_ready``                           460       648     120
+``ack_valid``, ``ack_data``             460       648     120
+``ack_ready``                           460       648     280
+``rst_n``, ``scan_en``, chains 0 to 14  571.4     536     120
+``ts_time``, ``ts_rst_n``, chain 15     3200      3165    120
+======================================  ========  ======  ======
+
+All figures are in ps. A registered input needs about 70 ps (input buffer, a
+short wire and setup), and a registered output about 120 ps (clock to output, a
+short wire and the output buffer). The ready inputs set the enables of their
+output registers (257 flops for the DMA command, 129 for the ACK stream) through
+a buffer tree of about four stages, which needs about 280 ps. Each port
+therefore keeps at least 300 ps, and no port path limits the floorplan beyond
+keeping its registers under their pins (section 7.3).
+
+6.3 Critical paths
+------------------
+
+The paths that the design holds to one cycle are estimated below against the
+1107.8 ps of a register path. The wire terms assume the floorplan of section 7,
+with the ordering engine and the slot status in the middle of the block, up to
+about 170 um from the farthest ROB bank.
+
+=============================  ========================================================  ========  =====
+Path                           Terms (ps)                                                Estimate  Slack
+=============================  ========================================================  ========  =====
+QP context loop                clock to output 76, 24-bit increment in 7 stages 280,     491       617
+                               forwarding mux 80, wire 31, setup 24
+Raw-link walk                  SRAM 240, bank select and forwarding 160, busy and done   1004      104
+                               look-up of the link slot in 6 stages 240, retire read
+                               request and bank arbitration 120, wire to and from the
+                               farthest bank 189, SRAM setup 55
+SRAM read and SEC-DED decode   SRAM 240, wire 11, syndrome in 5 XOR levels 250, match    686       422
+                               and correction 130, wire 31, setup 24
+Decoded slot to atomic buffer  SRAM 240, wire 11, decode 380, wire 63, address mux 80,   829       279
+                               SRAM setup 55
+Reset tree                     clock to output 76, 6 buffer stages 240, wire 116, setup  455       653
+                               24
+=============================  ========================================================  ========  =====
+
+In the context loop the PSN compare, fence check and select (about 360 ps) run
+beside the increment and are not longer. The raw-link walk is the tightest path
+of the block, and its slack of about 100 ps holds only with the ordering engine
+and the slot status placed over the middle of the macro row. If synthesis shows
+it short, the busy and done look-up is taken off the path. The read of the next
+slot is then sent on the raw link alone, and the walk ends in P2 when that slot
+turns out not to be ready, at the cost of one bank cycle. SLVT cells, at most
+32% of all cells, are spent first on the walk and the context loop.
+
+The time snapshot needs about 110 ps (clock to output, a short wire and setup)
+of its 1.1 ns bound, provided that the clk-side copy of the snapshot is placed
+beside the held register in the time base.
+
+6.4 Stage setup margins
+-----------------------
+
+Each stage of the flow repairs setup to the margin below, which covers what the
+later stages are expected to take. The margins are written into the flow's
+settings, and the worst setup slack (WNS) of each stage, in func at SS, is
+recorded with the run.
+
+==========================  ======  ===============================================
+Stage                       Margin  Left to come
+==========================  ======  ===============================================
+Synthesis                   150 ps  placed wires and their buffers (up to 190 ps
+                                    on the paths of section 6.3), scan muxes, the
+                                    clock tree
+Floorplan and placement     80 ps   the clock tree: skew up to 50 ps, and OCV on
+                                    an insertion delay of up to 300 ps (30 ps)
+Clock tree synthesis        50 ps   routing detours and coupling, the error of the
+                                    pre-route parasitics, hold buffers
+Global route                30 ps   detailed routing and extraction
+Detailed route, extracted   0 ps    nothing
+Sign-off                    0 ps    nothing
+==========================  ======  ===============================================
+
+The margins shrink as the wires and the tree become real. Synthesis sees no
+placed wire, and the scan flop adds 12 ps of setup over the plain flop.
+Placement sees wires but an ideal clock. From the clock tree on, only routing
+remains. The pre-route R and C of each layer are fitted to extraction, so that
+on the 1,000 worst setup paths of the routed block the estimated and extracted
+delays agree within 5% on average and 10% at worst. With wire about a quarter of
+those paths, the error is worth about 25 ps, half of the margin at the tree.
+
+The rules below follow from the table.
+
+* The clock tree keeps skew within 50 ps and insertion delay within 300 ps.
+* The WNS after clock tree synthesis is at least 50 ps.
+* The extracted WNS after detailed routing is at least 0 ps and no more than
+  50 ps below the WNS after clock tree synthesis.
+* Hold is repaired from the clock tree on with 10 ps of margin at SS and FF,
+  because flat timing at the NIC top reads hold a few ps worse than the block
+  alone.
+
+A path that misses the margin of its stage by more than the next stage can
+recover is fixed in the RTL, by pipelining or restructuring, and not by relaxing
+a constraint.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of about 2:1 with the long side north, fixed at RTL
+freeze at a starting utilization of 53% (cells, taps and macros over the core).
+It is derived in these steps.
+
+1. Cell area after the scan swap: A\ :sub:`cells` = synthesized area + 0.0729 um2
+   for each flop (a scan flop of 0.3645 um2 replaces a flop of 0.2916 um2).
+2. Macro area: A\ :sub:`macros` = (BANKS + 2) x 702.24 + 2 x 1,404.48 um2, which
+   is 9,831.36 um2 at 8 banks (ten 16.72 x 42.0 um macros and two of
+   16.72 x 84.0 um).
+3. Taps: A\ :sub:`taps` is about 150 um2 (about 5,100 taps of 0.029 um2 at a
+   tap distance of 25 um, end caps beside the macros included).
+4. Core area: A\ :sub:`core` = (A\ :sub:`cells` + A\ :sub:`taps` +
+   A\ :sub:`macros`) / 0.53.
+5. Core height: H = sqrt(A\ :sub:`core` / 2), rounded up to whole rows of
+   0.27 um. Core width: W = A\ :sub:`core` / H, rounded up to whole sites of
+   0.054 um.
+6. The macro row must fit with channels of at least 11 um:
+   W >= (BANKS + 4) x 16.72 + (BANKS / 2 + 3) x 11 um, which is 277.64 um at
+   8 banks. Where the width of step 5 is smaller, W takes this value and
+   H = A\ :sub:`core` / W, rounded up to whole rows.
+7. The die extends the core by 1.08 um (four rows) on every side, which keeps
+   the pins off the first row.
+
+The estimate counts about 19,000 flops, mostly the tail table and the slot
+status, and 45,000 other cells at 0.09 um2 each (about one AO21). The figures of
+the trial synthesis at 8 banks replace it when the outline is frozen. Both are
+listed below, areas in um2 and lengths in um.
+
+===============  =======  =======  =======  =======  =======  =======  =======  =======
+Source           Flops    Cells    A cells  A core   H        W        Channel  Util.
+===============  =======  =======  =======  =======  =======  =======  =======  =======
+Estimate         19,000   64,000   10,976   39,541   140.67   281.124  11.50    53.0%
+Trial synthesis  pending  pending  pending  pending  pending  pending  pending  pending
+===============  =======  =======  =======  =======  =======  =======  =======  =======
+
+The estimate gives 521 rows of 5,206 sites and a die of 283.284 x 142.830 um.
+The trial synthesis row is filled from its run record.
+
+7.2 Macro row
+-------------
+
+The macros stand in one row along the south edge of the core, flush with it, as
+back-to-back pairs. The signal pins of a macro lie on one long edge on M4 (139
+on a 256x64 macro, 267 on a 256x128 macro). The west macro of each pair is
+placed R0 with its pins facing west, and the east macro MY with its pins facing
+east, so that every channel faces the pins of the macros beside it. At 8 banks
+the six pairs leave seven channels, one at each end of the row and one between
+each two pairs. With c = (W - 12 x 16.72) / 7 as the channel width, pair k
+starts at c + k x (33.44 + c) from the west edge of the core. Each macro has a
+halo of 1 um.
+
+The pairs are listed below from west to east.
+
+====  ===========================  =============================================
+Pair  Macros                       Logic above
+====  ===========================  =============================================
+0     ROB banks 0 and 1            request intake and tail table
+1     ROB banks 2 and 3            request intake, ordering engine
+2     atomic-buffer words 0 and 1  ordering engine, slot status, DMA command
+3     ROB banks 4 and 5            slot status, completion intake
+4     ROB banks 6 and 7            completion intake, ACK coalescer
+5     QP context macros 0 and 1    ACK coalescer, time base
+====  ===========================  =============================================
+
+The order follows the data flow. The request intake sits in the west under the
+request pins and writes into every bank. The atomic buffer is written by the
+intake and read for the DMA command, so it sits in the middle under the command
+builder, with four ROB banks on each side. The ordering engine and the slot
+status above it then reach the farthest bank within about 170 um (section 6.3).
+The QP context macros are twice as tall as the others, and are read only through
+the context cache, whose misses stall anyway. They take the south-east corner,
+under the ACK coalescer, which is small.
+
+Each channel holds the SEC-DED slice, arbitration and hold buffers of its two
+macros, about 110 um2 for each macro. The macros need 50 ps of hold (55 ps with
+the derate) at every corner, which takes about five delay cells on each of the
+74 inputs of a 256x64 macro. With 11.5 um channels and the halos, each channel
+has about 400 um2 of rows for about 220 um2 of cells, which is 55%, close to the
+utilization of the block.
+
+7.3 Bands
+---------
+
+Above the macro row the logic lies in two bands.
+
+* The north band holds the boundary registers and skid buffers of the four buses,
+  each under its own pins: about 1,550 flops (565 um2), so about 4 um (15 rows)
+  at 60% density.
+* The middle band, about 94 um tall and 52 um over the QP context macros, holds
+  the units in the order of the table in section 7.2. The configuration
+  registers and the ECC log go wherever their connections pull them.
+
+No fence is set. The bands are where the timing-driven placer is expected to put
+the logic, given the pins and macros, and the first placement is checked against
+them.
+
+7.4 Pins
+--------
+
+The pins are placed by edge as listed below.
+
+=====  =========================================  ========  ==========================
+Edge   Pins                                       Layers    Placement
+=====  =========================================  ========  ==========================
+North  request, DMA command, completion, ACK      M5, M7    one pin every 0.288 um,
+       (776)                                                alternating layers, 6 um
+                                                            between buses, centred
+West   ``clk``, ``rst_n``, ``scan_en``,           M4, M6    each chain's pins beside
+       ``scan_in``, ``scan_out``                            the row band it covers
+East   ``tsclk``, ``ts_rst_n``, ``ts_time``       M4, M6    one pin every 0.864 um,
+                                                            north of the QP context
+=====  =========================================  ========  ==========================
+
+The four buses run west to east in the order request, DMA command, completion,
+ACK. Each runs from west to east through its valid pin, its data bits from bit 0
+upward, and its ready pin. A pin every 0.288 um is a pair pitch of 0.576 um,
+which is 12 tracks of M5 and 9 of M7, so both layers keep their pins on track.
+The 776 pins and three gaps take 241.5 um of the north edge.
+
+7.5 Routing layers
+------------------
+
+The layers are used as listed below.
+
+=========  =========================================================
+Layers     Use
+=========  =========================================================
+M1, M2     cell pins and the power rails of the rows
+M2 to M7   signal routing
+M4 to M7   clock routing, with pre-route clock wires taken on M5
+M8, M9     power straps only, with the block power pins on M9
+=========  =========================================================
+
+The macros obstruct M1 to M4, so signals on M5 to M7 cross them.
+
+8 Power grid
+============
+
+8.1 Power
+---------
+
+The grid is sized for the power listed below, at the typical corner (0.70 V), at
+which the static drop is measured.
+
+=====================  =====  ========  =======
+Source                 Count  Each      Total
+=====================  =====  ========  =======
+``fakeram_256x64``     10     3.0 mW    30 mW
+``fakeram_256x128``    2      5.0 mW    10 mW
+Cells (estimate)                        35 mW
+Block                                   75 mW
+=====================  =====  ========  =======
+
+The power of the cells at 875 MHz was estimated from the kit's typical Liberty.
+Each of 19,000 flops takes about 1.4 fJ a cycle at its clock pin, its share of
+the clock wire and tree buffers (with every flop clocked in every cycle, and no
+credit for clock gating), and 0.2 fJ a cycle for its data at a toggle rate of
+0.1. Each of 45,000 gates takes about 0.8 fJ a transition at a toggle rate of
+0.1. With leakage this is 30 mW, taken as 35 mW. The power figure of the
+sign-off run, from the workload run of the testbench, replaces the estimate.
+
+The block draws about 107 mA. The limit of 2% static drop on each rail is
+14.0 mV at 0.70 V. The grid is designed for half of it, to leave room for the
+power figure to exceed the estimate.
+
+8.2 Straps
+----------
+
+Power runs on M8 and M9 only. The straps are listed below.
+
+=====  ==========  ======  =======  ==========================================
+Layer  Direction   Width   Pitch    Connection
+=====  ==========  ======  =======  ==========================================
+M9     vertical    1.6 um  8.0 um   block pins, with via stacks to the rails
+                                    of every row and to the M4 pins of the macros
+M8     horizontal  1.6 um  8.0 um   vias to every M9 strap of its net
+=====  ==========  ======  =======  ==========================================
+
+The pitch is that of each net, with VDD and VSS straps alternating 4.0 um apart,
+which leaves 2.4 um between straps. The M9 straps carry the current to the rails
+and macros. The M8 straps tie them together, so that current spreads around a
+hot spot, and are left out of the drop budget. A pitch of 8.0 um puts at least
+two straps of each net across every macro, which is 16.72 um wide. The via
+stacks under each strap are two cuts wide, so that they take about 5% of the
+vertical tracks of M3, M5 and M7.
+
+8.3 Drop budget
+---------------
+
+The drop is estimated for the worst rail with the NIC top landing on each M9
+strap every 50 um, and with a hot spot that draws twice the average current of
+the cells (3.4 uA/um2 against 1.7 uA/um2). The terms are listed below.
+
+======================================  =======  ==================
+Term                                    Cells    ``fakeram_256x64``
+======================================  =======  ==================
+M1 and M2 rail between via stacks       0.4 mV   none
+Via stack from M9                       0.7 mV   0.9 mV
+Macro M4 pin between straps             none     0.2 mV
+M9 strap between landings 50 um apart   2.1 mV   4.0 mV
+Total                                   3.2 mV   5.1 mV
+Share of 0.70 V                         0.46%    0.73%
+======================================  =======  ==================
+
+The worst point is over a 256x64 macro, at 5.1 mV. This is below 7 mV, and below
+2% of the SS supply (12.6 mV) too. A 256x128 macro draws 5 mW over twice the
+height and sees 4.3 mV. The rail term uses 27.9 ohm/um for M1 and M2 in
+parallel. The via stacks use the kit's cut resistances, 98 ohm for a single cut
+from M9 to M1 and 46 ohm from M9 to M4, halved for two cuts. The straps use
+0.4 ohm a square on M8 and M9. Fed over the whole length of its M9 pins, the
+grid sees about 1.1 mV. Straps of 0.8 um at 10.8 um would put a single strap
+of a net across some macros and see 21 mV over them, so they are not used.
+
+8.4 Share of the drop
+---------------------
+
+The 2% is the budget of the block alone, from its M9 pins to its cells and
+macros. The drop in the grid and package of the NIC top adds to it, so the top
+keeps a share of its own and the block keeps to its 2%.
+
+9 Sizing
+========
+
+The bank count (parameter ``BANKS``) is the sizing parameter of the block,
+within 6 to 10, and it is 8 for the trial synthesis. The macro count is then
+BANKS + 4. The count is even, so that the macros stand in pairs. After the trial
+synthesis, BANKS is set to the count whose cell count comes nearest 50,000. Each
+bank adds about 2,400 cells (768 status flops, its queue, write-back register,
+arbitration and SEC-DED slice) and one macro, and a second synthesis at another
+count gives the measured step. The sustained figure must hold at the chosen
+count, which the throughput model shows for 6, 8 and 10 banks before the choice.
+If the design is still off the estimate, the planned size is corrected here with
+the reason. Nothing is padded or cut to reach a size.
+
+The fixed quantities and the figures of the trial syntheses and the model are
+listed below. Bank occupancy is four accesses per operation at 0.8 operations a
+cycle, over the banks.
+
+=====  ======  ===========  =========  =========  ==========  ===========
+BANKS  Macros  Macro area   Row width  Occupancy  Cells       Sustained
+=====  ======  ===========  =========  =========  ==========  ===========
+6      10      8,426.88     233.20     53%        pending     pending
+8      12      9,831.36     277.64     40%        pending     pending
+10     14      11,235.84    322.08     32%        pending     pending
+=====  ======  ===========  =========  =========  ==========  ===========
+
+Macro area is in um2, and row width is the narrowest macro row in um (step 6 of
+section 7.1). The cells come from the trial syntheses, and the sustained figure
+(operations retired per 1,000 cycles, at least 800) from the throughput model.
+Those columns are filled from the run records.
+
+With the estimate of section 7.1 (64,000 cells at 8 banks), the rule chooses
+6 banks. At 6 or 10 banks, the bank and row of a link are a remainder and a
+quotient by a constant, which add about four gate stages to the raw-link walk,
+more than its slack (section 6.3). Such a count is therefore taken only with the
+link stored already split into bank and row, whose 4 and 8 bits fit the 12-bit
+field of the ROB word. At 10 banks the macro row also sets the width, at
+322.08 um.
+
+10 Verification
+===============
+
+The specification and a reference model come before the RTL. The self-checking
+testbench is written from this specification and the Interface Specification,
+not from the RTL, and not by the author of the RTL. It checks every output
+against the reference model. Its runs are listed below with the findings of the
+Design Review Record that they cover.
+
+================  ==============================================================  =============
+Run               What it shows                                                   Findings
+================  ==============================================================  =============
+``workload``      sustained mixed traffic with sequential tags retires at least   DR-3
+                  800 operations per 1,000 cycles, and gives the activity for
+                  power
+``random_even``   the same with random tags and even QP numbers only              DR-3, DR-4
+``peak``          one QP with done operations back to back retires one a cycle    DR-2
+``dma_latency``   a completion that frees a FLUSH or ATOMIC WRITE after a QP      DR-9
+                  switch gives its command within 9 cycles
+``ordering``      appends in every cycle around a retire, four fences, fenced     DR-1, DR-6,
+                  operations done before earlier ones, a completion while its     R2-2
+                  descriptor waits behind a fence stall
+``qp_setup``      re-creation of a cached QP, and set-up of a busy QP refused     DR-5
+``ecc``           1-bit errors corrected, logged and replayed on a link, 2-bit    DR-2, DR-7,
+                  errors in every memory, the log read in the fatal state         R2-4
+``protocol``      every REJECT and CPL_ERROR syndrome and configuration           interface
+                  status                                                          rules
+``backpressure``  held ``dma_ready`` and ``ack_ready`` lose and reorder nothing   interface
+                                                                                  rules
+``reset_clk``     ``rst_n`` alone in mid-traffic, no transfer on the next edge,   DR-8, R2-1
+                  an access in the first cycle after, old completions discarded
+``reset_ts``      ``ts_rst_n`` alone in mid-traffic, time never 0 or backwards,   DR-8
+                  an access in the first cycle after
+``drain``         a disabled QP with operations in flight drains and frees its    R2-3
+                  epochs and slots
+================  ==============================================================  =============
+
+Two Murphi models are checked before the ordering RTL. The message model holds
+two QPs with three operations each, any completion order and fences, and treats
+a message that a state does not expect as an error. The pipeline model holds the
+tail table, the link update and the retire register with forwarding, cycle by
+cycle. Both check ownership, data, order and deadlock, and every counterexample
+becomes a testbench case.
+
+The sign-off command checks the testbench on RTL and netlists with coverage and
+mutants, equivalence, the clock-domain crossing, timing, the electrical limits,
+the layout, the power grid and static drop, DRC and LVS. The project's own
+scripts cover the rest, as listed below.
+
+=========================  ===========================================================
+Script                     Check
+=========================  ===========================================================
+Scan shift                 a pattern shifted through every chain of the routed
+                           netlist comes out as section 5.4 gives
+Outputs after reset        a short four-state simulation in which ``req_ready``,
+                           ``cpl_ready``, ``dma_valid`` and ``ack_valid`` are never
+                           unknown after each reset
+Floorplan and scan         utilization, keep-outs, macro orientation, chains and
+                           routing layers of sections 5.4, 7.1, 7.2 and 7.5
+SLVT share                 at most 32% of cells are SLVT
+Pin order                  pin sides, order, layers and pitch of section 7.4
+Skew and insertion delay   the skew and insertion delay of the tree against
+                           section 6.4
+RC correlation             estimated against extracted delay on the 1,000 worst
+                           setup paths (section 6.4)
+Stage margins              the WNS of every stage against section 6.4
+=========================  ===========================================================
+
+The figures of each run are recorded with it.
