@@ -131,8 +131,8 @@ package rdma_retire_pkg;
   // ---------------------------------------------------------------------------
 
   localparam logic [3:0] MEM_ROB_BASE     = 4'd0;
-  localparam logic [3:0] MEM_CONTEXT_BASE = 4'd8;
-  localparam logic [3:0] MEM_BUFFER_BASE  = 4'd10;
+  localparam logic [3:0] MEM_CONTEXT_BASE = 4'd12;
+  localparam logic [3:0] MEM_BUFFER_BASE  = 4'd14;
 
   // ---------------------------------------------------------------------------
   // ROB word, 57 data bits
@@ -155,5 +155,80 @@ package rdma_retire_pkg;
   // ---------------------------------------------------------------------------
 
   localparam int STALE_CYCLES = 875;
+
+  // ---------------------------------------------------------------------------
+  // SEC-DED code
+  // ---------------------------------------------------------------------------
+
+  localparam int CHECK_BITS = 7;
+
+  // Hsiao (64,57) data columns: every vector of weight 3, then of weight 5,
+  // then the one of weight 7, each group in rising order
+  function automatic logic [DATA_BITS-1:0][CHECK_BITS-1:0] secded_columns();
+    int column;
+    int weight;
+    column = 0;
+    secded_columns = '0;
+    for (int target = 3; target <= CHECK_BITS; target += 2) begin
+      for (int value = 1; value < 2 ** CHECK_BITS; value++) begin
+        weight = 0;
+        for (int b = 0; b < CHECK_BITS; b++)
+          weight += (value >> b) & 1;
+        if (weight == target) begin
+          secded_columns[column] = CHECK_BITS'(value);
+          column++;
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [DATA_BITS-1:0][CHECK_BITS-1:0] SECDED_COLUMNS = secded_columns();
+
+  // ---------------------------------------------------------------------------
+  // Word layouts
+  // ---------------------------------------------------------------------------
+
+  localparam logic [1:0] ROB_WRITE        = 2'd0;
+  localparam logic [1:0] ROB_FLUSH        = 2'd1;
+  localparam logic [1:0] ROB_ATOMIC_WRITE = 2'd2;
+
+  typedef struct packed {
+    logic                     spare;
+    logic [TAG_WIDTH-1:0]     link;
+    logic [7:0]               slot;
+    logic                     fence;
+    logic [1:0]               opcode;
+    logic [QP_WIDTH-1:0]      qp;
+    logic [1:0]               epoch;
+    logic [ROB_PSN_WIDTH-1:0] psn;
+  } rob_word_t;
+
+  // low codeword of a QP context, data bits 25:0
+  typedef struct packed {
+    logic                 error;
+    logic                 enable;
+    logic [PSN_WIDTH-1:0] next_psn;
+  } qp_context_t;
+
+  localparam int CONTEXT_BITS = 26;
+
+  // atomic-buffer word 1: operand bits 63:57 in bits 6:0, address bits 51:3 in bits 55:7
+  localparam int BUFFER_ADDRESS_LSB = 7;
+
+  // check bits 57 and 58 inverted
+  localparam logic [CODE_BITS-1:0] POISON_MASK = 64'h0600_0000_0000_0000;
+
+  localparam int EPOCHS = 4;
+
+  // bits flipped by an error injection
+  function automatic logic [CODE_BITS-1:0] inject_mask(logic [1:0] mode, logic [5:0] bit_index);
+    inject_mask = '0;
+    if (mode != 2'd0) begin
+      inject_mask[bit_index] = 1'b1;
+    end
+    if (mode == 2'd2) begin
+      inject_mask[bit_index + 6'd1] = 1'b1;
+    end
+  endfunction
 
 endpackage
