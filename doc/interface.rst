@@ -120,11 +120,12 @@ after that descriptor has transferred. A descriptor whose tag is still busy is
 refused with syndrome 3. A tag reused after the retire but before its ACK breaks
 the rule of the transport engine, and is not detected.
 
-The intake holds at most three outstanding fences. While a fourth fenced
-operation waits at the intake, ``req_ready`` stays low and no descriptor behind it
-is taken. The DMA engine must not return a completion whose descriptor is held
-back in this way, because the transport engine starts a WRITE's host write only
-after its descriptor has transferred (section 4).
+The intake holds at most three outstanding fences. A fourth fenced operation
+waits at the intake's acceptance stage until the oldest fence retires. The
+intake queue behind it still takes up to four more descriptors, each of which is
+tag-checked and marked busy in the cycle after its transfer, and ``req_ready``
+then stays low. A WRITE taken in this way can therefore receive its completion
+while it waits, and no descriptor is left untaken after it has transferred.
 
 4 Completion
 ============
