@@ -857,11 +857,11 @@ operations retired per 1,000 cycles.
 =============  ============================================  =======  =======  ========
 Run            Traffic                                       6 banks  8 banks  10 banks
 =============  ============================================  =======  =======  ========
-workload       16 QPs, 90/5/5 mix, sequential tags           859      858      858
-random_even    16 even QPs, 90/5/5 mix, random tags          857      862      856
-few_qps        8 QPs, 80/10/10 mix, sequential tags          628      616      616
+workload       16 QPs, 90/5/5 mix, sequential tags           837      836      836
+random_even    16 even QPs, 90/5/5 mix, random tags          839      844      849
+few_qps        8 QPs, 80/10/10 mix, sequential tags          560      562      562
 peak           1 QP, WRITE, completions after 32 cycles      1000     1000     1000
-context_worst  16 QPs on one context macro, round robin,     729      728      729
+context_worst  16 QPs on one context macro, round robin,     724      717      724
                80/10/10 mix
 context_write  as context_worst, WRITE only, completions     976      942      976
                after 32 cycles
@@ -871,7 +871,7 @@ The bank count hardly moves the sustained figure. The order within a QP limits
 it: a FLUSH or ATOMIC WRITE issues its command only at the head of its QP, and
 nothing behind it retires until the completion returns. With few QPs and many
 FLUSH and ATOMIC WRITE operations the figure is therefore bounded by the round
-trips of the DMA engine, and 8 QPs with a 80/10/10 mix reach only about 620. This
+trips of the DMA engine, and 8 QPs with a 80/10/10 mix reach only about 560. This
 is a limit of the ordering rules, not of the banks, and the sustained figure of
 at least 800 is stated for the workload above. A first workload definition of 8
 QPs with the 80/10/10 mix was replaced by it after the model showed that limit.
@@ -879,7 +879,7 @@ QPs with the 80/10/10 mix was replaced by it after the model showed that limit.
 Retirement that switches QP on every operation, with more active QPs than the
 cache, costs one context read, one write-back and one stall cycle per operation,
 so it is limited to 500 operations per 1,000 cycles. Under load the walk retires
-several operations of a QP per switch, and the model gives 728 with the mix and
+several operations of a QP per switch, and the model gives 717 with the mix and
 942 with WRITEs only. Placing all active QPs on one context macro does not lower
 these figures. With 8 banks, sequential tags and 16 QPs in strict rotation,
 every entry of a QP falls in one bank, which is why ``context_write`` is lower at

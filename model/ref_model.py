@@ -50,8 +50,9 @@ COALESCE_MASK = 0x1F | (0xFFFFFFFF << 32)
 INJECT_MASK   = 0xF | (0x3 << 4) | (0x3F << 8) | (1 << 14)
 ADDRESS_MASK  = ((1 << 52) - 1) & ~0x7
 
-CONTEXT_MEMORIES = (8, 9)
-BUFFER_MEMORIES  = (10, 11)
+ROB_MEMORIES     = 12
+CONTEXT_MEMORIES = (12, 13)
+BUFFER_MEMORIES  = (14, 15)
 
 # ---------------------------------------------------------------------------
 # Field access and formats
@@ -166,7 +167,7 @@ class Operation:
         self.qp            = request.qp
         self.psn           = request.psn
         self.opcode        = request.opcode
-        self.fence         = bool(request.fence) and request.opcode != WRITE
+        self.fence         = bool(request.fence)
         self.address       = request.address & ADDRESS_MASK
         self.operand       = request.operand
         self.context       = context
@@ -342,7 +343,7 @@ class RetireModel:
                 continue
 
             # ROB entries that may take the next write of the bank
-            if injection.memory < 8:
+            if injection.memory < ROB_MEMORIES:
                 start = injection.cycle - WRITE_SLACK
                 end = (injection.first_write + WRITE_SLACK
                        if injection.first_write is not None else None)
@@ -403,14 +404,14 @@ class RetireModel:
         for injection in self.injections:
             if injection.memory in BUFFER_MEMORIES and injection.operation is None:
                 injection.resolved = True
-        known = memory < min(self.banks, 8) or memory in CONTEXT_MEMORIES + BUFFER_MEMORIES
+        known = memory < min(self.banks, ROB_MEMORIES) or memory in CONTEXT_MEMORIES + BUFFER_MEMORIES
         if mode not in (1, 2) or not known:
             return
         injection = Injection(memory, mode, field(self.inject, 14, 14), cycle)
         self.injections.append(injection)
 
         # writes of recent descriptors may still be on their way to the bank
-        if memory < 8:
+        if memory < ROB_MEMORIES:
             for pair in self.qps:
                 previous = None
                 for operation in pair.uncovered:
@@ -515,7 +516,7 @@ class RetireModel:
         branches = [self]
         if not self.fatal and self.expected_fatal is None:
             for index, injection in enumerate(self.injections):
-                if injection.resolved or injection.mode != 2 or injection.memory >= 8:
+                if injection.resolved or injection.mode != 2 or injection.memory >= ROB_MEMORIES:
                     continue
                 for serial in dict.fromkeys(injection.candidates):
                     operation = self.in_flight.get(serial)
@@ -528,7 +529,7 @@ class RetireModel:
 
         if qp is None or not self.qps[qp].enabled:
             return branches
-        if not any(not x.resolved and x.mode == 2 and x.memory >= 8 for x in self.injections):
+        if not any(not x.resolved and x.mode == 2 and x.memory >= ROB_MEMORIES for x in self.injections):
             return branches
         head = next((x for x in self.qps[qp].uncovered if x.left_cycle is None), None)
         if head is None:
@@ -858,7 +859,7 @@ class RetireModel:
             raise Mismatch("second FATAL")
         operation = self.tag_owner.get(tag)
         for injection in self.injections:
-            if (not injection.resolved and injection.mode == 2 and injection.memory < 8
+            if (not injection.resolved and injection.mode == 2 and injection.memory < ROB_MEMORIES
                     and operation is not None and operation.serial in injection.candidates
                     and operation.left_cycle is None):
                 if not self._at_retire_point(operation, cycle):
@@ -1039,6 +1040,6 @@ class RetireModel:
                 continue
             if injection.memory in BUFFER_MEMORIES and injection.operation is not None:
                 raise Mismatch("uncorrectable atomic-buffer error injected without a NAK")
-            if injection.memory < 8 and injection.first_write is not None:
+            if injection.memory < ROB_MEMORIES and injection.first_write is not None:
                 raise Mismatch(f"uncorrectable error injected into ROB bank {injection.memory}"
                                " without a FATAL")

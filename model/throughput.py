@@ -81,7 +81,7 @@ class Operation:
         self.qp            = qp
         self.opcode        = opcode
         self.fence_bit     = fence_bit
-        self.fence         = bool(fence_bit) and opcode != formats.WRITE
+        self.fence         = bool(fence_bit)
         self.psn           = psn
         self.address       = 0
         self.operand       = 0
@@ -349,7 +349,7 @@ class Block:
         accepted = None
         if offering and self.free_tags:
             qp, opcode, fence_bit = self.offer()
-            if fence_bit and opcode != formats.WRITE and self.fences >= FENCES_HELD:
+            if fence_bit and self.fences >= FENCES_HELD:
                 self.fence_stalls += 1
             elif opcode != formats.WRITE and self.buffer_free == 0:
                 self.buffer_stalls += 1
