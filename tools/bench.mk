@@ -1,0 +1,85 @@
+# ---------------------------------------------------------------------------
+# bench.mk    testbench runs in Poppy and in Verilator
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+BENCH_BUILD   := build/tb
+BENCH_TOP     := rdma_retire_tb
+BENCH_PERIOD  := 1.1428
+BENCH_TESTS   := workload random_even peak dma_latency ordering qp_setup \
+                 ecc protocol backpressure reset_clk reset_ts drain
+BENCH_MODELS  := $(BENCH_BUILD)/models/fakeram_256x64.v \
+                 $(BENCH_BUILD)/models/fakeram_256x128.v \
+                 $(BENCH_BUILD)/models/ICGx1_ASAP7_75t_L.v
+BENCH_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_SOURCES := tb/retire_tb_pkg.sv tb/retire_model.sv tb/rdma_retire_tb.sv
+BENCH_VL_BIN  := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
+TEST          ?= workload
+SEED          ?= 1
+
+.PHONY: bench-models bench-sim bench-sim-all bench-vl-build bench-vl bench-vl-all
+
+# ---------------------------------------------------------------------------
+# Kit models, corrected run-time copies
+# ---------------------------------------------------------------------------
+
+$(BENCH_MODELS): tb/make_kit_models.tcl
+	tclsh tb/make_kit_models.tcl $(BENCH_BUILD)/models
+
+bench-models: $(BENCH_MODELS)
+
+# ---------------------------------------------------------------------------
+# Poppy, four-state
+# ---------------------------------------------------------------------------
+
+bench-sim: $(BENCH_MODELS)
+	@mkdir -p $(BENCH_BUILD)/poppy
+	poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
+	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	    +test=$(TEST) +seed=$(SEED) $(EXTRA) +period_ns=$(BENCH_PERIOD) \
+	    2>&1 | tee $(BENCH_BUILD)/poppy/$(TEST).log
+	@grep -qx "BENCH PASS" $(BENCH_BUILD)/poppy/$(TEST).log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/poppy/$(TEST).log
+
+bench-sim-all: $(BENCH_MODELS)
+	@mkdir -p $(BENCH_BUILD)/poppy
+	@failed=0; for test in $(BENCH_TESTS); do \
+	    start=$$(date +%s.%N); \
+	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
+	        $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	        +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
+	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_BUILD)/poppy/$$test.log | tail -n 1); \
+	    printf "%-14s %-12s %6.1f s\n" $$test "$$last" $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------------------
+# Verilator, as the sign-off bench check builds it
+# ---------------------------------------------------------------------------
+
+bench-vl-build: $(BENCH_MODELS)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) -j 8 \
+	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 \
+	    || (tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1)
+
+bench-vl: bench-vl-build
+	$(BENCH_VL_BIN) +test=$(TEST) +seed=$(SEED) $(EXTRA) +period_ns=$(BENCH_PERIOD) \
+	    2>&1 | tee $(BENCH_BUILD)/verilator/$(TEST).log
+	@grep -qx "BENCH PASS" $(BENCH_BUILD)/verilator/$(TEST).log && ! grep -q "BENCH FAIL\|%Error" $(BENCH_BUILD)/verilator/$(TEST).log
+
+bench-vl-all: bench-vl-build
+	@failed=0; total=0; for test in $(BENCH_TESTS); do \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_VL_BIN) +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) \
+	        > $(BENCH_BUILD)/verilator/$$test.log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    total=$$(echo "$$total + $$seconds" | bc); \
+	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_BUILD)/verilator/$$test.log | tail -n 1); \
+	    grep -q "%Error" $(BENCH_BUILD)/verilator/$$test.log && last="BENCH FAIL"; \
+	    printf "%-14s %-12s %6.2f s  %s\n" $$test "$$last" $$seconds \
+	        "$$(grep -h '^FIGURE' $(BENCH_BUILD)/verilator/$$test.log | tr '\n' ' ')"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; printf "%-27s %6.2f s\n" total $$total; exit $$failed

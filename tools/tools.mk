@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# tools.mk    tool commands of the flow
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Tools and threads
+# ---------------------------------------------------------------------------
+
+# Every run takes the same thread count, so that runs repeat.
+THREADS := 8
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,SDC,SOURCES)
+synthesize = $(SYNTH) tools/synthesis.tcl $(1) $(THREADS) $(2) $(3) > $(1)/synthesis.log 2>&1 \
+	|| { tail -20 $(1)/synthesis.log; exit 1; }
+
+# $(call reference,OUT_FILE,LIBRARIES,SOURCES): the RTL as the golden design of
+# the equivalence check, without the scan outputs that only the layout drives
+reference = $(SYNTH) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(2)) \
+	--remove-port scan_out --findings $(1).findings -o $(1) $(3)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,LOG)
+layout = $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 \
+	|| { grep -v '^read ' $(2) | tail -20; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# $(call equivalence,WORK_DIR,NETLIST,REFERENCE,STAGES,LIBRARIES)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(THREADS) $(5)
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+BENCH_SEED ?= 1
+bench_top   = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_BENCH   = $(SIM) sim $(RTL_FILES) $(bench_files) $(KIT_MACRO_MODELS) --top $(bench_top) --seed $(BENCH_SEED)
