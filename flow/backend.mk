@@ -1,0 +1,116 @@
+# ---------------------------------------------------------------------------
+# backend.mk    clock tree, routing, ECO, GDS, checks and hand-off
+# ---------------------------------------------------------------------------
+
+KLAYOUT      ?= klayout
+FINAL        := $(BUILD)/final
+HANDOFF      := build/handoff
+FINAL_STAGE  := 14_eco
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/settings_route.tcl flow/layer_rc.tcl constraints/shift.sdc
+
+.PHONY: cts route finish eco gds final handoff check-clocks check-margins \
+        rc-correlation rc-fit route-picture
+
+# ---------------------------------------------------------------------------
+# Stages after placement
+# ---------------------------------------------------------------------------
+
+# Each stage restarts from the database of the one before, as the stages
+# up to placement do.
+ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_fill 14_eco
+
+define route_stage_rules
+$(STAMPS)/$(1).sum: $(STAMPS)/$(2).sum $(call stage_script,$(1)) $(ROUTE_COMMON) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sum | $(BUILD)/$(2).odb
+	@mkdir -p $(LOGS)
+	$$(call layout,$(call stage_script,$(1)),$(LOGS)/$(1).log)
+	@grep -h '^$(1):' $(LOGS)/$(1).log
+endef
+
+$(foreach index,1 2 3 4 5,$(eval $(call route_stage_rules,$(word $(index),$(ROUTE_STAGES)),$(word $(index),9_place $(ROUTE_STAGES)))))
+
+cts: $(BUILD)/10_cts.odb
+route: $(BUILD)/12_detail_route.odb
+finish: $(BUILD)/13_fill.odb
+eco: $(BUILD)/14_eco.odb
+
+# ---------------------------------------------------------------------------
+# Final layout and GDS
+# ---------------------------------------------------------------------------
+
+$(STAMPS)/final.sum: $(STAMPS)/$(FINAL_STAGE).sum flow/gds.py FORCE
+	$(stamp)
+
+$(FINAL)/$(TOP).gds: $(STAMPS)/final.sum | $(BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(FINAL) $(LOGS)
+	cp $(BUILD)/$(FINAL_STAGE).odb $(FINAL)/$(TOP).odb
+	cp $(BUILD)/$(FINAL_STAGE).def $(FINAL)/$(TOP).def
+	cp $(BUILD)/$(FINAL_STAGE).v $(FINAL)/$(TOP).v
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(TOP) -rd def=$(FINAL)/$(TOP).def -rd out=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
+	    -rd gds="$(KIT_CELL_GDS)" -rd black_boxes="$(notdir $(basename $(KIT_MACRO_LEFS)))" \
+	    > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(LOGS)/gds.log
+
+final gds: $(FINAL)/$(TOP).gds
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check-clocks: $(BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(LOGS)
+	FLOW_STAGE=$(FINAL_STAGE) $(call layout,flow/report_clocks.tcl,$(LOGS)/report_clocks.log)
+	@grep '^report_clocks:' $(LOGS)/report_clocks.log
+
+check-margins: $(BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(LOGS)
+	FLOW_STAGE=$(FINAL_STAGE) $(call layout,flow/check_margins.tcl,$(LOGS)/check_margins.log)
+	@grep '^check_margins:' $(LOGS)/check_margins.log
+
+# The reference parasitics come from OpenRCX in OpenROAD, as at sign-off,
+# from the final DEF.
+RCX := $(BUILD)/rcx
+
+$(RCX)/$(TOP).spef: $(FINAL)/$(TOP).gds flow/rc_extract.tcl
+	@mkdir -p $(RCX) $(LOGS)
+	FLOW_DEF=$(FINAL)/$(TOP).def FLOW_SPEF=$@ $(OPENROAD) -threads $(THREADS) -no_init -exit \
+	    flow/rc_extract.tcl > $(LOGS)/rc_extract.log 2>&1 || { tail -20 $(LOGS)/rc_extract.log; exit 1; }
+
+rc-correlation: $(RCX)/$(TOP).spef
+	FLOW_STAGE=$(FINAL_STAGE) FLOW_SPEF=$< FLOW_PATHS=$(RCX)/paths.csv \
+	    $(call layout,flow/rc_correlation.tcl,$(LOGS)/rc_correlation.log)
+	@grep '^rc_correlation:' $(LOGS)/rc_correlation.log
+
+# Per-layer R and C fitted to the extraction, for the settings of the
+# stages before routing.
+rc-fit: $(RCX)/$(TOP).spef
+	python3 flow/rc_fit.py --def $(FINAL)/$(TOP).def --spef $< \
+	    --settings flow/settings.tcl --out flow/layer_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# One session a corner; the slow one writes the abstract too.
+$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds flow/handoff.tcl flow/layer_rc.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF) $(LOGS)
+	cp $(FINAL)/$(TOP).v $(HANDOFF)/
+	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	FLOW_HANDOFF=$(HANDOFF) FLOW_CORNER=slow $(call layout,flow/handoff.tcl,$(LOGS)/handoff_slow.log)
+	FLOW_HANDOFF=$(HANDOFF) FLOW_CORNER=fast $(call layout,flow/handoff.tcl,$(LOGS)/handoff_fast.log)
+	cp $(FINAL)/$(TOP).gds $@
+
+handoff: $(HANDOFF)/$(TOP).gds
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+route-picture: $(FINAL)/$(TOP).gds
+	FLOW_DEF=$(FINAL)/$(TOP).def FLOW_IMAGE=$(BUILD)/routed.png FLOW_IMAGE_WIDTH=2000 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1

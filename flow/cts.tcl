@@ -1,0 +1,269 @@
+# ---------------------------------------------------------------------------
+# cts.tcl    clock trees, SRAM clock pins, post-tree repair
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/settings_route.tcl
+load_route_stage 9_place
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Clock gates of a stronger drive, since the weakest one leaves its whole
+# branch late.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+unset_dont_touch $gates
+foreach gate $gates {
+    replace_cell $gate $clock_gate_cell
+}
+set_dont_touch $gates
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ---------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a short branch of their own from
+# the root, balanced at one corner only. Their clock pins are taken off
+# before the tree is built and hung on the register tree after it.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -buf_list   $clock_buffers \
+    -root_buf   $clock_root_buffer \
+    -max_skew   $clock_max_skew \
+    -max_slew   $clock_max_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins and gated branches on the register tree
+# ---------------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc late_arrival {pin} {
+    global main_scene
+    with_output_to_variable text { report_arrival -scene $main_scene -digits 3 $pin }
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rising clk arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# Nets of the clk tree that no clock gate stands on, with their register
+# count; the walk stops at the gates.
+proc tree_nets {net} {
+    set found {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend found {*}[tree_nets [[$inst findITerm Y] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            incr registers
+        }
+    }
+    lappend found [list $net $registers]
+    return $found
+}
+
+# Register clock pins behind a gate's output.
+proc branch_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend pins {*}[branch_pins [[$inst findITerm Y] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
+set register_tree [tree_nets [$block findNet clk]]
+
+# mean arrival at the registers of no gate, and the leaf stage delay
+set arrivals {}
+set stages {}
+foreach entry $register_tree {
+    lassign $entry net registers
+    set leaf [driver_of $net]
+    if {$registers == 0 || $leaf eq ""} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend arrivals [late_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+        }
+    }
+    lappend stages [expr {[late_arrival [get_pins [$leaf getName]/Y]] - [late_arrival [get_pins [$leaf getName]/A]]}]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set leaf_stage [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
+puts [format "cts: registers of clk at %.1f ps on average, leaf stage %.1f ps" $register_mean $leaf_stage]
+
+# The tree nets ranked for a sink whose input is at the given place and
+# wants the given arrival; each sink already hung on a net counts 15 ps
+# against it, for the load that it adds.
+proc rank_nets {x y target hung} {
+    global register_tree
+    set ranked {}
+    foreach entry $register_tree {
+        lassign $entry net registers
+        if {$registers > 0 || [driver_of $net] eq ""} continue
+        set distance 1e9
+        foreach load [$net getITerms] {
+            lassign [$load getAvgXY] found load_x load_y
+            set span [expr {(abs($load_x - $x) + abs($load_y - $y)) / 1000.0}]
+            if {$span < $distance} {
+                set distance $span
+                set nearest $load
+            }
+        }
+        set arrival [late_arrival [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]]
+        set shared [expr {[dict exists $hung [$net getName]] ? [dict get $hung [$net getName]] : 0}]
+        set cost [expr {abs($arrival + 0.3 * $distance - $target) + 0.1 * $distance + 15 * $shared}]
+        lappend ranked [list $cost $net]
+    }
+    return [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
+}
+
+# Offset of each hung sink from where it is aimed: an SRAM by its clock
+# pin, a gate by up to 16 registers of its branch.
+proc sink_offsets {} {
+    global sinks measured aim
+    estimate_parasitics -placement
+    set offsets {}
+    foreach sink $sinks {
+        set times [lmap pin $measured($sink) { late_arrival $pin }]
+        dict set offsets $sink [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $aim($sink)}]
+    }
+    return $offsets
+}
+
+proc worst_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap offset [dict values $offsets] { expr {abs($offset)} }]
+}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, hung on a
+# tree net whose arrival, plus the wire to the pin and one leaf stage,
+# comes closest to the registers' mean less the SRAM lead.
+set hung {}
+set sinks {}
+foreach macro $macros {
+    set pin [$macro findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set aim($macro) [expr {$register_mean - $sram_clock_lead}]
+    set candidates($macro) [rank_nets $x $y [expr {$aim($macro) - $leaf_stage}] $hung]
+    set net [lindex $candidates($macro) 0]
+    dict incr hung [$net getName]
+    $pin connect $net
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer \
+        -load_pins [get_pins [$macro getName]/clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name sram_clock -net_name sram_clock]
+    set input($macro) [[$block findInst [get_full_name $buffer]] findITerm A]
+    set measured($macro) [list [get_pins [$macro getName]/clk]]
+    lappend sinks $macro
+}
+
+# The tree builder balances the branches behind clock gates coarsely, so
+# each gate may move to another tree net, ranked by the arrival its
+# branch needs. The gates are free to be reconnected meanwhile.
+unset_dont_touch $gates
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set pins [branch_pins [[$gate findITerm GCLK] getNet]]
+    if {[llength $pins] == 0} continue
+    set measured($gate) [lrange $pins 0 15]
+    set aim($gate) $register_mean
+    lappend sinks $gate
+    set input($gate) [$gate findITerm CLK]
+}
+set offsets [sink_offsets]
+foreach gate $sinks {
+    if {[info exists candidates($gate)]} continue
+    lassign [$input($gate) getAvgXY] found x y
+    set target [expr {[late_arrival [get_pins [$gate getName]/CLK]] - [dict get $offsets $gate]}]
+    set candidates($gate) [rank_nets $x $y $target $hung]
+}
+
+# The estimates miss how the sinks load one another's nets, so each sink
+# more than 10 ps off is tried on its next five nets, and a move stands
+# only where it narrows the worst offset.
+foreach round {1 2} {
+    foreach sink $sinks {
+        if {abs([dict get $offsets $sink]) <= 10} continue
+        set home [$input($sink) getNet]
+        foreach net [lrange $candidates($sink) 0 5] {
+            if {$net eq $home} continue
+            $input($sink) disconnect
+            $input($sink) connect $net
+            set trial [sink_offsets]
+            if {[worst_offset $trial] < [worst_offset $offsets]} {
+                set offsets $trial
+                set home $net
+            } else {
+                $input($sink) disconnect
+                $input($sink) connect $home
+            }
+        }
+    }
+}
+set_dont_touch $gates
+detailed_placement
+set offsets [sink_offsets]
+dict for {sink offset} $offsets {
+    puts [format "cts: %-46s %+.1f ps from its aim" [$sink getName] $offset]
+}
+
+# ---------------------------------------------------------------------------
+# Port budgets from the built tree
+# ---------------------------------------------------------------------------
+
+# The constraints are read again so that port delays count from the mean
+# arrival at the registers (a reference pin) rather than from the edge.
+set ::clock_tree_built 1
+read_modes
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin(cts)
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin(cts)
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 10_cts
+save_stage 10_cts

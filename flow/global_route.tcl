@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl    global routing, repair on routes, antennas
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/settings_route.tcl
+set ::clock_tree_built 1
+load_route_stage 10_cts
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $build_dir/reports
+
+global_route -congestion_report_file $build_dir/reports/11_congestion.rpt -verbose
+
+# ---------------------------------------------------------------------------
+# Timing repair on the routes
+# ---------------------------------------------------------------------------
+
+# The port budgets are read again, so that their reference pins are
+# chosen on these parasitics.
+estimate_parasitics -global_routing
+read_modes
+report_stage 11_global_route_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin(route)
+mend_hold $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/11_congestion_repaired.rpt
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+# The technology LEF of the kit has no antenna rules, so the check is
+# expected to find nothing; it stays so that a kit with rules is repaired.
+if {[check_antennas -report_file $build_dir/reports/11_antennas.rpt] > 0} {
+    repair_antennas -jumper_only
+    check_antennas
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage 11_global_route
+save_stage 11_global_route

@@ -1,0 +1,197 @@
+# ---------------------------------------------------------------------------
+# settings.tcl    layout settings by stage
+# ---------------------------------------------------------------------------
+
+set design      rdma_retire
+set build_dir   build/flow
+set func_sdc    constraints/func.sdc
+set shift_sdc   constraints/shift.sdc
+
+# ---------------------------------------------------------------------------
+# Parasitics before routing
+# ---------------------------------------------------------------------------
+
+# Per-layer resistance (kohm/um) and capacitance (fF/um) at the platform's
+# correlation values until they are fitted to OpenRCX on the routed block.
+# M1 capacitance is the platform's floor of 1e-10. M8 and M9 carry power only
+# and take the extraction rules' resistance, which the platform leaves out.
+set layer_rc {
+    M1  7.04175e-02  1.00000e-10
+    M2  4.62311e-02  1.84542e-01
+    M3  3.63251e-02  1.53955e-01
+    M4  2.03083e-02  1.89434e-01
+    M5  1.93005e-02  1.71593e-01
+    M6  1.18619e-02  1.76146e-01
+    M7  1.25311e-02  1.47030e-01
+    M8  8.40000e-03  1.47030e-01
+    M9  8.90000e-03  1.47030e-01
+}
+set via_resistance {
+    V1  1.72e-02
+    V2  1.72e-02
+    V3  1.72e-02
+    V4  1.18e-02
+    V5  1.18e-02
+    V6  8.20e-03
+    V7  8.20e-03
+    V8  6.30e-03
+}
+set signal_wire_layers  {M2 M3}
+set clock_wire_layer    M5
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The outline is fixed at 53% starting utilization of cells, taps and macros
+# over the core, about 2:1 with the long side north. The floorplan stage
+# prints the same sum for the netlist at hand:
+#   cells with their scan twins   17,797 um2 (synthesis of 102,439 cells)
+#   macros                        10 x 16.72 x 42.0 + 2 x 16.72 x 84.0 = 9,831 um2
+#   taps                          157 um2
+#   core area                     27,785 / 0.53 = 52,425 um2
+#   core height                   sqrt(52,425 / 2) = 161.9, so 600 rows of 0.27 um
+#   core width                    52,425 / 162.0 = 323.6, so 5,993 sites of 0.054 um
+# The margin of 2.16 um is a multiple of both the row height and the M4
+# pitch, so that the macros' M4 pins, flush with the core's south edge,
+# lie on M4 tracks; the M8 and M9 ring stands in it.
+set start_utilization   0.53
+set core_width          323.622
+set core_height         162.000
+set core_margin         2.16
+set site                asap7sc7p5t
+set aspect_target       2.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# North buses west to east, bit 0 westmost, alternating M5 and M7 at one
+# pin every 0.288 um (three M5 tracks and a half, on a 0.576 um pair pitch
+# that both layers' tracks meet).
+set bus_order           {req dma cpl ack}
+set bus_pins(req)       {req_valid req_data req_ready}
+set bus_pins(dma)       {dma_valid dma_data dma_ready}
+set bus_pins(cpl)       {cpl_valid cpl_data cpl_ready}
+set bus_pins(ack)       {ack_valid ack_data ack_ready}
+set north_layers        {M5 M7}
+set north_pair_pitch    0.576
+set north_bus_gap       6.0
+set side_layers         {M4 M6}
+set side_pitch          1.728
+set west_pins           {clk rst_n scan_en scan_in scan_out}
+set east_pins           {tsclk ts_rst_n ts_time}
+set pin_length          0.5
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# One row on the south core edge, west to east: the ROB banks of the west
+# half, the atomic buffer, the ROB banks of the east half and the QP context
+# at the south-east corner. Each pair stands back to back, the left macro
+# upright (pins west) and the right one mirrored (pins east), so that every
+# channel, the two at the core's ends too, faces the pins of its macros.
+set macro_groups {
+    rob      fakeram_256x64   {^u_rob_banks[./]g_bank\\?\[([0-9]+)\\?\]}
+    atomic   fakeram_256x64   {^u_atomic_buffer[./]g_word\\?\[([0-9]+)\\?\]}
+    context  fakeram_256x128  {^u_qp_context[./]g_macro\\?\[([0-9]+)\\?\]}
+}
+set macro_pair_orient   {R0 MY}
+set macro_channel_min   8.0
+set macro_halo          {1.08 1.08}
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# The block is fed over its M9 straps, which are its supply pins, so the
+# static drop lies in the M1 and M2 rails between two via stacks of one net
+# and in the stacks themselves. With P the cell power density, a rail of
+# resistance r per um that serves a row of height h and is fed every L um:
+#   rail drop     P h L^2 r / (8 V)
+#   stack drop    P h L R_stack / V       (about 81 ohm, V2 to V8 at one cut)
+# At 2.5 W/mm2, 0.63 V, h = 0.27 um, r = 28 ohm/um (M1 and M2 together) and
+# L = 5.4 um (one strap of each net every 5.4 um) the rails drop 0.1 mV and
+# the stacks 0.9 mV. A fakeram_256x128 at 5 mW draws 7.9 mA over its 110
+# VDD bars; three M9 straps cross each, 330 stacks of 46 ohm (V4 to V8) in
+# parallel give 1.1 mV. The budget is 12.6 mV (2% of 0.63 V), so the mean
+# figures leave room for local peaks of logic and for the parent's share,
+# and the pitch is set by the channels instead, where each row piece
+# between two macros needs a strap of both nets. The straps are 0.48 um
+# wide, under the 0.5 um at which the wide-metal spacing of M8 and M9
+# begins. check_power.tcl holds the placed design to the budget with the
+# cells' own power and the macros' figures below.
+set power_net           VDD
+set ground_net          VSS
+set rail_layers         {M1 M2}
+set rail_width          0.018
+set strap(M9)           {width 0.480 pitch 5.40 offset 1.35 spacing 2.22}
+set ring                {width 0.400 spacing 0.300 core_offset 0.300}
+set strap_stack_columns 2
+set cut_pitch(M8,M9)    {0.114 0.114}
+set supply_voltage      0.63
+set ir_drop_limit       0.02
+set macro_power {
+    fakeram_256x64   3.0e-3
+    fakeram_256x128  5.0e-3
+}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains         16
+set scan_slow_chain     15
+set scan_slow_clock     tsclk
+set scan_fast_clock     clk
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set sync_first_stage    *u_sync_*.stage1_q*
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set signal_layers       {M2 M7}
+set clock_layers        {M4 M7}
+set place_density       0.62
+set port_buffer_cell    BUFx4_ASAP7_75t_L
+set repair_dont_use     {SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* HB*_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# Stage setup margins, ps
+# ---------------------------------------------------------------------------
+
+# Each stage repairs to this much setup slack, for what the later stages
+# lose: clock skew and tree latency after placement, detours and coupling
+# after global routing, extraction after detailed routing.
+set setup_margin(placement)   57
+set setup_margin(cts)         35
+set setup_margin(route)       15
+set hold_margin(cts)          10
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Stages whose cells stand on legal sites, so that they are judged on the
+# rails and against the keep-outs.
+set legal_stages        {9_place}
+
+# The floorplan starts at 53%; port buffers, repair and the scan chains may
+# add some points by the end of placement.
+set utilization_limits  {0.51 0.62}
