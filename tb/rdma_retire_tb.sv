@@ -1,0 +1,2231 @@
+// ---------------------------------------------------------------------------
+// rdma_retire_tb.sv    self-checking testbench of the retirement unit
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rdma_retire_tb;
+
+  import retire_tb_pkg::*;
+  import retire_model_pkg::*;
+
+  localparam int          EXPECT_ANY     = -2;
+  localparam bit [47:0]   TIME_BASE      = 48'd1_000_000;
+  localparam int          INIT_CYCLES    = 256;
+  localparam int          STALE_CYCLES   = 875;
+
+  localparam int          STREAM_OFF     = 0;
+  localparam int          STREAM_MIXED   = 1;
+  localparam int          STREAM_PEAK    = 2;
+
+  typedef struct {
+    int  id;
+    bit  config_packet;
+    bit  pooled;
+    bit  hold;
+    bit  wait_free;
+    int  intent;
+  } request_meta_t;
+
+  typedef struct {
+    longint      due;
+    bit [127:0]  data;
+  } scheduled_cpl_t;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and time base
+  // ---------------------------------------------------------------------------
+
+  real           period_ns;
+  bit            clk;
+  bit            tsclk;
+  bit            rst_n;
+  bit            ts_rst_n;
+  bit [47:0]     ts_time;
+  bit            req_valid;
+  bit [255:0]    req_data;
+  logic          req_ready;
+  bit            cpl_valid;
+  bit [127:0]    cpl_data;
+  logic          cpl_ready;
+  logic          dma_valid;
+  logic [255:0]  dma_data;
+  bit            dma_ready;
+  logic          ack_valid;
+  logic [127:0]  ack_data;
+  bit            ack_ready;
+  bit            scan_en;
+  bit [15:0]     scan_in;
+  logic [15:0]   scan_out;
+
+  initial begin
+    clk       = 0;
+    period_ns = 1.1428;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    tsclk   = 0;
+    ts_time = TIME_BASE;
+    forever #3.2 tsclk = ~tsclk;
+  end
+
+  always @(posedge tsclk)
+    ts_time <= TIME_BASE + 48'($rtoi($realtime));
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  rdma_retire dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .tsclk     (tsclk),
+    .ts_rst_n  (ts_rst_n),
+    .ts_time   (ts_time),
+    .req_valid (req_valid),
+    .req_data  (req_data),
+    .req_ready (req_ready),
+    .cpl_valid (cpl_valid),
+    .cpl_data  (cpl_data),
+    .cpl_ready (cpl_ready),
+    .dma_valid (dma_valid),
+    .dma_data  (dma_data),
+    .dma_ready (dma_ready),
+    .ack_valid (ack_valid),
+    .ack_data  (ack_data),
+    .ack_ready (ack_ready),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Testbench state
+  // ---------------------------------------------------------------------------
+
+  retire_model     model = new();
+
+  string           test_name;
+  bit              transcript;
+  int              seed;
+  longint          watchdog_cycles;
+  int              tb_errors;
+  longint          cycle;
+
+  // tag pool
+  int              free_list  [TAGS];
+  int              free_index [TAGS];
+  int              free_count;
+  int              last_tag;
+
+  // request driver
+  bit [255:0]      req_queue      [$];
+  request_meta_t   req_meta_queue [$];
+  request_meta_t   req_meta_now;
+  bit              req_abort;
+  int              next_op_id;
+  int              next_config_id;
+
+  // DMA engine model
+  scheduled_cpl_t  cpl_schedule   [$];
+  bit              hold_command   [TAGS];
+  bit              held           [TAGS];
+  bit [1:0]        held_kind      [TAGS];
+  bit              planned        [TAGS];
+  int              held_count;
+  int              write_latency_min;
+  int              write_latency_max;
+  int              dma_latency_min;
+  int              dma_latency_max;
+  int              dma_ready_permille;
+  int              ack_ready_permille;
+  bit              dma_ready_low;
+  bit              ack_ready_low;
+
+  // traffic stream
+  int              stream_kind;
+  int              stream_qps [$];
+  bit              stream_random_tags;
+  int              stream_write_pct;
+  int              stream_flush_pct;
+  int              stream_fence_one_in;
+  int              stream_config_one_in;
+  bit [23:0]       send_psn [QPS];
+
+  // edge bookkeeping
+  longint          reset_low_edge;
+  longint          reset_high_edge;
+  longint          ready_rise_edge;
+  bit              rst_sampled;
+  bit              dma_pending;
+  bit              ack_pending;
+  bit [255:0]      dma_previous;
+  bit [127:0]      ack_previous;
+  longint          req_xfer_edge    [TAGS];
+  longint          cpl_xfer_edge    [TAGS];
+  longint          dma_present_edge [TAGS];
+  longint          first_req_ready_edge;
+  longint          first_cpl_ready_edge;
+  longint          last_req_xfer;
+  longint          last_cpl_xfer;
+  longint          last_any_xfer;
+  longint          first_cpl_after_reset;
+  longint          last_config_xfer;
+  longint          last_ack_edge [QPS];
+  int              last_ack_count [QPS];
+  longint          ack_descriptors;
+  longint          fatal_edge;
+  bit [47:0]       ts_reset_time;
+
+  // measurement window
+  longint          window_from;
+  longint          window_to;
+  longint          window_psns;
+  bit              window_full_rate;
+  longint          window_misses;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+
+  function automatic void tb_fail(string text);
+    tb_errors++;
+    if (tb_errors <= 60)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  task automatic finish_run();
+    model.finish_check();
+    if (model.errors + tb_errors == 0) begin
+      $display("%s: %0d cycles, no errors", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, model.errors + tb_errors);
+      $error("%s failed with %0d errors", test_name, model.errors + tb_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tag pool
+  // ---------------------------------------------------------------------------
+
+  function automatic void pool_reset();
+    for (int t = 0; t < TAGS; t++) begin
+      free_list[t]  = t;
+      free_index[t] = t;
+    end
+    free_count = TAGS;
+    last_tag   = TAGS - 1;
+  endfunction
+
+  function automatic bit pool_has(int t);
+    return t >= 0 && t < TAGS && free_index[t] >= 0;
+  endfunction
+
+  function automatic void pool_take(int t);
+    int index;
+    int moved;
+    index = free_index[t];
+    moved = free_list[free_count - 1];
+    free_list[index]  = moved;
+    free_index[moved] = index;
+    free_index[t]     = -1;
+    free_count--;
+  endfunction
+
+  function automatic void pool_give(int t);
+    if (pool_has(t))
+      return;
+    free_list[free_count] = t;
+    free_index[t]         = free_count;
+    free_count++;
+  endfunction
+
+  function automatic int pool_sequential();
+    int t;
+    if (free_count == 0)
+      return -1;
+    t = (last_tag + 1) % TAGS;
+    while (!pool_has(t))
+      t = (t + 1) % TAGS;
+    last_tag = t;
+    return t;
+  endfunction
+
+  function automatic int pool_random();
+    if (free_count == 0)
+      return -1;
+    return free_list[random_below(free_count)];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request driver
+  // ---------------------------------------------------------------------------
+
+  function automatic int push_request(bit [255:0] d, bit config_packet, bit pooled, bit hold, int intent);
+    request_meta_t m;
+    m.config_packet = config_packet;
+    m.pooled        = pooled;
+    m.hold          = hold;
+    m.wait_free     = 0;
+    m.intent        = intent;
+    if (config_packet) begin
+      m.id = next_config_id;
+      next_config_id++;
+    end else begin
+      m.id = next_op_id;
+      next_op_id++;
+    end
+    if (config_packet)
+      model.result_done[m.id % RESULTS] = 0;
+    req_queue.push_back(d);
+    req_meta_queue.push_back(m);
+    return m.id;
+  endfunction
+
+  function automatic bit [63:0] random_address();
+    return random_next();
+  endfunction
+
+  // Builds an operation, takes its tag from the pool and queues it. A negative
+  // tag takes the next sequential free tag, a negative psn the QP's next PSN.
+  function automatic int issue(bit [3:0] opcode, int qp, bit fence = 0, bit hold = 0,
+                               int tag = -1, int intent = 0, int psn = -1);
+    bit          pooled;
+    bit [23:0]   p;
+    bit [255:0]  d;
+    int          id;
+
+    if (tag < 0)
+      tag = pool_sequential();
+    if (tag < 0) begin
+      tb_fail("no free tag for a directed operation");
+      return -1;
+    end
+
+    pooled = pool_has(tag);
+    if (pooled) begin
+      pool_take(tag);
+      req_xfer_edge[tag]    = -1;
+      cpl_xfer_edge[tag]    = -1;
+      dma_present_edge[tag] = -1;
+    end
+
+    p = psn >= 0 ? psn[23:0] : send_psn[qp];
+    if (psn < 0 && intent == 0)
+      send_psn[qp] = p + 1;
+
+    d  = make_op(opcode, fence, tag[11:0], qp[8:0], p, random_address(), random_next());
+    id = push_request(d, 0, pooled, hold, intent);
+    return tag;
+  endfunction
+
+  // Queues a WRITE with a busy tag, offered from the edge at which the ACK
+  // that frees the tag transfers.
+  function automatic void issue_after_free(int qp, int tag);
+    request_meta_t m;
+    m.config_packet = 0;
+    m.pooled        = 0;
+    m.hold          = 0;
+    m.wait_free     = 1;
+    m.intent        = 0;
+    m.id            = next_op_id;
+    next_op_id++;
+    req_queue.push_back(make_op(OP_WRITE, 0, tag[11:0], qp[8:0], send_psn[qp], random_address(), random_next()));
+    req_meta_queue.push_back(m);
+    send_psn[qp] = send_psn[qp] + 1;
+  endfunction
+
+  function automatic bit generate_request(output bit [255:0] d, output request_meta_t m);
+    int         tag;
+    int         qp;
+    int         draw;
+    bit [3:0]   opcode;
+    bit         fence;
+
+    m.config_packet = 0;
+    m.pooled        = 1;
+    m.hold          = 0;
+    m.wait_free     = 0;
+    m.intent        = 0;
+
+    if (stream_config_one_in > 0 && random_below(stream_config_one_in) == 0) begin
+      d               = make_cfg(OP_CFG_READ, REG_COALESCE, '0);
+      m.config_packet = 1;
+      m.pooled        = 0;
+      m.id            = next_config_id;
+      next_config_id++;
+      model.result_done[m.id % RESULTS] = 0;
+      return 1;
+    end
+
+    tag = stream_random_tags ? pool_random() : pool_sequential();
+    if (tag < 0)
+      return 0;
+    pool_take(tag);
+    req_xfer_edge[tag]    = -1;
+    cpl_xfer_edge[tag]    = -1;
+    dma_present_edge[tag] = -1;
+
+    qp     = stream_qps[random_below(stream_qps.size())];
+    draw   = random_below(100);
+    opcode = OP_WRITE;
+    fence  = 0;
+    if (stream_kind == STREAM_MIXED) begin
+      if (draw >= stream_write_pct + stream_flush_pct)
+        opcode = OP_ATOMIC;
+      else if (draw >= stream_write_pct)
+        opcode = OP_FLUSH;
+      fence = stream_fence_one_in > 0 && random_below(stream_fence_one_in) == 0;
+    end
+
+    d    = make_op(opcode, fence, tag[11:0], qp[8:0], send_psn[qp], random_address(), random_next());
+    m.id = next_op_id;
+    next_op_id++;
+    send_psn[qp] = send_psn[qp] + 1;
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // DMA engine model
+  // ---------------------------------------------------------------------------
+
+  function automatic void schedule_cpl(int tag, bit [1:0] kind, longint due);
+    scheduled_cpl_t s;
+    s.due  = due;
+    s.data = make_cpl(kind, tag[11:0]);
+    cpl_schedule.push_back(s);
+  endfunction
+
+  function automatic void schedule_raw(bit [127:0] data, longint due);
+    scheduled_cpl_t s;
+    s.due  = due;
+    s.data = data;
+    cpl_schedule.push_back(s);
+  endfunction
+
+  // Returns a held completion so that it transfers at edge cycle + delay when
+  // nothing else is due.
+  function automatic void release_cpl(int tag, int delay = 1);
+    if (!held[tag]) begin
+      tb_fail($sformatf("testbench released tag %0d, which has no completion held", tag));
+      return;
+    end
+    held[tag] = 0;
+    held_count--;
+    schedule_cpl(tag, held_kind[tag], cycle + delay);
+  endfunction
+
+  function automatic void hold(int tag, bit [1:0] kind);
+    held[tag]      = 1;
+    held_kind[tag] = kind;
+    held_count++;
+  endfunction
+
+  function automatic void drop_held();
+    for (int t = 0; t < TAGS; t++)
+      held[t] = 0;
+    held_count = 0;
+  endfunction
+
+  function automatic int completions_owed();
+    return cpl_schedule.size() + (cpl_valid ? 1 : 0) + held_count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Edge process
+  // ---------------------------------------------------------------------------
+
+  function automatic void after_request(int outcome);
+    int          tag;
+    bit [3:0]    opcode;
+    request_meta_t m;
+
+    m      = req_meta_now;
+    tag    = int'(req_data[19:8]);
+    opcode = req_data[3:0];
+
+    if (m.config_packet) begin
+      last_config_xfer = cycle;
+      return;
+    end
+
+    if (m.intent != EXPECT_ANY && outcome != m.intent)
+      tb_fail($sformatf("request %064h: outcome %0d, the test meant %0d", req_data, outcome, m.intent));
+
+    if (outcome != 0) begin
+      if (m.pooled)
+        pool_give(tag);
+      return;
+    end
+
+    if (pool_has(tag))
+      pool_take(tag);
+    req_xfer_edge[tag] = cycle;
+    hold_command[tag]  = 0;
+
+    if (opcode == OP_WRITE) begin
+      if (planned[tag]) begin
+        planned[tag] = 0;
+      end else if (m.hold) begin
+        hold(tag, 2'd0);
+      end else begin
+        schedule_cpl(tag, 2'd0, cycle + random_range(write_latency_min, write_latency_max));
+      end
+    end else begin
+      hold_command[tag] = m.hold;
+    end
+  endfunction
+
+  function automatic void after_command();
+    int        tag;
+    bit [1:0]  kind;
+    tag  = int'(dma_data[15:4]);
+    kind = dma_data[1:0];
+    if (tag >= TAGS)
+      return;
+    if (hold_command[tag]) begin
+      hold(tag, kind);
+      hold_command[tag] = 0;
+    end else begin
+      schedule_cpl(tag, kind, cycle + random_range(dma_latency_min, dma_latency_max));
+    end
+  endfunction
+
+  function automatic void check_outputs(bit rst_now);
+    bit quiet_window;
+
+    if (cycle >= 1 && $isunknown({req_ready, cpl_ready, dma_valid, ack_valid, scan_out}))
+      tb_fail($sformatf("control output unknown: req_ready %b cpl_ready %b dma_valid %b ack_valid %b scan_out %b",
+                        req_ready, cpl_ready, dma_valid, ack_valid, scan_out));
+    if (dma_valid === 1'b1 && $isunknown(dma_data))
+      tb_fail("dma_data unknown while dma_valid is high");
+    if (ack_valid === 1'b1 && $isunknown(ack_data))
+      tb_fail("ack_data unknown while ack_valid is high");
+
+    quiet_window = cycle > reset_low_edge &&
+                   (reset_high_edge < reset_low_edge || cycle <= reset_high_edge + INIT_CYCLES);
+    if (quiet_window && (req_ready !== 1'b0 || cpl_ready !== 1'b0 || dma_valid !== 1'b0 || ack_valid !== 1'b0))
+      tb_fail($sformatf("handshake active during reset or initialization: req_ready %b cpl_ready %b dma_valid %b ack_valid %b",
+                        req_ready, cpl_ready, dma_valid, ack_valid));
+
+    if (reset_high_edge > reset_low_edge && ready_rise_edge < reset_high_edge) begin
+      if (req_ready === 1'b1 && cpl_ready === 1'b1)
+        ready_rise_edge = cycle;
+      else if (cycle == reset_high_edge + INIT_CYCLES + 64)
+        tb_fail("ready outputs did not rise within 64 cycles after the initialization");
+    end
+
+    if (rst_now && rst_sampled) begin
+      if (dma_pending && (dma_valid !== 1'b1 || dma_data !== dma_previous))
+        tb_fail("DMA command withdrawn or changed before its transfer");
+      if (ack_pending && (ack_valid !== 1'b1 || ack_data !== ack_previous))
+        tb_fail("ACK stream descriptor withdrawn or changed before its transfer");
+    end
+
+    if (model.fatal && fatal_edge >= 0 && cycle > fatal_edge && dma_valid === 1'b1)
+      tb_fail("dma_valid high in the fatal state");
+  endfunction
+
+  function automatic void drive_request(bit fired);
+    bit [255:0]     d;
+    request_meta_t  m;
+
+    if (req_abort) begin
+      req_queue.delete();
+      req_meta_queue.delete();
+      req_valid <= 0;
+      req_abort  = 0;
+      return;
+    end
+
+    if (req_valid && !fired)
+      return;
+
+    if (req_queue.size() != 0 && req_meta_queue[0].wait_free && !pool_has(int'(req_queue[0][19:8]))) begin
+      req_valid   <= 0;
+    end else if (req_queue.size() != 0) begin
+      d = req_queue.pop_front();
+      m = req_meta_queue.pop_front();
+      req_meta_now = m;
+      req_data    <= d;
+      req_valid   <= 1;
+    end else if (stream_kind != STREAM_OFF && generate_request(d, m)) begin
+      req_meta_now = m;
+      req_data    <= d;
+      req_valid   <= 1;
+    end else begin
+      req_valid   <= 0;
+    end
+  endfunction
+
+  function automatic void drive_completion(bit fired);
+    int     best;
+    longint due;
+
+    if (cpl_valid && !fired)
+      return;
+
+    best = -1;
+    due  = 0;
+    for (int i = 0; i < cpl_schedule.size(); i++)
+      if (cpl_schedule[i].due <= cycle + 1 && (best < 0 || cpl_schedule[i].due < due)) begin
+        best = i;
+        due  = cpl_schedule[i].due;
+      end
+
+    if (best >= 0) begin
+      cpl_data  <= cpl_schedule[best].data;
+      cpl_valid <= 1;
+      cpl_schedule.delete(best);
+    end else begin
+      cpl_valid <= 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin : edge_process
+    bit  req_fire;
+    bit  cpl_fire;
+    bit  dma_fire;
+    bit  ack_fire;
+    bit  rst_now;
+    int  outcome;
+    int  tag;
+
+    model.cycle = cycle;
+    rst_now  = rst_n;
+    req_fire = req_valid && req_ready === 1'b1;
+    cpl_fire = cpl_valid && cpl_ready === 1'b1;
+    dma_fire = dma_valid === 1'b1 && dma_ready;
+    ack_fire = ack_valid === 1'b1 && ack_ready;
+
+    if (!rst_now && rst_sampled)
+      reset_low_edge = cycle;
+    if (rst_now && !rst_sampled)
+      reset_high_edge = cycle;
+
+    check_outputs(rst_now);
+
+    if (req_ready === 1'b1 && first_req_ready_edge < 0)
+      first_req_ready_edge = cycle;
+    if (cpl_ready === 1'b1 && first_cpl_ready_edge < 0)
+      first_cpl_ready_edge = cycle;
+
+    if (transcript) begin
+      if (req_fire)
+        $display("TX %0d REQ %064h", cycle, req_data);
+      if (cpl_fire)
+        $display("TX %0d CPL %032h", cycle, cpl_data);
+      if (dma_fire)
+        $display("TX %0d DMA %064h", cycle, dma_data);
+      if (ack_fire)
+        $display("TX %0d ACK %032h", cycle, ack_data);
+    end
+
+    if (req_fire || cpl_fire || dma_fire || ack_fire)
+      last_any_xfer = cycle;
+    if (cpl_fire && first_cpl_after_reset < 0 && cycle > reset_low_edge)
+      first_cpl_after_reset = cycle;
+
+    // Completions are taken before requests, and both before the outputs, so
+    // that each sees the state of the block before this edge.
+    if (cpl_fire) begin
+      last_cpl_xfer = cycle;
+      tag = int'(cpl_data[15:4]);
+      if (tag < TAGS && cpl_xfer_edge[tag] < 0)
+        cpl_xfer_edge[tag] = cycle;
+      model.on_completion(cpl_data);
+    end
+
+    if (req_fire) begin
+      last_req_xfer = cycle;
+      outcome = model.on_request(req_data, req_meta_now.id);
+      after_request(outcome);
+    end
+
+    if (dma_valid === 1'b1 && !dma_pending) begin
+      tag = int'(dma_data[15:4]);
+      if (tag < TAGS)
+        dma_present_edge[tag] = cycle;
+      model.on_command(dma_data);
+    end
+    if (dma_fire) begin
+      model.on_command_transfer(dma_data);
+      after_command();
+    end
+
+    if (ack_fire) begin
+      model.on_ack(ack_data);
+      ack_descriptors++;
+      if (ack_data[3:0] == T_ACK || ack_data[3:0] == T_DRAINED) begin
+        last_ack_edge[ack_data[40:32]]  = cycle;
+        last_ack_count[ack_data[40:32]] = model.last_count;
+      end
+      if (ack_data[3:0] == T_FATAL)
+        fatal_edge = cycle;
+      if (ack_data[3:0] == T_ACK && cycle >= window_from && cycle < window_to)
+        window_psns += model.last_count;
+    end
+
+    while (model.freed.size() != 0)
+      pool_give(model.freed.pop_front());
+
+    if (cycle >= window_from && cycle < window_to && window_full_rate)
+      if (!(req_fire && cpl_fire && req_ready === 1'b1 && cpl_ready === 1'b1))
+        window_misses++;
+
+    // reset drops the block's state
+    if (!rst_now && reset_low_edge == cycle) begin
+      model.clear();
+      if (transcript)
+        $display("TX %0d RST", cycle);
+    end
+
+    dma_pending  = dma_valid === 1'b1 && !dma_fire && rst_now;
+    ack_pending  = ack_valid === 1'b1 && !ack_fire && rst_now;
+    dma_previous = dma_data;
+    ack_previous = ack_data;
+    rst_sampled  = rst_now;
+
+    drive_request(req_fire);
+    drive_completion(cpl_fire);
+    dma_ready <= !dma_ready_low && (dma_ready_permille >= 1000 || random_below(1000) < dma_ready_permille);
+    ack_ready <= !ack_ready_low && (ack_ready_permille >= 1000 || random_below(1000) < ack_ready_permille);
+
+    if (cycle == watchdog_cycles) begin
+      tb_fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+    cycle++;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test tasks
+  // ---------------------------------------------------------------------------
+
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic config_access(bit [3:0] opcode, bit [15:0] register_address, bit [63:0] data,
+                               output bit [1:0] status, output bit [63:0] value);
+    int id;
+    id = push_request(make_cfg(opcode, register_address, data), 1, 0, 0, 0);
+    while (!model.result_done[id % RESULTS])
+      tick();
+    status = model.result_status[id % RESULTS];
+    value  = model.result_data[id % RESULTS];
+  endtask
+
+  task automatic cfg_write(bit [15:0] register_address, bit [63:0] data, int expect_status = 0);
+    bit [1:0]   status;
+    bit [63:0]  value;
+    config_access(OP_CFG_WRITE, register_address, data, status, value);
+    if (expect_status >= 0 && status != expect_status)
+      tb_fail($sformatf("write of %016h to register_address %04h answered status %0d, the test meant %0d",
+                        data, register_address, status, expect_status));
+  endtask
+
+  task automatic cfg_read(bit [15:0] register_address, output bit [63:0] value, input int expect_status = 0);
+    bit [1:0] status;
+    config_access(OP_CFG_READ, register_address, '0, status, value);
+    if (expect_status >= 0 && status != expect_status)
+      tb_fail($sformatf("read of register_address %04h answered status %0d, the test meant %0d",
+                        register_address, status, expect_status));
+  endtask
+
+  task automatic setup_qp(int qp, bit enable, bit [23:0] psn, int expect_status = 0);
+    cfg_write(REG_QP_SETUP, make_setup(qp[8:0], enable, psn), expect_status);
+    if (expect_status == 0 && enable)
+      send_psn[qp] = psn;
+  endtask
+
+  task automatic wait_cycles_until(longint target);
+    while (cycle < target)
+      tick();
+  endtask
+
+  function automatic bit idle();
+    return (model.busy_count == 0 || model.fatal) && model.responses.size() == 0 &&
+           model.rejects.size() == 0 && model.cpl_error_list.size() == 0 &&
+           req_queue.size() == 0 && !req_valid && completions_owed() == 0 &&
+           dma_valid !== 1'b1 && ack_valid !== 1'b1;
+  endfunction
+
+  task automatic wait_idle(int limit = 6000, int quiet = 20);
+    longint start;
+    int     calm;
+    start = cycle;
+    calm  = 0;
+    while (calm < quiet) begin
+      tick();
+      calm = idle() ? calm + 1 : 0;
+      if (cycle - start > limit) begin
+        tb_fail($sformatf("block did not drain within %0d cycles (%0d operations in flight, %0d completions owed)",
+                          limit, model.busy_count, completions_owed()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_tag_done(int tag, int limit = 4000);
+    longint start;
+    start = cycle;
+    while (req_xfer_edge[tag] < 0 && cycle - start <= limit)
+      tick();
+    while (model.op_busy[tag]) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_fail($sformatf("tag %0d not retired within %0d cycles", tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    bit [63:0] value;
+
+    cfg_read(REG_RETIRED, value);
+    if (value != model.retired && value != model.retired + model.drained)
+      tb_fail($sformatf("RETIRED reads %0d, the scoreboard counted %0d acknowledged and %0d drained",
+                        value, model.retired, model.drained));
+    else if (model.drained != 0)
+      note($sformatf("RETIRED %0d with %0d acknowledged and %0d drained", value, model.retired, model.drained));
+
+    cfg_read(REG_REJECTED, value);
+    if (value != model.rejected)
+      tb_fail($sformatf("REJECTED reads %0d, expected %0d", value, model.rejected));
+
+    cfg_read(REG_CPL_ERRORS, value);
+    if (value != model.cpl_errors)
+      tb_fail($sformatf("CPL_ERRORS reads %0d, expected %0d", value, model.cpl_errors));
+
+    cfg_read(REG_CPL_DISCARDED, value);
+    if (value != model.cpl_discarded)
+      tb_fail($sformatf("CPL_DISCARDED reads %0d, expected %0d", value, model.cpl_discarded));
+  endtask
+
+  task automatic check_ecc_counters(int corrected, int uncorrectable, int lost);
+    bit [63:0] value;
+    cfg_read(REG_ECC_CORRECTED, value);
+    if (value != corrected)
+      tb_fail($sformatf("ECC_CORRECTED reads %0d, expected %0d", value, corrected));
+    cfg_read(REG_ECC_UNCORRECTABLE, value);
+    if (value != uncorrectable)
+      tb_fail($sformatf("ECC_UNCORRECTABLE reads %0d, expected %0d", value, uncorrectable));
+    cfg_read(REG_ECC_LOST, value);
+    if (value != lost)
+      tb_fail($sformatf("ECC_LOST reads %0d, expected %0d", value, lost));
+  endtask
+
+  task automatic flush_qps(int qps [$]);
+    foreach (qps[i])
+      void'(issue(OP_FLUSH, qps[i]));
+  endtask
+
+  function automatic void traffic_defaults();
+    write_latency_min    = 16;
+    write_latency_max    = 64;
+    dma_latency_min      = 16;
+    dma_latency_max      = 64;
+    dma_ready_permille   = 1000;
+    ack_ready_permille   = 1000;
+    dma_ready_low        = 0;
+    ack_ready_low        = 0;
+    stream_kind          = STREAM_OFF;
+    stream_random_tags   = 0;
+    stream_write_pct     = 80;
+    stream_flush_pct     = 10;
+    stream_fence_one_in  = 256;
+    stream_config_one_in = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_init_done();
+    bit [63:0] value;
+    while (req_ready !== 1'b1)
+      tick();
+    cfg_read(REG_STATUS, value);
+    if (!value[0] || value[1])
+      tb_fail($sformatf("STATUS after initialization reads %016h", value));
+  endtask
+
+  task automatic bring_up(bit enable_ops = 1);
+    tick(8);
+    rst_n = 1;
+    wait_init_done();
+    if (enable_ops)
+      cfg_write(REG_CONTROL, 64'h1);
+  endtask
+
+  task automatic assert_rst();
+    rst_n = 0;
+  endtask
+
+  task automatic pulse_ts_rst(int tsclk_cycles);
+    @(negedge tsclk);
+    ts_rst_n      = 0;
+    ts_reset_time = ts_time;
+    if (transcript)
+      $display("TX %0d TSRST", cycle);
+    repeat (tsclk_cycles) @(negedge tsclk);
+    ts_rst_n = 1;
+  endtask
+
+  initial begin : time_base_reset
+    ts_rst_n = 0;
+    repeat (8) @(negedge tsclk);
+    ts_rst_n = 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sustained runs
+  // ---------------------------------------------------------------------------
+
+  task automatic run_sustained(bit even_qps, bit random_tags);
+    longint  start;
+    longint  rate;
+    int      qps [$];
+
+    bring_up();
+    for (int i = 0; i < 16; i++)
+      qps.push_back(even_qps ? 2 * i : i);
+    foreach (qps[i])
+      setup_qp(qps[i], 1, i == 3 ? 24'hFFFFFF - random_below(48) : random_next() & 24'hFFFFFF);
+
+    traffic_defaults();
+    stream_qps         = qps;
+    stream_random_tags = random_tags;
+    stream_write_pct   = 90;
+    stream_flush_pct   = 5;
+    stream_kind        = STREAM_MIXED;
+    start              = cycle;
+    window_from        = start + 2000;
+    window_to          = window_from + 10000;
+    window_psns        = 0;
+
+    wait_cycles_until(window_to);
+    stream_kind = STREAM_OFF;
+    rate = window_psns * 1000 / 10000;
+
+    wait_idle(8000);
+    check_counters();
+    check_ecc_counters(0, 0, 0);
+    if (send_psn[qps[3]] > 24'h00_1000 && send_psn[qps[3]] < 24'hFF_0000)
+      note("PSN of the wrapping QP did not pass 0xFFFFFF");
+
+    if (!even_qps) begin
+      $display("FIGURE retire_per_kcycle %0d", rate);
+    end else begin
+      $display("random_even retire_per_kcycle %0d", rate);
+      if (rate < 800)
+        tb_fail($sformatf("random tags on even QPs retired %0d per 1,000 cycles, below 800", rate));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // peak
+  // ---------------------------------------------------------------------------
+
+  task automatic run_peak();
+    longint rate;
+    int     qps [$];
+
+    bring_up();
+    setup_qp(1, 1, random_next() & 24'hFFFFFF);
+    qps.push_back(1);
+
+    traffic_defaults();
+    write_latency_min = 32;
+    write_latency_max = 32;
+    stream_qps        = qps;
+    stream_kind       = STREAM_PEAK;
+    window_from       = cycle + 500;
+    window_to         = window_from + 2000;
+    window_psns       = 0;
+    window_misses     = 0;
+    window_full_rate  = 1;
+
+    wait_cycles_until(window_to);
+    stream_kind      = STREAM_OFF;
+    window_full_rate = 0;
+    rate = window_psns * 1000 / 2000;
+
+    if (window_misses != 0)
+      tb_fail($sformatf("%0d cycles of the window without one request and one completion accepted", window_misses));
+    wait_idle();
+    check_counters();
+    $display("FIGURE peak_retire_per_kcycle %0d", rate);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // dma_latency
+  // ---------------------------------------------------------------------------
+
+  task automatic measure_issue(bit [3:0] opcode, output int cycles);
+    int     w;
+    int     f;
+    int     b;
+    longint start;
+
+    w = issue(OP_WRITE, 5, 0, 1);
+    f = issue(opcode, 5);
+    b = issue(OP_WRITE, 6, 0, 1);
+    tick(4);
+    release_cpl(b, 2);
+    wait_tag_done(b);
+
+    // 20 idle cycles
+    while (cycle - last_any_xfer < 20 || dma_valid === 1'b1 || ack_valid === 1'b1)
+      tick();
+
+    release_cpl(w, 1);
+    start = cycle;
+    while (dma_present_edge[f] < 0 && cycle - start < 200)
+      tick();
+    cycles = dma_present_edge[f] < 0 ? 9999 : int'(dma_present_edge[f] - cpl_xfer_edge[w]);
+    wait_idle();
+  endtask
+
+  task automatic run_dma_latency();
+    int flush_cycles;
+    int atomic_cycles;
+
+    bring_up();
+    setup_qp(5, 1, 24'h00_0100);
+    setup_qp(6, 1, 24'h00_0200);
+    traffic_defaults();
+    dma_latency_min = 20;
+    dma_latency_max = 20;
+
+    measure_issue(OP_FLUSH, flush_cycles);
+    measure_issue(OP_ATOMIC, atomic_cycles);
+    $display("dma_latency atomic write command %0d cycles after the completion", atomic_cycles);
+    if (atomic_cycles > 9)
+      tb_fail($sformatf("ATOMIC WRITE command %0d cycles after the completion, above 9", atomic_cycles));
+    check_counters();
+    $display("FIGURE dma_issue_cycles %0d", flush_cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ordering
+  // ---------------------------------------------------------------------------
+
+  // Append B to a QP that holds only A, with A's completion c cycles after A
+  // and B transferring d cycles after that completion.
+  task automatic append_race(int qp, int c, int d, int kind);
+    int      a;
+    int      b;
+    longint  a_edge;
+    longint  b_edge;
+
+    setup_qp(qp, 1, random_next() & 24'hFFFFFF);
+    a_edge = cycle + 2;
+    b_edge = a_edge + c + d;
+
+    wait_cycles_until(a_edge - 1);
+    a = issue(OP_WRITE, qp, 0, 1);
+    planned[a] = 1;
+    schedule_cpl(a, 2'd0, a_edge + c);
+    wait_cycles_until(b_edge - 1);
+    b = issue(kind == 2 ? OP_FLUSH : OP_WRITE, qp, 0, kind == 1);
+    wait_cycles_until((b_edge > a_edge + c ? b_edge : a_edge + c) + 1);
+
+    if (req_xfer_edge[a] != a_edge || req_xfer_edge[b] != b_edge || cpl_xfer_edge[a] != a_edge + c)
+      note($sformatf("append race on QP %0d ran at A %0d, completion %0d, B %0d instead of %0d, %0d, %0d",
+                     qp, req_xfer_edge[a], cpl_xfer_edge[a], req_xfer_edge[b], a_edge, a_edge + c, b_edge));
+    if (kind == 1) begin
+      tick(6);
+      release_cpl(b, 1);
+    end
+    tick(12);
+  endtask
+
+  task automatic ordering_append();
+    int qp;
+    int delays [4] = '{1, 2, 3, 5};
+
+    qp = 32;
+    cfg_write(REG_COALESCE, {32'd300, 32'd16});
+    foreach (delays[i])
+      for (int d = 1 - delays[i]; d <= 12; d++) begin
+        append_race(qp, delays[i], d, qp % 3);
+        qp++;
+      end
+    wait_idle();
+  endtask
+
+  task automatic ordering_fences();
+    int         x;
+    int         f1;
+    int         f2;
+    int         f3;
+    int         f4;
+    int         y;
+    int         behind [6];
+    int         taken;
+    bit [63:0]  value;
+
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    for (int q = 1; q <= 7; q++)
+      setup_qp(q, 1, 24'h10_0000 * q);
+
+    // X holds the fences
+    x = issue(OP_WRITE, 1, 0, 1);
+    void'(issue(OP_WRITE, 2));
+    f1 = issue(OP_FLUSH, 2, 1);
+    y  = issue(OP_WRITE, 3);
+    void'(issue(OP_WRITE, 4));
+    f2 = issue(OP_ATOMIC, 4, 1);
+    void'(issue(OP_WRITE, 5));
+    f3 = issue(OP_WRITE, 5, 1);
+    tick(120);
+
+    if (model.op_busy[y])
+      tb_fail("WRITE on QP 3 did not retire while the fences waited for QP 1");
+    if (dma_present_edge[f1] >= 0 || dma_present_edge[f2] >= 0)
+      tb_fail("fenced command issued while an earlier WRITE was outstanding");
+    if (!model.op_busy[f3])
+      tb_fail("fenced WRITE retired while an earlier WRITE was outstanding");
+    cfg_read(REG_STATUS, value);
+    if (value[6:4] != 3)
+      tb_fail($sformatf("STATUS shows %0d fences outstanding, expected 3", value[6:4]));
+
+    // fourth fence waits at the intake; the queue behind it takes at most
+    // four more descriptors, whose completions are accepted meanwhile
+    f4 = issue(OP_WRITE, 6, 1);
+    foreach (behind[i])
+      behind[i] = issue(OP_WRITE, 7);
+    tick(80);
+    if (req_xfer_edge[f4] < 0)
+      tb_fail("fourth fenced operation did not transfer");
+    else if (cpl_xfer_edge[f4] < 0)
+      tb_fail("completion of the waiting fourth fence was not taken");
+    taken = 0;
+    foreach (behind[i])
+      if (req_xfer_edge[behind[i]] >= 0) begin
+        taken++;
+        if (cpl_xfer_edge[behind[i]] < 0)
+          tb_fail("completion of a WRITE taken behind the fourth fence was not taken");
+      end
+    if (taken > 4)
+      tb_fail($sformatf("%0d descriptors taken behind the waiting fourth fence, at most 4 allowed", taken));
+    if (req_ready === 1'b1)
+      tb_fail("req_ready high while a fourth fence waits with the intake queue full");
+
+    release_cpl(x, 1);
+    wait_idle();
+    if (cpl_xfer_edge[x] < 0 || dma_present_edge[f1] <= cpl_xfer_edge[x])
+      tb_fail("first fenced command not issued after the earlier WRITE completed");
+    if (dma_present_edge[f2] <= cpl_xfer_edge[f1])
+      tb_fail("second fence issued before the first had completed");
+    if (req_xfer_edge[behind[5]] <= cpl_xfer_edge[x])
+      tb_fail("sixth descriptor behind the fourth fence taken before the WRITE ahead of the first fence was done");
+    cfg_write(REG_COALESCE, COALESCE_RESET);
+  endtask
+
+  task automatic ordering_qp_order();
+    int w1;
+    int w2;
+    int fl;
+    int at;
+    int w3;
+    int v1;
+    int v2;
+
+    setup_qp(9, 1, 24'hFFFFFE);
+    setup_qp(10, 1, 24'h000010);
+
+    w1 = issue(OP_WRITE, 9, 0, 1);
+    w2 = issue(OP_WRITE, 9);
+    fl = issue(OP_FLUSH, 9);
+    at = issue(OP_ATOMIC, 9);
+    w3 = issue(OP_WRITE, 9);
+    v1 = issue(OP_ATOMIC, 10, 0, 1);
+    v2 = issue(OP_FLUSH, 10);
+    tick(100);
+    if (dma_present_edge[fl] >= 0)
+      tb_fail("FLUSH command issued before the WRITE ahead of it was placed");
+    if (dma_present_edge[v1] < 0)
+      tb_fail("ATOMIC WRITE at the head of QP 10 did not issue its command");
+    if (dma_present_edge[v2] >= 0)
+      tb_fail("FLUSH issued before the ATOMIC WRITE ahead of it completed");
+
+    release_cpl(w1, 1);
+    tick(30);
+    release_cpl(v1, 1);
+    wait_idle();
+    if (!(dma_present_edge[fl] > cpl_xfer_edge[w1] && dma_present_edge[at] > cpl_xfer_edge[fl] &&
+          last_ack_edge[9] >= cpl_xfer_edge[at]))
+      tb_fail("QP 9 did not see placement, then flush, then commit");
+    if (dma_present_edge[v2] <= cpl_xfer_edge[v1])
+      tb_fail("QP 10 flush issued before its commit completed");
+  endtask
+
+  task automatic run_ordering();
+    bring_up();
+    traffic_defaults();
+    ordering_append();
+    ordering_fences();
+    ordering_qp_order();
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // qp_setup
+  // ---------------------------------------------------------------------------
+
+  task automatic run_qp_setup();
+    int         t;
+    int         held_tag;
+    bit [63:0]  value;
+    int         others [$];
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 4;
+    write_latency_max = 12;
+    dma_latency_min   = 4;
+    dma_latency_max   = 12;
+    cfg_write(REG_COALESCE, {32'd400, 32'd16});
+    cfg_read(REG_COALESCE, value);
+    if (value != {32'd400, 32'd16})
+      tb_fail($sformatf("COALESCE reads %016h after the write", value));
+
+    // re-create a cached QP
+    setup_qp(6, 1, 24'h00_01F0);
+    for (int i = 0; i < 6; i++)
+      void'(issue(OP_WRITE, 6));
+    void'(issue(OP_FLUSH, 6));
+    wait_idle();
+    setup_qp(6, 1, 24'h00_0000);
+    for (int i = 0; i < 5; i++)
+      void'(issue(OP_WRITE, 6));
+    void'(issue(OP_ATOMIC, 6));
+    wait_idle();
+
+    // evict QP 6, then reuse it
+    for (int q = 100; q < 124; q++) begin
+      setup_qp(q, 1, 24'h00_5000 + q);
+      others.push_back(q);
+    end
+    foreach (others[i])
+      void'(issue(OP_WRITE, others[i]));
+    flush_qps(others);
+    wait_idle();
+    for (int i = 0; i < 3; i++)
+      void'(issue(OP_WRITE, 6));
+    void'(issue(OP_FLUSH, 6));
+    wait_idle();
+    if (send_psn[6] != 24'd10)
+      tb_fail("QP 6 PSN bookkeeping lost after its re-creation");
+
+    // set-up while busy
+    setup_qp(7, 1, 24'h00_0700);
+    held_tag = issue(OP_WRITE, 7, 0, 1);
+    tick(10);
+    setup_qp(7, 1, 24'h00_0000, 1);
+    setup_qp(7, 0, 24'h00_0000, 1);
+    void'(issue(OP_WRITE, 7));
+    release_cpl(held_tag, 1);
+    void'(issue(OP_FLUSH, 7));
+    wait_idle();
+
+    // set-up with an ACK pending
+    cfg_write(REG_COALESCE, {32'd4000, 32'd16});
+    setup_qp(8, 1, 24'h00_0800);
+    t = issue(OP_WRITE, 8);
+    while (cpl_xfer_edge[t] < 0 || cycle < cpl_xfer_edge[t] + 40)
+      tick();
+    if (!model.op_busy[t])
+      tb_fail("single WRITE was acknowledged before its coalescing timeout");
+    setup_qp(8, 1, 24'h00_0000, 1);
+    void'(issue(OP_FLUSH, 8));
+    wait_idle();
+    cfg_write(REG_COALESCE, {32'd400, 32'd16});
+
+    // disable and re-enable
+    setup_qp(9, 1, 24'h00_0900);
+    setup_qp(9, 0, 24'h00_0000);
+    void'(issue(OP_WRITE, 9, 0, 0, -1, REJ_QP));
+    wait_idle();
+    void'(push_request(make_cfg(OP_CFG_WRITE, REG_QP_SETUP, make_setup(9, 1, 24'h12_3456)), 1, 0, 0, 0));
+    send_psn[9] = 24'h12_3456;
+    void'(issue(OP_WRITE, 9));
+    void'(issue(OP_FLUSH, 9));
+    wait_idle();
+    void'(push_request(make_cfg(OP_CFG_WRITE, REG_QP_SETUP, make_setup(9, 0, 0)), 1, 0, 0, 0));
+    void'(issue(OP_WRITE, 9, 0, 0, -1, REJ_QP));
+    wait_idle();
+
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ecc
+  // ---------------------------------------------------------------------------
+
+  task automatic read_record(int index, output bit [63:0] record, output bit [63:0] stamp);
+    cfg_read(REG_ECC_RECORD + 2 * index, record);
+    cfg_read(REG_ECC_TIME + 2 * index, stamp);
+  endtask
+
+  task automatic clear_record(int index);
+    bit [63:0] record;
+    bit [63:0] stamp;
+    cfg_write(REG_ECC_RECORD + 2 * index, 64'h1);
+    read_record(index, record, stamp);
+    if (record != 0)
+      tb_fail($sformatf("record %0d reads %016h after its clear", index, record));
+  endtask
+
+  // Every valid record in the log must describe the expected event.
+  // The block logs every read of a bad word, so one error may leave several
+  // records. They are checked and cleared, and their count is returned.
+  task automatic expect_records(int low, int high, bit uncorrectable, int memory, int row,
+                                int codeword, longint time_low, output int found);
+    bit [63:0]  record;
+    bit [63:0]  stamp;
+    bit [31:0]  now;
+
+    found = 0;
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record(i, record, stamp);
+      if (record == 0)
+        continue;
+      found++;
+      now = ts_time[31:0];
+      if (record[31:0] != record_info(uncorrectable, memory))
+        tb_fail($sformatf("record %0d information %08h, expected %08h", i, record[31:0],
+                          record_info(uncorrectable, memory)));
+      if (row >= 0 && record[39:32] != row[7:0])
+        tb_fail($sformatf("record %0d row %0d, expected %0d", i, record[39:32], row));
+      if (codeword >= 0 && record[40] != codeword[0])
+        tb_fail($sformatf("record %0d codeword %0d, expected %0d", i, record[40], codeword));
+      if (stamp[63:32] != 0 || stamp[31:0] > now || longint'(stamp[31:0]) < time_low)
+        tb_fail($sformatf("record %0d timestamp %0d outside %0d to %0d", i, stamp[31:0], time_low, now));
+      clear_record(i);
+    end
+    if (found < low || found > high)
+      tb_fail($sformatf("%0d records of memory %0d, expected %0d to %0d", found, memory, low, high));
+  endtask
+
+  task automatic rob_single(int qp, int tag, int bit_index, int mode);
+    cfg_write(REG_INJECT, make_inject(rob_bank(tag), mode, bit_index, 0));
+    void'(issue(OP_WRITE, qp, 0, 0, tag));
+    wait_idle();
+  endtask
+
+  task automatic ecc_walk_sweep(ref int corrected);
+    int         walk_bits [20] = '{0, 21, 32, 35, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56, 58, 63};
+    int         b;
+    int         tags [10];
+    int         found;
+    longint     time_low;
+    bit [63:0]  value;
+
+    // The link field is bits 55:44 of the ROB word. Every link bit is hit,
+    // with a spread of other data and check bits.
+    setup_qp(20, 1, 24'hFFFFF8);
+    foreach (walk_bits[k]) begin
+      b = walk_bits[k];
+      time_low = longint'(ts_time[31:0]);
+      for (int i = 0; i < 10; i++)
+        tags[i] = 80 + i;
+      cfg_write(REG_INJECT, make_inject(rob_bank(tags[5]), 1, b, 0));
+      for (int i = 0; i < 10; i++)
+        void'(issue(OP_WRITE, 20, 0, 1, tags[i]));
+      tick(14);
+      for (int i = 9; i >= 1; i--)
+        release_cpl(tags[i], 10 - i);
+      tick(14);
+      release_cpl(tags[0], 1);
+      void'(issue(OP_FLUSH, 20));
+      wait_idle();
+      if (k == 0) begin
+        cfg_read(REG_INJECT, value);
+        if (value != (make_inject(rob_bank(tags[5]), 1, 0, 0) & ~INJECT_MODE))
+          tb_fail($sformatf("INJECT reads %016h after the injection", value));
+      end
+      expect_records(1, 4, 0, rob_bank(tags[5]), rob_row(tags[5]), -1, time_low, found);
+      corrected += found;
+    end
+  endtask
+
+  // Plants an injected error in the context word of QP qp. The set-up of a QP
+  // need not write its macro, so the error goes in with the write-back of the
+  // QP's cached context: QPs of the other macro fill the context cache, qp
+  // retires once, the caller arms INJECT, and more QPs evict qp.
+  int context_others [$];
+
+  task automatic prepare_context(int qp, int first_other);
+    int q;
+    int t;
+
+    context_others.delete();
+    q = first_other;
+    while (context_others.size() < 24) begin
+      if (int'(^q[8:0]) != int'(^qp[8:0]) && q != qp) begin
+        context_others.push_back(q);
+        setup_qp(q, 1, 24'h00_0100);
+      end
+      q++;
+    end
+
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    for (int i = 0; i < 12; i++) begin
+      t = issue(OP_WRITE, context_others[i]);
+      wait_tag_done(t);
+    end
+    t = issue(OP_WRITE, qp);
+    wait_tag_done(t);
+  endtask
+
+  task automatic evict_context(int qp);
+    int         t;
+    bit [63:0]  value;
+
+    for (int i = 12; i < 24; i++) begin
+      t = issue(OP_WRITE, context_others[i]);
+      wait_tag_done(t);
+    end
+    cfg_read(REG_INJECT, value);
+    if (value[5:4] != 0)
+      tb_fail($sformatf("INJECT still armed (%016h) after QP %0d left the context cache", value, qp));
+  endtask
+
+  task automatic run_ecc();
+    int         corrected;
+    int         uncorrectable;
+    int         found;
+    int         tag;
+    int         p;
+    int         q;
+    int         d [$];
+    int         fence_tag;
+    int         atom;
+    int         events;
+    longint     time_low;
+    longint     mark;
+    bit [63:0]  value;
+    bit [63:0]  base;
+    bit [63:0]  record;
+    bit [63:0]  stamp;
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 8;
+    dma_latency_min   = 2;
+    dma_latency_max   = 8;
+    cfg_write(REG_COALESCE, {32'd200, 32'd16});
+    corrected     = 0;
+    uncorrectable = 0;
+
+    // one-bit ROB errors
+    setup_qp(3, 1, 24'h00_0300);
+    time_low = longint'(ts_time[31:0]);
+    rob_single(3, 11, 17, 1);
+    expect_records(1, 4, 0, rob_bank(11), rob_row(11), -1, time_low, found);
+    corrected += found;
+    ecc_walk_sweep(corrected);
+    check_ecc_counters(corrected, 0, 0);
+
+    // one-bit context errors
+    for (int codeword = 0; codeword < 2; codeword++) begin
+      q = 40 + codeword;
+      setup_qp(q, 1, 24'h00_4000);
+      prepare_context(q, 100 + 60 * codeword);
+      time_low = longint'(ts_time[31:0]);
+      cfg_write(REG_INJECT, make_inject(context_memory(q), 1, 9 + 20 * codeword, codeword));
+      evict_context(q);
+      cfg_write(REG_COALESCE, {32'd200, 32'd16});
+      for (int i = 0; i < 4; i++)
+        void'(issue(OP_WRITE, q));
+      void'(issue(OP_FLUSH, q));
+      wait_idle();
+      expect_records(1, 4, 0, context_memory(q), context_row(q), codeword, time_low, found);
+      corrected += found;
+    end
+
+    // one-bit buffer error
+    setup_qp(4, 1, 24'h00_0400);
+    time_low = longint'(ts_time[31:0]);
+    cfg_write(REG_INJECT, make_inject(MEM_ATOMIC, 1, 33, 0));
+    void'(issue(OP_WRITE, 4));
+    void'(issue(OP_ATOMIC, 4));
+    wait_idle();
+    expect_records(1, 4, 0, MEM_ATOMIC, -1, -1, time_low, found);
+    corrected += found;
+    check_ecc_counters(corrected, 0, 0);
+
+    // two-bit context error
+    q = 50;
+    setup_qp(q, 1, 24'hFFFFFE);
+    setup_qp(51, 1, 24'h00_5100);
+    setup_qp(52, 1, 24'h00_5200);
+    prepare_context(q, 220);
+    cfg_write(REG_COALESCE, {32'd200, 32'd16});
+    time_low = longint'(ts_time[31:0]);
+    cfg_write(REG_INJECT, make_inject(context_memory(q), 2, 30, 0));
+    model.qp_nak_expected[q] = NAK_CONTEXT;
+    d.push_back(issue(OP_WRITE, q, 0, 1));
+    d.push_back(issue(OP_WRITE, q));
+    d.push_back(issue(OP_FLUSH, q));
+    d.push_back(issue(OP_ATOMIC, q));
+    d.push_back(issue(OP_WRITE, q));
+    void'(issue(OP_WRITE, 51));
+    fence_tag = issue(OP_ATOMIC, 52, 1);
+    void'(issue(OP_WRITE, 51));
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    evict_context(q);
+    cfg_write(REG_COALESCE, {32'd200, 32'd16});
+    release_cpl(d[0], 1);
+    wait_idle();
+    if (model.qp_nak_cycle[q] < 0)
+      tb_fail("no NAK for the uncorrectable QP context word");
+    if (dma_present_edge[d[2]] >= 0 || dma_present_edge[d[3]] >= 0)
+      tb_fail("disabled QP issued a DMA command");
+    if (dma_present_edge[fence_tag] < 0)
+      tb_fail("fence behind the disabled QP never issued its command");
+    void'(issue(OP_WRITE, q, 0, 0, -1, REJ_QP));
+    void'(issue(OP_WRITE, 51));
+    wait_idle();
+    expect_records(1, 4, 1, context_memory(q), context_row(q), 0, time_low, found);
+    uncorrectable += found;
+    setup_qp(q, 1, 24'h00_0000);
+    void'(issue(OP_WRITE, q));
+    void'(issue(OP_FLUSH, q));
+    wait_idle();
+
+    // two-bit buffer error
+    setup_qp(60, 1, 24'h00_6000);
+    time_low = longint'(ts_time[31:0]);
+    cfg_write(REG_INJECT, make_inject(MEM_ATOMIC, 2, 63, 0));
+    void'(issue(OP_WRITE, 60));
+    atom = issue(OP_ATOMIC, 60);
+    model.qp_nak_expected[60] = NAK_ATOMIC;
+    model.atomic_poisoned_tag = atom;
+    void'(issue(OP_WRITE, 60));
+    void'(issue(OP_WRITE, 51));
+    wait_idle();
+    model.atomic_poisoned_tag = -1;
+    if (model.qp_nak_cycle[60] < 0)
+      tb_fail("no NAK for the uncorrectable atomic-buffer word");
+    expect_records(1, 4, 1, MEM_ATOMIC, -1, -1, time_low, found);
+    uncorrectable += found;
+    check_ecc_counters(corrected, uncorrectable, 0);
+
+    // full record log
+    cfg_read(REG_ECC_CORRECTED, base);
+    events = 0;
+    value  = base;
+    while (value < base + RECORDS + 1 && events < 40) begin
+      rob_single(3, 8 * (events % 32) + 3, events % 57, 1);
+      cfg_read(REG_ECC_CORRECTED, value);
+      events++;
+    end
+    corrected = int'(value);
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record(i, record, stamp);
+      if (record[31:0] != record_info(0, 3))
+        tb_fail($sformatf("record %0d reads %016h with the log full", i, record));
+    end
+    check_ecc_counters(corrected, uncorrectable, int'(value - base) - RECORDS);
+    clear_record(4);
+    rob_single(3, 1003, 2, 1);
+    read_record(4, record, stamp);
+    if (record[31:0] != record_info(0, 3) || record[39:32] != rob_row(1003))
+      tb_fail($sformatf("record 4 reads %016h, expected the new event in the lowest free index", record));
+    cfg_read(REG_ECC_CORRECTED, value);
+    corrected = int'(value);
+    for (int i = 0; i < RECORDS; i++)
+      clear_record(i);
+    cfg_read(REG_ECC_LOST, base);
+
+    // poisoned ROB word at retire
+    setup_qp(70, 1, 24'h00_7000);
+    tag = 5 * 8 + 2;
+    time_low = longint'(ts_time[31:0]);
+    cfg_write(REG_INJECT, make_inject(rob_bank(tag), 2, 40, 0));
+    p = issue(OP_WRITE, 70, 0, 1, tag);
+    tick(20);
+    atom = issue(OP_ATOMIC, 70);
+    tick(20);
+    model.fatal_tag_expected = p;
+    release_cpl(p, 1);
+    mark = cycle;
+    while (!model.fatal && cycle < mark + 400)
+      tick();
+    if (!model.fatal)
+      tb_fail("no FATAL after the retire of a poisoned ROB word");
+    tick(40);
+    if (dma_present_edge[atom] >= 0)
+      tb_fail("DMA command after the fatal error");
+
+    // fatal state
+    cfg_read(REG_STATUS, value);
+    if (!value[1])
+      tb_fail("STATUS.fatal clear in the fatal state");
+    found = 0;
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record(i, record, stamp);
+      if (record[31:0] == record_info(1, rob_bank(tag)) && record[39:32] == rob_row(tag)) begin
+        found++;
+        if (longint'(stamp[31:0]) < time_low || stamp[31:0] > ts_time[31:0])
+          tb_fail($sformatf("uncorrectable ROB record timestamp %0d out of range", stamp[31:0]));
+      end else if (record != 0) begin
+        tb_fail($sformatf("record %0d reads %016h in the fatal state", i, record));
+      end
+    end
+    if (found == 0 || found > 4)
+      tb_fail($sformatf("%0d uncorrectable ROB records, expected 1 to 4", found));
+    uncorrectable += found;
+    check_ecc_counters(corrected, uncorrectable, int'(base));
+    void'(issue(OP_WRITE, 70, 0, 0, -1, REJ_FATAL));
+    void'(issue(OP_FLUSH, 3, 0, 0, 200, REJ_FATAL));
+    schedule_raw(make_cpl(0, 12'hFFF), cycle + 2);
+    schedule_raw(make_cpl(0, 12'd7), cycle + 3);
+    tick(40);
+    check_counters();
+    if (dma_valid !== 1'b0)
+      tb_fail("dma_valid high in the fatal state");
+
+    // reset leaves the fatal state
+    assert_rst();
+    tick(8);
+    rst_n = 1;
+    pool_reset();
+    drop_held();
+    cpl_schedule.delete();
+    wait_init_done();
+    check_counters();
+    check_ecc_counters(0, 0, 0);
+    read_record(0, record, stamp);
+    if (record != 0)
+      tb_fail("ECC record survived rst_n");
+    cfg_write(REG_CONTROL, 64'h1);
+    setup_qp(70, 1, 24'h00_0000);
+    void'(issue(OP_WRITE, 70));
+    void'(issue(OP_ATOMIC, 70));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // protocol
+  // ---------------------------------------------------------------------------
+
+  task automatic run_protocol();
+    int         t;
+    int         u;
+    int         f;
+    int         w;
+    int         k;
+    int         h;
+    longint     released;
+    bit [63:0]  value;
+    bit [15:0]  unlisted [12] = '{16'h0005, 16'h0006, 16'h0007, 16'h000F, 16'h0030, 16'h0031,
+                                  16'h0040, 16'h00FF, 16'h0100, 16'h1000, 16'h8000, 16'hFFFF};
+
+    // before ops_enable
+    bring_up(0);
+    traffic_defaults();
+    write_latency_min = 4;
+    write_latency_max = 10;
+    dma_latency_min   = 4;
+    dma_latency_max   = 10;
+    void'(issue(OP_WRITE, 0, 0, 0, 5, REJ_DISABLED, 0));
+    void'(issue(4'd3, 0, 0, 0, 4095, REJ_DISABLED, 0));
+    schedule_raw(make_cpl(0, 12'd5), cycle + 4);
+    schedule_raw(make_cpl(0, 12'hFFF), cycle + 5);
+    wait_idle();
+    cfg_write(REG_CONTROL, 64'h1);
+    cfg_read(REG_CONTROL, value);
+    if (value != 1)
+      tb_fail($sformatf("CONTROL reads %016h", value));
+
+    // refusal precedence
+    setup_qp(1, 1, 24'h00_1000);
+    setup_qp(2, 1, 24'h00_2000);
+    for (int op = 3; op < 16; op++)
+      if (op != 8 && op != 9)
+        void'(issue(op[3:0], 1, 0, 0, op == 7 ? 4000 : 100 + op, REJ_OPCODE, 0));
+    void'(issue(OP_WRITE, 1, 0, 0, 2048, REJ_TAG_RANGE, 0));
+    void'(issue(OP_FLUSH, 300, 0, 0, 4095, REJ_TAG_RANGE, 0));
+    void'(issue(OP_WRITE, 300, 0, 0, 12, REJ_QP, 0));
+    wait_idle();
+
+    // tag busy, then reused
+    t = issue(OP_WRITE, 1, 0, 1, 20);
+    tick(4);
+    void'(issue(OP_WRITE, 1, 0, 0, 20, REJ_TAG_BUSY, 0));
+    void'(issue(OP_WRITE, 300, 0, 0, 20, REJ_TAG_BUSY, 0));
+    tick(20);
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    req_xfer_edge[20] = -1;
+    issue_after_free(2, 20);
+    release_cpl(t, 1);
+    while (req_xfer_edge[20] < 0)
+      tick();
+    if (req_xfer_edge[20] != last_ack_edge[1] + 1)
+      tb_fail($sformatf("tag reused in the cycle after its ACK was taken at %0d, the ACK transferred at %0d",
+                        req_xfer_edge[20], last_ack_edge[1]));
+    wait_idle();
+
+    // completion errors
+    // The duplicate for u arrives while the held WRITE ahead of it keeps u from
+    // retiring, so its tag is certainly still busy.
+    h = issue(OP_WRITE, 1, 0, 1);
+    u = issue(OP_WRITE, 1, 0, 1);
+    w = issue(OP_WRITE, 1, 0, 1);
+    f = issue(OP_FLUSH, 1);
+    tick(6);
+    schedule_raw(make_cpl(1, f[11:0]), cycle + 1);
+    schedule_raw(make_cpl(0, 12'd2047), cycle + 2);
+    schedule_raw(make_cpl(0, 12'd2048), cycle + 3);
+    schedule_raw(make_cpl(0, 12'hFFF), cycle + 4);
+    release_cpl(u, 5);
+    schedule_raw(make_cpl(0, u[11:0]), cycle + 7);
+    tick(12);
+    release_cpl(h, 1);
+    release_cpl(w, 1);
+    while (dma_present_edge[f] < 0)
+      tick();
+    wait_tag_done(f);
+    schedule_raw(make_cpl(1, f[11:0]), cycle + 1);
+    schedule_raw(make_cpl(0, u[11:0]), cycle + 2);
+    wait_idle();
+
+    // completion racing its descriptor
+    k = issue(OP_WRITE, 1, 0, 1);
+    schedule_raw(make_cpl(0, k[11:0]), cycle + 1);
+    tick(3);
+    if (req_xfer_edge[k] != cpl_xfer_edge[k])
+      note("completion did not meet its descriptor's transfer edge");
+    release_cpl(k, 2);
+    wait_idle();
+
+    // coalescing limits
+    cfg_write(REG_COALESCE, {32'd2000, 32'd0});
+    for (int i = 0; i < 3; i++)
+      void'(issue(OP_WRITE, 1));
+    wait_idle();
+    cfg_read(REG_COALESCE, value);
+    if (value != {32'd2000, 32'd0})
+      tb_fail($sformatf("COALESCE reads %016h, written with limit 0", value));
+    cfg_write(REG_COALESCE, {32'd100000, 32'd4});
+    t = issue(OP_WRITE, 1, 0, 1);
+    for (int i = 0; i < 11; i++)
+      void'(issue(OP_WRITE, 1));
+    tick(90);
+    released = ack_descriptors;
+    release_cpl(t, 1);
+    tick(60);
+    if (model.busy_count != 0 || ack_descriptors - released != 3 || last_ack_count[1] != 4)
+      tb_fail($sformatf("12 WRITEs with limit 4 gave %0d ACKs, last of %0d PSNs, %0d left in flight",
+                        ack_descriptors - released, last_ack_count[1], model.busy_count));
+    cfg_write(REG_COALESCE, {32'd300, 32'd31});
+    for (int i = 0; i < 40; i++)
+      void'(issue(OP_WRITE, 1));
+    wait_idle();
+
+    // PSN out of sequence
+    setup_qp(3, 1, 24'h00_3000);
+    void'(issue(OP_WRITE, 3));
+    void'(issue(OP_WRITE, 3, 0, 0, -1, 0, 24'h00_3005));
+    void'(issue(OP_FLUSH, 3, 0, 0, -1, 0, 24'h00_3006));
+    wait_idle();
+    setup_qp(3, 1, 24'h00_0000);
+    void'(issue(OP_WRITE, 3));
+    void'(issue(OP_FLUSH, 3));
+    wait_idle();
+
+    // register accesses
+    foreach (unlisted[i]) begin
+      cfg_write(unlisted[i], random_next(), 2);
+      cfg_read(unlisted[i], value, 2);
+    end
+    cfg_write(REG_STATUS, 64'h0, 2);
+    cfg_write(REG_RETIRED, 64'h0, 2);
+    cfg_write(REG_ECC_LOST, 64'h0, 2);
+    cfg_write(REG_ECC_TIME + 6, 64'h0, 2);
+    cfg_write(REG_COALESCE, {32'd1234, 32'd7});
+    cfg_read(REG_COALESCE, value);
+    if (value != {32'd1234, 32'd7})
+      tb_fail($sformatf("COALESCE reads %016h after its write", value));
+    cfg_read(REG_STATUS, value);
+    cfg_write(REG_INJECT, make_inject(2, 0, 5, 1));
+    cfg_read(REG_INJECT, value);
+    if (value != make_inject(2, 0, 5, 1))
+      tb_fail($sformatf("INJECT reads %016h", value));
+    cfg_write(REG_INJECT, 64'h0);
+
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // backpressure
+  // ---------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    int qps [$];
+
+    bring_up();
+    for (int q = 0; q < 16; q++) begin
+      qps.push_back(q * 31 % QPS);
+      setup_qp(q * 31 % QPS, 1, random_next() & 24'hFFFFFF);
+    end
+    traffic_defaults();
+    write_latency_min    = 1;
+    write_latency_max    = 90;
+    dma_latency_min      = 1;
+    dma_latency_max      = 90;
+    stream_qps           = qps;
+    stream_fence_one_in  = 40;
+    stream_config_one_in = 50;
+    stream_write_pct     = 70;
+    stream_flush_pct     = 15;
+    dma_ready_permille   = 500;
+    ack_ready_permille   = 450;
+    stream_kind          = STREAM_MIXED;
+
+    tick(1500);
+    ack_ready_low = 1;
+    tick(250);
+    ack_ready_low = 0;
+    tick(600);
+    dma_ready_low = 1;
+    tick(250);
+    dma_ready_low = 0;
+    tick(600);
+    ack_ready_permille = 100;
+    tick(400);
+    stream_kind        = STREAM_OFF;
+    ack_ready_permille = 700;
+    wait_idle(10000);
+    dma_ready_permille = 1000;
+    ack_ready_permille = 1000;
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_clk
+  // ---------------------------------------------------------------------------
+
+  task automatic run_reset_clk();
+    int         qps [$];
+    bit [63:0]  value;
+
+    bring_up();
+    for (int q = 0; q < 8; q++) begin
+      qps.push_back(200 + q);
+      setup_qp(200 + q, 1, random_next() & 24'hFFFFFF);
+    end
+    traffic_defaults();
+    stream_qps          = qps;
+    stream_kind         = STREAM_MIXED;
+    stream_fence_one_in = 32;
+    tick(1500);
+
+    // rst_n alone in mid-traffic
+    assert_rst();
+    tick(4);
+    stream_kind = STREAM_OFF;
+    req_abort   = 1;
+    tick(4);
+    for (int t = 0; t < TAGS; t++)
+      if (held[t])
+        release_cpl(t, 1);
+    if (completions_owed() == 0)
+      tb_fail("no completion owed across the reset");
+    first_req_ready_edge  = -1;
+    first_cpl_ready_edge  = -1;
+    first_cpl_after_reset = -1;
+    rst_n = 1;
+    tick();
+
+    // access right after initialization
+    void'(push_request(make_cfg(OP_CFG_READ, REG_STATUS, '0), 1, 0, 0, 0));
+    while (first_req_ready_edge < 0 || first_cpl_ready_edge < 0)
+      tick();
+    tick(2);
+    if (last_config_xfer != first_req_ready_edge)
+      tb_fail($sformatf("read offered through the initialization transferred at %0d, req_ready rose at %0d",
+                        last_config_xfer, first_req_ready_edge));
+    if (first_cpl_after_reset != first_cpl_ready_edge)
+      tb_fail($sformatf("owed completion transferred at %0d, cpl_ready rose at %0d",
+                        first_cpl_after_reset, first_cpl_ready_edge));
+    note($sformatf("readies rose %0d cycles after rst_n was first sampled high",
+                   first_req_ready_edge - reset_high_edge));
+
+    // owed completions discarded
+    while (completions_owed() != 0)
+      tick();
+    wait_idle();
+    if (model.cpl_discarded == 0)
+      tb_fail("no completion discarded after the reset");
+    note($sformatf("%0d completions owed across the reset were discarded", model.cpl_discarded));
+    check_counters();
+    check_ecc_counters(0, 0, 0);
+    cfg_read(REG_CONTROL, value);
+
+    // old tags reused
+    cfg_write(REG_CONTROL, 64'h1);
+    pool_reset();
+    foreach (qps[i])
+      setup_qp(qps[i], 1, random_next() & 24'hFFFFFF);
+    stream_kind = STREAM_MIXED;
+    tick(1000);
+    stream_kind = STREAM_OFF;
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_ts
+  // ---------------------------------------------------------------------------
+
+  // Injects a one-bit error into the bank of the next free tag, retires a
+  // WRITE there behind a FLUSH, and returns the earliest timestamp among the
+  // records left.
+  task automatic stamped_event(int bit_index, output bit [31:0] stamp_out, output int records);
+    bit [63:0]  record;
+    bit [63:0]  stamp;
+    int         tag;
+    int         bank;
+    int         kind;
+
+    // The stream pauses, so that no other operation takes the injection.
+    kind        = stream_kind;
+    stream_kind = STREAM_OFF;
+    while (req_valid || req_queue.size() != 0)
+      tick();
+    tag  = pool_sequential();
+    bank = rob_bank(tag);
+    cfg_write(REG_INJECT, make_inject(bank, 1, bit_index, 0));
+    void'(issue(OP_WRITE, 43, 0, 0, tag));
+    wait_tag_done(issue(OP_FLUSH, 43));
+    stream_kind = kind;
+    tick(10);
+
+    records   = 0;
+    stamp_out = '1;
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record(i, record, stamp);
+      if (record == 0)
+        continue;
+      if (record[31:0] != record_info(0, bank))
+        tb_fail($sformatf("record %0d reads %016h, expected a corrected error in bank %0d", i, record, bank));
+      if (stamp[31:0] < stamp_out)
+        stamp_out = stamp[31:0];
+      records++;
+      clear_record(i);
+    end
+    if (records == 0)
+      tb_fail("injected one-bit error left no record");
+  endtask
+
+  task automatic run_reset_ts();
+    int         qps [$];
+    int         p;
+    int         records;
+    int         corrected;
+    longint     ts_low_edge;
+    longint     ts_high_edge;
+    longint     release_time;
+    longint     time_low;
+    bit [63:0]  value;
+    bit [31:0]  stamps [3];
+
+    bring_up();
+    for (int q = 0; q < 8; q++) begin
+      qps.push_back(300 + q);
+      setup_qp(300 + q, 1, random_next() & 24'hFFFFFF);
+    end
+    for (int q = 40; q < 44; q++)
+      setup_qp(q, 1, 24'h00_4000 + 24'h100 * q);
+    cfg_write(REG_COALESCE, {32'd1000000, 32'd16});
+    tick(100);
+    model.time_known = 1;
+    model.time_valid = 1;
+    model.time_stale = 0;
+    cfg_read(REG_STATUS, value);
+    model.time_known = 0;
+
+    traffic_defaults();
+    write_latency_min   = 4;
+    write_latency_max   = 30;
+    stream_qps          = qps;
+    stream_write_pct    = 90;
+    stream_flush_pct    = 5;
+    stream_kind         = STREAM_MIXED;
+    corrected           = 0;
+
+    // error with a valid time
+    time_low = longint'(ts_time[31:0]);
+    stamped_event(3, stamps[0], records);
+    corrected += records;
+    if (longint'(stamps[0]) < time_low || stamps[0] > ts_time[31:0])
+      tb_fail($sformatf("timestamp %0d outside %0d to %0d", stamps[0], time_low, ts_time[31:0]));
+
+    // pending ACK on QP 40
+    p = issue(OP_WRITE, 40);
+    while (cpl_xfer_edge[p] < 0 || cycle < cpl_xfer_edge[p] + 30)
+      tick();
+    if (!model.op_busy[p])
+      tb_fail("ACK sent before any coalescing rule applied");
+
+    // ts_rst_n alone in mid-traffic
+    ts_low_edge   = cycle;
+    fork
+      pulse_ts_rst(360);
+    join_none
+    while (model.op_busy[p] && cycle < ts_low_edge + STALE_CYCLES + 300)
+      tick();
+    if (model.op_busy[p])
+      tb_fail("pending ACK not sent while the time base was stale");
+    else if (last_ack_edge[40] < ts_low_edge + STALE_CYCLES - 80)
+      tb_fail($sformatf("pending ACK sent %0d cycles after ts_rst_n, before the time turned stale",
+                        last_ack_edge[40] - ts_low_edge));
+    else
+      note($sformatf("pending ACK sent %0d cycles after ts_rst_n", last_ack_edge[40] - ts_low_edge));
+
+    cfg_read(REG_STATUS, value);
+    if (!value[3])
+      tb_fail("STATUS.time_stale clear while the time base is held in reset");
+
+    // no coalescing while stale
+    for (int i = 0; i < 4; i++) begin
+      p = issue(OP_WRITE, 41);
+      while (cpl_xfer_edge[p] < 0 || (model.op_busy[p] && cycle < cpl_xfer_edge[p] + 500))
+        tick();
+      if (model.op_busy[p])
+        tb_fail("WRITE done while stale was not acknowledged within 500 cycles");
+      else if (last_ack_count[41] != 1)
+        tb_fail($sformatf("ACK while stale covers %0d PSNs", last_ack_count[41]));
+    end
+
+    // error while stale
+    stamped_event(4, stamps[1], records);
+    corrected += records;
+    // ts_rst_n is registered at its pin, so one more snapshot, one tsclk
+    // cycle (at most 7 ns) newer, may get through.
+    if (stamps[1] == 0 || stamps[1] < stamps[0] || stamps[1] > ts_reset_time[31:0] + 7)
+      tb_fail($sformatf("timestamp while stale %0d, before the reset %0d, time at the reset %0d",
+                        stamps[1], stamps[0], ts_reset_time[31:0]));
+    if (ts_rst_n == 1)
+      tb_fail("time base reset ended before the stale checks finished");
+
+    // time base recovers
+    while (ts_rst_n == 0)
+      tick();
+    ts_high_edge = cycle;
+    release_time = longint'(ts_time);
+    do
+      cfg_read(REG_STATUS, value);
+    while (!(value[2] && !value[3]) && cycle < ts_high_edge + 150);
+    if (!(value[2] && !value[3]))
+      tb_fail($sformatf("time base not valid %0d cycles after ts_rst_n released", cycle - ts_high_edge));
+    else
+      note($sformatf("time base valid again within %0d cycles", cycle - ts_high_edge));
+
+    stamped_event(5, stamps[2], records);
+    corrected += records;
+    if (stamps[2] < stamps[1] || longint'(stamps[2]) < release_time)
+      tb_fail($sformatf("timestamp after the time-base reset %0d, released at %0d", stamps[2], release_time));
+
+    // coalescing resumes
+    p = issue(OP_WRITE, 42);
+    void'(issue(OP_WRITE, 42));
+    tick(200);
+    if (!model.op_busy[p])
+      tb_fail("ACK sent at once after the time base recovered");
+    stream_kind = STREAM_OFF;
+    tick(100);
+    for (int q = 40; q < 44; q++)
+      qps.push_back(q);
+    flush_qps(qps);
+    wait_idle();
+    check_ecc_counters(corrected, 0, 0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // drain
+  // ---------------------------------------------------------------------------
+
+  task automatic run_drain();
+    int         q;
+    int         d [$];
+    int         w3;
+    int         fence_tag;
+    int         found;
+    longint     mark;
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 3;
+    write_latency_max = 20;
+    dma_latency_min   = 3;
+    dma_latency_max   = 20;
+    q = 70;
+    for (int r = 71; r < 75; r++)
+      setup_qp(r, 1, 24'h00_7000 + r);
+    setup_qp(q, 1, 24'hFFFFFB);
+    prepare_context(q, 100);
+    cfg_write(REG_COALESCE, {32'd300, 32'd4});
+    cfg_write(REG_INJECT, make_inject(context_memory(q), 2, 50, 1));
+    model.qp_nak_expected[q] = NAK_CONTEXT;
+
+    d.push_back(issue(OP_WRITE, q, 0, 1));
+    d.push_back(issue(OP_WRITE, q));
+    d.push_back(issue(OP_FLUSH, q));
+    w3 = issue(OP_WRITE, q, 0, 1);
+    d.push_back(w3);
+    d.push_back(issue(OP_ATOMIC, q, 1));
+    for (int i = 0; i < 6; i++)
+      d.push_back(issue(OP_WRITE, q));
+    void'(issue(OP_WRITE, 71));
+    fence_tag = issue(OP_FLUSH, 72, 1);
+    void'(issue(OP_WRITE, 73));
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    evict_context(q);
+    cfg_write(REG_COALESCE, {32'd300, 32'd4});
+    release_cpl(d[0], 1);
+
+    mark = cycle;
+    while (model.qp_nak_cycle[q] < 0 && cycle < mark + 400)
+      tick();
+    if (model.qp_nak_cycle[q] < 0)
+      tb_fail("no NAK for the uncorrectable QP context word");
+    tick(150);
+    if (!model.op_busy[w3])
+      tb_fail("WRITE drained before its own completion");
+    if (dma_present_edge[fence_tag] >= 0)
+      tb_fail("fence issued before the drained QP's WRITE completed");
+
+    // refusals while draining
+    setup_qp(q, 1, 24'h00_0000, 1);
+    void'(issue(OP_WRITE, q, 0, 0, -1, REJ_QP, 0));
+    release_cpl(w3, 1);
+    wait_idle();
+    foreach (d[i])
+      if (dma_present_edge[d[i]] >= 0)
+        tb_fail($sformatf("disabled QP issued a DMA command for tag %0d", d[i]));
+    if (dma_present_edge[fence_tag] < 0)
+      tb_fail("fence after the drained QP never issued its command");
+
+    expect_records(1, 4, 1, context_memory(q), context_row(q), 1, 0, found);
+    setup_qp(q, 1, 24'h00_0000);
+    for (int i = 0; i < 5; i++)
+      void'(issue(OP_WRITE, q));
+    void'(issue(OP_FLUSH, q));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+
+  initial begin : main
+    rst_n                = 0;
+    req_valid            = 0;
+    cpl_valid            = 0;
+    dma_ready            = 1;
+    ack_ready            = 1;
+    scan_en              = 0;
+    scan_in              = '0;
+    req_abort            = 0;
+    cycle                = 0;
+    tb_errors            = 0;
+    next_op_id           = 0;
+    next_config_id       = 0;
+    reset_low_edge       = -1;
+    reset_high_edge      = -1;
+    ready_rise_edge      = -1;
+    rst_sampled          = 1;
+    dma_pending          = 0;
+    ack_pending          = 0;
+    first_req_ready_edge = -1;
+    first_cpl_ready_edge = -1;
+    last_req_xfer        = -1;
+    last_cpl_xfer        = -1;
+    last_config_xfer     = -1;
+    ack_descriptors      = 0;
+    fatal_edge           = -1;
+    window_from          = -1;
+    window_to            = -1;
+    window_psns          = 0;
+    window_full_rate     = 0;
+    window_misses        = 0;
+    pool_reset();
+    traffic_defaults();
+    held_count            = 0;
+    last_any_xfer         = -1;
+    first_cpl_after_reset = -1;
+    for (int t = 0; t < TAGS; t++) begin
+      held[t]             = 0;
+      planned[t]          = 0;
+      hold_command[t]     = 0;
+      req_xfer_edge[t]    = -1;
+      cpl_xfer_edge[t]    = -1;
+      dma_present_edge[t] = -1;
+    end
+    for (int q = 0; q < QPS; q++) begin
+      send_psn[q]       = '0;
+      last_ack_edge[q]  = -1;
+      last_ack_count[q] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    transcript = $test$plusargs("transcript");
+    random_seed(seed);
+    if (transcript)
+      $display("TX 0 TSRST");
+
+    case (test_name)
+      "workload":     watchdog_cycles = 40000;
+      "random_even":  watchdog_cycles = 40000;
+      "backpressure": watchdog_cycles = 30000;
+      "ecc":          watchdog_cycles = 60000;
+      default:        watchdog_cycles = 25000;
+    endcase
+
+    case (test_name)
+      "workload":     run_sustained(0, 0);
+      "random_even":  run_sustained(1, 1);
+      "peak":         run_peak();
+      "dma_latency":  run_dma_latency();
+      "ordering":     run_ordering();
+      "qp_setup":     run_qp_setup();
+      "ecc":          run_ecc();
+      "protocol":     run_protocol();
+      "backpressure": run_backpressure();
+      "reset_clk":    run_reset_clk();
+      "reset_ts":     run_reset_ts();
+      "drain":        run_drain();
+      default:        tb_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle(8000);
+    finish_run();
+  end
+
+endmodule
