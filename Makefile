@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/bench.mk
 
 TOP       := rdma_retire
 BUILD     := build/flow
@@ -18,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include $(KIT)/kit.mk
 
 .PHONY: all kit synth layout place ci check-cells check-design check-floorplan check-power \
-        equivalence early picture figure bench coverage model clean FORCE
+        equivalence early picture figure test model-check bench coverage throughput model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -173,14 +174,26 @@ figure: $(BUILD)/layout.png
 # Bench, coverage and models
 # ---------------------------------------------------------------------------
 
-bench:
-	$(SIM_BENCH)
+# The test: the reference model on a good and on a bad transcript, then the
+# sign-off of the sources (lock, design.json and every bench run).
+test: model-check
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/test
+
+model-check:
+	python3 model/check_transcript.py tests/cases/transcript_ordered.txt
+	! python3 model/check_transcript.py tests/cases/transcript_swapped.txt
+
+bench: bench-sim-all
 
 coverage:
-	signoff run signoff/$(TOP).toml --only coverage
+	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/coverage
+
+throughput:
+	python3 model/throughput.py --seeds 1 2 3 4 5
 
 model:
 	$(MAKE) -C model
+	$(MAKE) -C model broken
 
 clean:
 	rm -rf $(BUILD)

@@ -47,7 +47,32 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rdma_retire_tb",
+    "files": [
+      "tb/retire_tb_pkg.sv",
+      "tb/retire_model.sv",
+      "tb/rdma_retire_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random_even",
+      "+test=peak",
+      "+test=dma_latency",
+      "+test=ordering",
+      "+test=qp_setup",
+      "+test=ecc",
+      "+test=protocol",
+      "+test=backpressure",
+      "+test=reset_clk",
+      "+test=reset_ts",
+      "+test=drain"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/ref_model.py",
   "macros": [
