@@ -197,3 +197,4 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+include flow/backend.mk

@@ -537,9 +537,9 @@ recorded with the run.
 ==========================  ======  ===============================================
 Stage                       Margin  Left to come
 ==========================  ======  ===============================================
-Synthesis                   150 ps  placed wires and their buffers (up to 190 ps
-                                    on the paths of section 6.3), scan muxes, the
-                                    clock tree
+Synthesis                   none    maps for the full period; placed wires, their
+                                    buffers, scan muxes and the clock tree are
+                                    left to placement
 Floorplan and placement     80 ps   the clock tree: skew up to 50 ps, and OCV on
                                     an insertion delay of up to 300 ps (30 ps)
 Clock tree synthesis        50 ps   routing detours and coupling, the error of the

@@ -166,13 +166,13 @@ proc worst_offset {offsets} {
 
 # Each SRAM gets a leaf buffer of its own beside its clock pin, hung on a
 # tree net whose arrival, plus the wire to the pin and one leaf stage,
-# comes closest to the registers' mean less the SRAM lead.
+# comes closest to the registers' mean.
 set hung {}
 set sinks {}
 foreach macro $macros {
     set pin [$macro findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set aim($macro) [expr {$register_mean - $sram_clock_lead}]
+    set aim($macro) $register_mean
     set candidates($macro) [rank_nets $x $y [expr {$aim($macro) - $leaf_stage}] $hung]
     set net [lindex $candidates($macro) 0]
     dict incr hung [$net getName]

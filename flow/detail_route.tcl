@@ -29,7 +29,7 @@ save_stage 12_detail_route
 
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $build_dir/12_detail_route.spef
-foreach scene [lmap scene [sta::scenes] { $scene name }] {
+foreach scene [scene_names] {
     read_spef -corner $scene $build_dir/12_detail_route.spef
 }
 read_modes

@@ -17,7 +17,7 @@ proc read_extraction {stage} {
     global build_dir kit_rc_rules
     extract_parasitics -ext_model_file $kit_rc_rules
     write_spef $build_dir/$stage.spef
-    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    foreach scene [scene_names] {
         read_spef -corner $scene $build_dir/$stage.spef
     }
     read_modes
@@ -47,20 +47,20 @@ report_stage 14_eco_before
 # ---------------------------------------------------------------------------
 
 set setup_wns [lindex [scene_slack $main_scene max] 0]
-set hold_wns [tcl::mathfunc::min {*}[lmap scene [lmap scene [sta::scenes] { $scene name }] {
+set hold_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {
     lindex [scene_slack $scene min] 0
 }]]
 puts [format "eco: setup WNS %.1f ps against %.1f ps, hold WNS %.1f ps" \
     $setup_wns $setup_margin(detail_route) $hold_wns]
 
-if {$setup_wns < $setup_margin(detail_route) || $hold_wns < $route_hold_margin} {
+if {$setup_wns < $setup_margin(detail_route) || [dict size [hold_ends $hold_margin(cts)]] > 0} {
     set before [net_pins $block]
     remove_fillers
 
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin(detail_route)
-    mend_hold $route_hold_margin
+    mend_hold $hold_margin(cts)
     detailed_placement
     check_placement -verbose
 

@@ -28,7 +28,7 @@ report_stage 11_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin(route)
-mend_hold $route_hold_margin
+mend_hold $hold_margin(cts)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/11_congestion_repaired.rpt
 check_placement -verbose
@@ -37,12 +37,10 @@ check_placement -verbose
 # Antennas
 # ---------------------------------------------------------------------------
 
-# The technology LEF of the kit has no antenna rules, so the check is
-# expected to find nothing; it stays so that a kit with rules is repaired.
-if {[check_antennas -report_file $build_dir/reports/11_antennas.rpt] > 0} {
-    repair_antennas -jumper_only
-    check_antennas
-}
+# The kit's technology LEF has no antenna rules, so both find nothing here;
+# the repair uses bridges, since the kit has no diode cell.
+repair_antennas -jumper_only
+check_antennas -report_file $build_dir/reports/11_antennas.rpt
 
 # ---------------------------------------------------------------------------
 # Reports

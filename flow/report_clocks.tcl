@@ -14,7 +14,7 @@ set stage $env(FLOW_STAGE)
 set ::clock_tree_built 1
 load_route_stage $stage
 if {[file exists $build_dir/$stage.spef]} {
-    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    foreach scene [scene_names] {
         read_spef -corner $scene $build_dir/$stage.spef
     }
 } else {

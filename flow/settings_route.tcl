@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# settings_route.tcl    clock tree, routing and hand-off settings
+# settings_route.tcl    settings and shared steps after placement
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
@@ -47,13 +47,24 @@ proc read_modes {} {
 }
 
 proc define_scenes {} {
-    global modes corners kit_libs kit_macro_libs main_scene
+    global modes corners kit_libs kit_macro_libs
     foreach {mode sdc} $modes {
         foreach {corner kit_corner} $corners {
             define_scene ${mode}_$corner -mode $mode -liberty [concat $kit_libs($kit_corner) $kit_macro_libs]
         }
     }
     set_mode [lindex $modes 0]
+}
+
+proc scene_names {} {
+    global modes corners
+    set names {}
+    foreach {mode sdc} $modes {
+        foreach {corner kit_corner} $corners {
+            lappend names ${mode}_$corner
+        }
+    }
+    return $names
 }
 
 proc load_route_stage {stage} {
@@ -63,13 +74,6 @@ proc load_route_stage {stage} {
     read_modes
     define_scenes
 }
-
-# ---------------------------------------------------------------------------
-# Setup margin after detailed routing, ps
-# ---------------------------------------------------------------------------
-
-# The margins of the earlier stages stand in settings.tcl.
-set setup_margin(detail_route)  0
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -83,11 +87,6 @@ set clock_root_buffer   BUFx24_ASAP7_75t_L
 set clock_max_skew      40
 set clock_max_slew      60
 set macro_clock_buffer  BUFx12_ASAP7_75t_L
-
-# The SRAMs are clocked 10 ps ahead of the registers' mean. Every SRAM
-# input needs 55 ps of hold, and the lead saves about one delay cell on
-# each of them, for 10 ps of setup on the paths into the SRAMs.
-set sram_clock_lead     10
 set clock_gate_cell     ICGx5_ASAP7_75t_L
 # The kit's delay cells, shortest first, serve hold repair alone.
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -116,22 +115,31 @@ set detail_route_iterations  64
 set hold_mend_step      7
 set hold_mend_rounds    8
 
-# On routes hold is mended to 8 ps beyond its margin, because the sign-off
-# timer read the fast corner's SRAM-input hold paths up to 8 ps worse than
-# the router's timer did on the same parasitics.
-set route_hold_margin   [expr {$hold_margin(cts) + 8}]
+# SRAM inputs are mended to 8 ps beyond the margin, because the sign-off
+# timer read their hold at the fast corner up to 8 ps worse than the
+# router's timer did on the same parasitics.
+set sram_hold_extra     8
 
-# Hold ends under the margin, each with its worst slack over the scenes.
+# Hold ends under the margin, SRAM inputs under the margin and their
+# extra, each with what it lacks at its worst scene.
 proc hold_ends {margin} {
+    global sram_hold_extra
     set ends {}
-    foreach scene [lmap scene [sta::scenes] { $scene name }] {
-        foreach end [find_timing_paths -scenes $scene -path_delay min -slack_max $margin \
+    foreach scene [scene_names] {
+        foreach end [find_timing_paths -scenes $scene -path_delay min \
+                         -slack_max [expr {$margin + $sram_hold_extra}] \
                          -group_path_count 100000 -endpoint_path_count 1] {
             set pin [get_property $end endpoint]
             set name [get_full_name $pin]
-            set slack [get_property $end slack]
-            if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
-                dict set ends $name [list $pin $slack]
+            set aim $margin
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne "" && [get_property $cell is_memory]} {
+                set aim [expr {$margin + $sram_hold_extra}]
+            }
+            set lack [expr {$aim - [get_property $end slack]}]
+            if {$lack <= 0} continue
+            if {![dict exists $ends $name] || $lack > [lindex [dict get $ends $name] 1]} {
+                dict set ends $name [list $pin $lack]
             }
         }
     }
@@ -147,12 +155,11 @@ proc mend_hold {margin} {
         if {[dict size $ends] == 0} break
         set added 0
         dict for {name entry} $ends {
-            lassign $entry pin slack
+            lassign $entry pin lack
             if {[get_ports -quiet $name] ne ""} {
-                puts "mend_hold: output $name misses hold by [format %.1f [expr {$margin - $slack}]] ps"
+                puts [format "mend_hold: output %s lacks %.1f ps of hold" $name $lack]
                 continue
             }
-            set lack [expr {$margin - $slack}]
             set setup [get_property [lindex [find_timing_paths -scenes $main_scene -path_delay max -to $pin] 0] slack]
             if {$setup < 2 * $lack} {
                 puts [format "mend_hold: %s lacks %.1f ps of hold and has %.1f ps of setup" $name $lack $setup]
@@ -162,13 +169,12 @@ proc mend_hold {margin} {
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend
             incr added
         }
-        puts "mend_hold: round $round, [dict size $ends] ends under $margin ps, $added delay cells"
+        puts "mend_hold: round $round, [dict size $ends] ends short of hold, $added delay cells"
         incr total $added
         if {$added == 0} break
     }
     set_dont_use $hold_cells
-    set left [dict size [hold_ends $margin]]
-    puts "mend_hold: $total delay cells, $left ends left under $margin ps"
+    puts "mend_hold: $total delay cells, [dict size [hold_ends $margin]] ends left short of hold"
 }
 
 # ---------------------------------------------------------------------------
@@ -213,7 +219,7 @@ proc report_stage {stage} {
     file mkdir $build_dir/reports
     set channel [open $build_dir/reports/$stage.slack w]
     puts $channel [format "# %-10s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
-    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    foreach scene [scene_names] {
         lassign [scene_slack $scene max] setup_wns setup_tns
         lassign [scene_slack $scene min] hold_wns hold_tns
         puts $channel [format "%-12s %10.1f %12.1f %10.1f %12.1f" $scene $setup_wns $setup_tns $hold_wns $hold_tns]
