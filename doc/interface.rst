@@ -111,7 +111,7 @@ An operation is refused, in this order of precedence, when:
 3. the opcode is not one of those listed (syndrome 5),
 4. the tag is 256 x BANKS or more (syndrome 4),
 5. the tag is busy, that is, accepted and not yet retired or drained (syndrome 3),
-6. the QP is not enabled (syndrome 2).
+6. the QP was never set up or was disabled by QP_SETUP (syndrome 2).
 
 An accepted operation's tag is busy from the cycle after its descriptor transfers
 until the operation is retired or drained, which is before the ACK or DRAINED
@@ -121,7 +121,7 @@ refused with syndrome 3. A tag reused after the retire but before its ACK breaks
 the rule of the transport engine, and is not detected.
 
 The intake holds at most three outstanding fences. A fourth fenced operation
-waits at the intake's acceptance stage until the oldest fence retires. The
+waits at the intake's acceptance stage until the oldest epoch is empty. The
 intake queue behind it still takes up to four more descriptors, each of which is
 tag-checked and marked busy in the cycle after its transfer, and ``req_ready``
 then stays low. A WRITE taken in this way can therefore receive its completion
@@ -368,8 +368,10 @@ completion has arrived, is retired without effect and without a DMA command, its
 epoch count and buffer slot are released, and it is reported in a DRAINED
 descriptor. The operation whose error disabled the QP is drained too. A FLUSH or
 ATOMIC WRITE whose command was never issued drains without waiting for a
-completion. Descriptors for the QP that arrive after the disable are refused
-with REJECT syndrome 2. A QP_SETUP write re-enables the QP once it has drained.
+completion. Operations for the QP that arrive after the error are accepted and
+drained too, because the transport engine may already have started their host
+writes. A QP_SETUP write re-enables the QP once it has drained, and is refused
+with status 1 while any of its operations is in flight.
 
 In the fatal state, ``dma_valid`` stays low, retirement stops, operation
 descriptors are refused with REJECT syndrome 6, completions are discarded, and
@@ -400,7 +402,10 @@ sampled low. While ``rst_n`` is low, and during the QP context initialization of
 both ready outputs rise. CONTROL.ops_enable is 0, so operations are refused and
 completions discarded until a CFG_WRITE sets it. The transport engine sets it
 only once the DMA engine has returned every completion that it owed before the
-reset, so that no old completion can complete a new operation. All operations in
+reset, those of refused WRITEs included, so that no old completion can complete
+a new operation. It sends the first operation only after the response to that
+CFG_WRITE, because a WRITE sent directly behind it could have its completion
+discarded. All operations in
 flight, pending ACKs, ECC records and counters are lost. The tsclk domain is not
 disturbed, and the time base is valid again within a few ``tsclk`` cycles.
 

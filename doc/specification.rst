@@ -193,7 +193,9 @@ The engine retires up to one operation a cycle in three stages.
 * P1, word. The raw word of S arrives from the SRAM or from forwarding. Its raw
   link L selects the next slot. If L is busy and done, the read of L is sent in
   this cycle, which continues the walk at one retire a cycle. The context of the
-  word's QP is looked up in the context cache. The word is decoded.
+  word's QP is looked up in the context cache, and in the retire register of
+  P2 first, because P2 may be writing that QP's context back in the same
+  cycle. The word is decoded.
 * P2, retire. The corrected word is used. If its link differs from the raw link
   that P1 used, the read of L is cancelled and the walk restarts from the
   corrected link (replay). An uncorrectable word is fatal.
