@@ -56,6 +56,17 @@ module atomic_buffer
     pack[1] = {1'b0, address, operand[63:DATA_BITS]};
   endfunction
 
+  // one-hot slot select from two small decoders
+  function automatic logic [AWB_SLOTS-1:0] slot_select(logic valid, logic [7:0] slot);
+    logic [15:0] low;
+    logic [15:0] high;
+    low  = 16'(valid) << slot[3:0];
+    high = 16'(1) << slot[7:4];
+    for (int r = 0; r < AWB_SLOTS; r++) begin
+      slot_select[r] = high[r / 16] & low[r % 16];
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Write queue
   // ---------------------------------------------------------------------------
@@ -198,18 +209,17 @@ module atomic_buffer
   // ---------------------------------------------------------------------------
 
   logic [AWB_SLOTS-1:0] issued_q;
+  logic [AWB_SLOTS-1:0] allocated;
+  logic [AWB_SLOTS-1:0] issued;
+
+  assign allocated = slot_select(write_valid, write_slot);
+  assign issued    = slot_select(issued_set_valid, issued_set_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       issued_q <= '0;
     end else begin
-      for (int s = 0; s < AWB_SLOTS; s++) begin
-        if (write_valid & (write_slot == 8'(s))) begin
-          issued_q[s] <= 1'b0;
-        end else if (issued_set_valid & (issued_set_slot == 8'(s))) begin
-          issued_q[s] <= 1'b1;
-        end
-      end
+      issued_q <= issued | (issued_q & ~allocated);
     end
   end
 

@@ -122,6 +122,17 @@ module request_intake
     is_config = (opcode == OP_CFG_WRITE) | (opcode == OP_CFG_READ);
   endfunction
 
+  // one-hot row select from two small decoders
+  function automatic logic [QP_COUNT-1:0] qp_select(logic valid, logic [QP_WIDTH-1:0] qp);
+    logic [15:0] low;
+    logic [31:0] high;
+    low  = 16'(valid) << qp[3:0];
+    high = 32'(1) << qp[QP_WIDTH-1:4];
+    for (int r = 0; r < QP_COUNT; r++) begin
+      qp_select[r] = high[r / 16] & low[r % 16];
+    end
+  endfunction
+
   // A QP_SETUP write names its QP in the write data.
   function automatic logic [QP_WIDTH-1:0] qp_of(descriptor_t descriptor);
     if ((descriptor.opcode == OP_CFG_WRITE) & (descriptor.field == REG_QP_SETUP)) begin
@@ -248,23 +259,23 @@ module request_intake
 
   logic [QP_COUNT-1:0]                tail_valid;
   logic [QP_COUNT-1:0][TAG_WIDTH-1:0] tail_tag;
+  logic [QP_COUNT-1:0]                tail_write;
+  logic [QP_COUNT-1:0]                tail_clear;
   logic                               accept_go;
   entry_t                             a2_q;
   logic [QP_WIDTH-1:0]                a2_qp;
 
+  assign tail_write = qp_select(accept_go, a2_qp);
+  assign tail_clear = qp_select(tail_clear_valid, tail_clear_qp);
+
   for (genvar q = 0; q < QP_COUNT; q++) begin : g_tail
-    logic                 write;
-    logic                 clear;
     logic                 row_clock;
     logic                 valid_q;
     logic [TAG_WIDTH-1:0] tag_q;
 
-    assign write = accept_go & (a2_qp == QP_WIDTH'(q));
-    assign clear = tail_clear_valid & (tail_clear_qp == QP_WIDTH'(q));
-
     clock_gate u_gate_row (
       .clk       (clk),
-      .enable    (write | clear | ~rst_n_q),
+      .enable    (tail_write[q] | tail_clear[q] | ~rst_n_q),
       .scan_en   (scan_en),
       .gated_clk (row_clock)
     );
@@ -272,7 +283,7 @@ module request_intake
     // The engine clears a row only when no acceptance of its QP is linking
     // to the entry, so the two never meet on one row.
     always_ff @(posedge row_clock) begin
-      valid_q <= write & rst_n_q;
+      valid_q <= tail_write[q] & rst_n_q;
       tag_q   <= a2_q.descriptor.tag;
     end
 
@@ -394,20 +405,49 @@ module request_intake
   logic [7:0]           free_slot_q;
   logic                 free_slot_valid_q;
   logic [7:0]           free_slot_next;
+  logic                 free_slot_valid_next;
+  logic                 slot_taken;
+  logic [AWB_SLOTS-1:0] other_free;
+  logic [AWB_SLOTS-1:0] level_valid;
+  logic [7:0]           level_slot [AWB_SLOTS];
+
+  // The next free slot is searched among the free slots other than the one
+  // on offer, from registers alone, so that the acceptance decision only
+  // selects between the two at the end of the cycle.
+  always_comb begin
+    other_free              = slot_free_q;
+    other_free[free_slot_q] = 1'b0;
+    for (int s = 0; s < AWB_SLOTS; s++) begin
+      level_valid[s] = other_free[s];
+      level_slot[s]  = 8'(s);
+    end
+    for (int width = AWB_SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int n = 0; n < width; n++) begin
+        level_slot[n]  = level_valid[2 * n] ? level_slot[2 * n] : level_slot[2 * n + 1];
+        level_valid[n] = level_valid[2 * n] | level_valid[2 * n + 1];
+      end
+    end
+  end
+
+  assign slot_taken = accept_go & a2_command;
 
   always_comb begin
     slot_free_next = slot_free_q;
-    if (accept_go & a2_command) begin
+    if (slot_taken) begin
       slot_free_next[free_slot_q] = 1'b0;
     end
     if (slot_free_valid) begin
       slot_free_next[slot_free] = 1'b1;
     end
-    free_slot_next = '0;
-    for (int s = AWB_SLOTS - 1; s >= 0; s--) begin
-      if (slot_free_next[s]) begin
-        free_slot_next = 8'(s);
-      end
+
+    free_slot_next       = free_slot_q;
+    free_slot_valid_next = free_slot_valid_q;
+    if (slot_taken) begin
+      free_slot_next       = level_valid[0] ? level_slot[0] : slot_free;
+      free_slot_valid_next = level_valid[0] | slot_free_valid;
+    end else if (!free_slot_valid_q) begin
+      free_slot_next       = slot_free;
+      free_slot_valid_next = slot_free_valid;
     end
   end
 
@@ -419,7 +459,7 @@ module request_intake
     end else begin
       slot_free_q       <= slot_free_next;
       free_slot_q       <= free_slot_next;
-      free_slot_valid_q <= |slot_free_next;
+      free_slot_valid_q <= free_slot_valid_next;
     end
   end
 
@@ -428,20 +468,18 @@ module request_intake
   // ---------------------------------------------------------------------------
 
   logic [QP_COUNT-1:0] qp_enable_q;
+  logic [QP_COUNT-1:0] qp_set;
+  logic [QP_COUNT-1:0] qp_disable;
   logic                setup_commit;
+
+  assign qp_set     = qp_select(setup_commit, a2_qp);
+  assign qp_disable = qp_select(disable_valid[0], disable_qp[0]) | qp_select(disable_valid[1], disable_qp[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       qp_enable_q <= '0;
     end else begin
-      for (int q = 0; q < QP_COUNT; q++) begin
-        if (setup_commit & (a2_qp == QP_WIDTH'(q))) begin
-          qp_enable_q[q] <= a2_q.descriptor.data[16];
-        end else if ((disable_valid[0] & (disable_qp[0] == QP_WIDTH'(q)))
-                   | (disable_valid[1] & (disable_qp[1] == QP_WIDTH'(q)))) begin
-          qp_enable_q[q] <= 1'b0;
-        end
-      end
+      qp_enable_q <= (qp_set & {QP_COUNT{a2_q.descriptor.data[16]}}) | (qp_enable_q & ~qp_set & ~qp_disable);
     end
   end
 

@@ -116,15 +116,22 @@ module rob_status
       assign head_set = head_group[g] & head_index[i];
       assign picked   = pick_group[g] & pick_index[i];
 
+      // Only busy is reset. Done and head count only while busy is set, and
+      // the tag stage writes both when it sets busy.
       always_ff @(posedge clk) begin
         if (!rst_n_q) begin
           busy_bit_q <= 1'b0;
-          done_bit_q <= 1'b0;
-          head_bit_q <= 1'b0;
         end else begin
           busy_bit_q <= tag_set | (busy_bit_q & ~(accepted & accept_clear) & ~(cleared & clear_busy));
-          done_bit_q <= (tag_set & tag_set_done) | done_set
-                      | (done_bit_q & ~(accepted & accept_clear) & ~cleared);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (tag_set) begin
+          done_bit_q <= tag_set_done;
+          head_bit_q <= 1'b0;
+        end else begin
+          done_bit_q <= done_set | (done_bit_q & ~(accepted & accept_clear) & ~cleared);
           head_bit_q <= (accepted & accept_head) | head_set | (head_bit_q & ~picked);
         end
       end
