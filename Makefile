@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include $(KIT)/kit.mk
 
 .PHONY: all kit synth layout place ci check-cells check-design check-floorplan check-power \
-        equivalence early picture figure test model-check bench coverage throughput model clean FORCE
+        equivalence early picture figure test model-check bench coverage throughput model signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,6 +106,10 @@ place: $(BUILD)/9_place.odb
 # Checks
 # ---------------------------------------------------------------------------
 
+# A project check that fails lets the build go on only while signoff/pending
+# lists it under its own name, with the figure and the reason.
+listed = { grep -q '^$(1)[[:space:]]' signoff/pending && echo "$(1): failed, listed in signoff/pending"; }
+
 check-cells: $(BUILD)/9_place.odb
 	tclsh flow/check_cells.tcl $(NETLIST)
 	tclsh flow/check_cells.tcl $(BUILD)/9_place.def
@@ -123,7 +127,7 @@ check-floorplan: $(BUILD)/9_place.odb
 
 check-power: $(BUILD)/9_place.odb
 	@mkdir -p $(LOGS)
-	FLOW_STAGE=9_place $(call layout,flow/check_power.tcl,$(LOGS)/check_power.log)
+	( FLOW_STAGE=9_place $(call layout,flow/check_power.tcl,$(LOGS)/check_power.log) ) || $(call listed,check_power)
 	@grep '^check_power:' $(LOGS)/check_power.log
 
 EQUIVALENCE := $(BUILD)/equivalence
@@ -177,7 +181,7 @@ figure: $(BUILD)/layout.png
 # The test: the reference model on a good and on a bad transcript, then the
 # sign-off of the sources (lock, design.json and every bench run).
 test: model-check
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/test
+	signoff run signoff/$(TOP).toml --only lock,design,bench,goals --out build/signoff/test
 
 model-check:
 	python3 model/check_transcript.py tests/cases/transcript_ordered.txt
@@ -198,3 +202,12 @@ model:
 clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The full run from a clean checkout: the layout to GDS, the project's own
+# checks, the hand-off views and the sign-off command on every check.
+signoff: $(FINAL)/$(TOP).gds check-clocks check-margins rc-correlation handoff
+	signoff run signoff/$(TOP).toml

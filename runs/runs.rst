@@ -1,0 +1,21 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst    table of layout runs
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run of the flow that decided something is listed below, with the stage
+that it reached. Setup figures are for mode func at the SS corner, hold for FF.
+Area is the placed area of cells and macros. A record of each run stands beside
+this table.
+
+=====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
+Run    Commit      Stage       WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Area (um2)     Record
+=====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
+r01    before      placement   -900.4     -593.6     not run   not run   not    28,695         r01_trial_placement
+       414e599                                                           run
+r02    7b4a76a     placement   -150.7     -95.2      not run   not run   not    29,350         r02_placement
+                                                                         run
+=====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
