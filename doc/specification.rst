@@ -611,11 +611,15 @@ listed below, areas in um2 and lengths in um.
 Source           Flops    Cells    A cells  A core   H        W        Channel  Util.
 ===============  =======  =======  =======  =======  =======  =======  =======  =======
 Estimate         19,000   64,000   10,976   39,541   140.67   281.124  11.50    53.0%
-Trial synthesis  pending  pending  pending  pending  pending  pending  pending  pending
+Trial synthesis  25,529   104,459  17,920   52,643   162.27   324.432  17.68    53.0%
 ===============  =======  =======  =======  =======  =======  =======  =======  =======
 
 The estimate gives 521 rows of 5,206 sites and a die of 283.284 x 142.830 um.
-The trial synthesis row is filled from its run record.
+The trial synthesis is run r02 (commit ``7b4a76a``, 16,059 um2 of cells), which
+gives 601 rows of 6,008 sites. The flow's settings still hold a core of
+323.622 x 162.000 um, derived from an earlier synthesis 0.4% smaller, so run
+r02 placed at 56.0%. The outline is derived again from the netlist that is
+frozen.
 
 7.2 Macro row
 -------------
@@ -820,15 +824,23 @@ cycle, over the banks.
 =====  ======  ===========  =========  =========  ==========  ===========
 BANKS  Macros  Macro area   Row width  Occupancy  Cells       Sustained
 =====  ======  ===========  =========  =========  ==========  ===========
-6      10      8,426.88     233.20     53%        pending     pending
-8      12      9,831.36     277.64     40%        pending     pending
-10     14      11,235.84    322.08     32%        pending     pending
+6      10      8,426.88     233.20     53%        93,896      837
+8      12      9,831.36     277.64     40%        104,459     836
+10     14      11,235.84    322.08     32%        not run     836
 =====  ======  ===========  =========  =========  ==========  ===========
 
 Macro area is in um2, and row width is the narrowest macro row in um (step 6 of
-section 7.1). The cells come from the trial syntheses, and the sustained figure
-(operations retired per 1,000 cycles, at least 800) from the throughput model.
-Those columns are filled from the run records.
+section 7.1). The cells come from the trial syntheses (runs r02 and r03), and
+the sustained figure (operations retired per 1,000 cycles, at least 800) from
+the throughput model (section 9.1).
+
+The block is about twice the planned size at every bank count, and each bank
+adds about 5,300 cells. Most of the cells are the three status bits of each
+slot with their six update ports and four 2,048-way look-ups, and the 512-entry
+tail table with its two 512-way reads. The planned size is therefore corrected
+to about 94,000 cells at 6 banks and 104,000 at 8. The rule selects 6 banks,
+which comes nearest 50,000. The count stays at 8 until the link field is stored
+as bank and row (below), and the choice is listed as open.
 
 With the estimate of section 7.1 (64,000 cells at 8 banks), the rule chooses
 6 banks. At 6 or 10 banks, the bank and row of a link are a remainder and a

@@ -18,4 +18,6 @@ r01    before      placement   -900.4     -593.6     not run   not run   not    
        414e599                                                           run
 r02    7b4a76a     placement   -150.7     -95.2      not run   not run   not    29,350         r02_placement
                                                                          run
+r03    0093bcd     synthesis   --         --         not run   not run   not    22,841         r03_six_banks
+       (6 banks)                                                         run
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
