@@ -751,50 +751,52 @@ power figure to exceed the estimate.
 8.2 Straps
 ----------
 
-Power runs on M8 and M9 only. The straps are listed below.
+Power runs on M9 straps and an M8 ring. The kit draws M8 horizontal, along the
+cell rails, and a strap on M8 over the rows would cover the via stacks of the
+rails below it, so M8 is used only as the ring in the core margin. The grid is
+listed below.
 
-=====  ==========  ======  =======  ==========================================
-Layer  Direction   Width   Pitch    Connection
-=====  ==========  ======  =======  ==========================================
-M9     vertical    1.6 um  8.0 um   block pins, with via stacks to the rails
-                                    of every row and to the M4 pins of the macros
-M8     horizontal  1.6 um  8.0 um   vias to every M9 strap of its net
-=====  ==========  ======  =======  ==========================================
+=====  ==========  =======  ========  ==========================================
+Layer  Direction   Width    Pitch     Connection
+=====  ==========  =======  ========  ==========================================
+M9     vertical    0.24 um  1.152 um  block pins, with single-cut via stacks to
+                                      the M1 and M2 rails of every row and to the
+                                      M4 pins of the macros
+M8     ring        0.40 um  --        in the core margin, joined to every strap
+M1-M2  rails       0.018    0.27 um   the cells' rails
+=====  ==========  =======  ========  ==========================================
 
-The pitch is that of each net, with VDD and VSS straps alternating 4.0 um apart,
-which leaves 2.4 um between straps. The M9 straps carry the current to the rails
-and macros. The M8 straps tie them together, so that current spreads around a
-hot spot, and are left out of the drop budget. A pitch of 8.0 um puts at least
-two straps of each net across every macro, which is 16.72 um wide. The via
-stacks under each strap are two cuts wide, so that they take about 5% of the
-vertical tracks of M3, M5 and M7.
+The pitch is that of each net, with VDD and VSS straps alternating 0.576 um
+apart. It is a multiple of the M3, M5 and M7 track pitches, so each via stack
+takes exactly one track of each vertical layer: 6.3% of M3, 8.3% of M5 and
+11.1% of M7. The width stays under the 0.5 um at which the wider M8 and M9
+spacing rule starts, and covers 42% of M9.
 
 8.3 Drop budget
 ---------------
 
-The drop is estimated for the worst rail with the NIC top landing on each M9
-strap every 50 um, and with a hot spot that draws twice the average current of
-the cells (3.4 uA/um2 against 1.7 uA/um2). The terms are listed below.
+The drop is set by clusters of busy cells rather than by the average current.
+A cluster of XOR and full-adder cells can draw about 150 uA from 3 um of one
+rail, and each rail is fed only through single-cut stacks of about 77 ohm from
+M9 down to M2, with 28 ohm/um of rail between them. At a pitch P such a cluster
+shares about 3 um / P stacks and lies up to P/2 from one. At 1.152 um this gives
+about 4.4 mV in the stacks and 1.2 mV in the rail, against 12.6 mV, which is 2%
+of the SS supply. At the 5.4 um pitch of the first grid a single stack carried
+the whole cluster, and the placed block of run r02 read 3.86%.
 
-======================================  =======  ==================
-Term                                    Cells    ``fakeram_256x64``
-======================================  =======  ==================
-M1 and M2 rail between via stacks       0.4 mV   none
-Via stack from M9                       0.7 mV   0.9 mV
-Macro M4 pin between straps             none     0.2 mV
-M9 strap between landings 50 um apart   2.1 mV   4.0 mV
-Total                                   3.2 mV   5.1 mV
-Share of 0.70 V                         0.46%    0.73%
-======================================  =======  ==================
+The project's check (``make check-power``) measures the static drop of the
+placed block with the macros at their stated power. The figures are listed
+below.
 
-The worst point is over a 256x64 macro, at 5.1 mV. This is below 7 mV, and below
-2% of the SS supply (12.6 mV) too. A 256x128 macro draws 5 mW over twice the
-height and sees 4.3 mV. The rail term uses 27.9 ohm/um for M1 and M2 in
-parallel. The via stacks use the kit's cut resistances, 98 ohm for a single cut
-from M9 to M1 and 46 ohm from M9 to M4, halved for two cuts. The straps use
-0.4 ohm a square on M8 and M9. Fed over the whole length of its M9 pins, the
-grid sees about 1.1 mV. Straps of 0.8 um at 10.8 um would put a single strap
-of a net across some macros and see 21 mV over them, so they are not used.
+===============  ==================  ==================
+Straps           VDD                 VSS
+===============  ==================  ==================
+0.48 at 5.4 um   24.30 mV, 3.86%     15.80 mV, 2.51%
+0.24 at 1.152    5.36 mV, 0.85%      6.33 mV, 1.00%
+===============  ==================  ==================
+
+Both rows are on the placed netlist of run r02. A NIC top landing on each M9
+strap every 50 um adds about 1.4 mV over cells and 4.1 mV over a 256x64 macro.
 
 8.4 Share of the drop
 ---------------------

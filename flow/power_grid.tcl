@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# power_grid.tcl    rails, M8 and M9 straps, macro connections
+# power_grid.tcl    rails, M9 straps, M8 ring, macro connections
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -14,12 +14,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Core grid
 # ---------------------------------------------------------------------------
 
-# Straps stay on M8 and M9 so that M1 to M7 are free for signals. M9 straps
-# cross the rows and reach the M2 rails under them by via stacks of at most
-# two cuts a row, which keep the stacks off the signal tracks of M3 to M7.
-# M8 runs parallel to the rails, and any M8 strap over the rows would cut
-# the rails under it off from the M9 stacks, so M8 is used only as the ring
-# in the core margin that ties every M9 strap at both ends.
+# The kit runs M8 horizontal, along the rails, and pdngen lays straps only
+# in a layer's own direction. An M8 strap over the rows blocks the stacks of
+# every rail under it and crosses none to take their vias, so pdngen is left
+# with rails it cannot feed (PDN-0179). M8 is therefore only the ring in the
+# core margin, and the M9 straps feed the rails. -ongrid puts each stack on
+# one track of M3, M5 and M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 foreach layer $rail_layers {
     add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
@@ -32,7 +32,8 @@ add_pdn_stripe -grid core -layer M9 -width [dict get $strap(M9) width] \
     -spacing [dict get $strap(M9) spacing] -extend_to_core_ring
 add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M9] \
-    -max_columns $strap_stack_columns -min_width_layers {M3 M4 M5 M6 M7}
+    -max_columns $strap_stack_columns -min_width_layers {M3 M4 M5 M6 M7} \
+    -ongrid {M3 M5 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch(M8,M9)
 
 # ---------------------------------------------------------------------------
@@ -43,7 +44,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch(M8,M9)
 # M9 straps over a macro drop onto each bar they cross.
 define_pdn_grid -name sram -macro -cells $kit_macros -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M9} \
-    -max_columns $strap_stack_columns -min_width_layers {M5 M6 M7}
+    -max_columns $strap_stack_columns -min_width_layers {M5 M6 M7} \
+    -ongrid {M5 M7}
 
 pdngen
 

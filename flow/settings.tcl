@@ -113,27 +113,31 @@ set tap_distance        25
 # ---------------------------------------------------------------------------
 
 # The block is fed over its M9 straps, which are its supply pins, so the
-# static drop lies in the M1 and M2 rails between two via stacks of one net
-# and in the stacks themselves. With P the cell power density, a rail of
-# resistance r per um that serves a row of height h and is fed every L um:
-#   rail drop     P h L^2 r / (8 V)
-#   stack drop    P h L R_stack / V       (about 81 ohm, V2 to V8 at one cut)
-# At 2.5 W/mm2, 0.63 V, h = 0.27 um, r = 28 ohm/um (M1 and M2 together) and
-# L = 5.4 um (one strap of each net every 5.4 um) the rails drop 0.1 mV and
-# the stacks 0.9 mV. A fakeram_256x128 at 5 mW draws 7.9 mA over its 110
-# VDD bars; three M9 straps cross each, 330 stacks of 46 ohm (V4 to V8) in
-# parallel give 1.1 mV. The budget is 12.6 mV (2% of 0.63 V), so the mean
-# figures leave room for local peaks of logic and for the parent's share,
-# and the pitch is set by the channels instead, where each row piece
-# between two macros needs a strap of both nets. The straps are 0.48 um
-# wide, under the 0.5 um at which the wide-metal spacing of M8 and M9
-# begins. check_power.tcl holds the placed design to the budget with the
-# cells' own power and the macros' figures below.
+# static drop lies in the via stacks from M9 to the M2 rails and in the rails
+# between them. A stack is one cut from V2 to V8, about 77 ohm, and M1 and M2
+# together give a rail 28 ohm/um. The mean load is only 2 uA a stack; the
+# drop is set by clusters of busy XOR and full-adder cells (up to 30 uW each)
+# that put about 150 uA on 3 um of one rail, the worst at a row end in a
+# macro channel. With one strap of each net every pitch P, such a cluster I
+# shares about 3 um / P stacks and lies up to P / 2 from one:
+#   stack drop    I R_stack P / 3 um      (one stack at least)
+#   rail drop     I r P / 4
+# At P = 5.4 um one stack carries it all, 17 mV by this sum and up to 24 mV in
+# the check. The pitch is 1.152 um, which gives 4.4 + 1.2 mV, and is a multiple
+# of the M3, M5 and M7 track pitches, so that each stack takes exactly one
+# track of each (6.3%, 8.3% and 11.1% of them). Over seven strap offsets the
+# worse rail dropped 1.0 to 1.4% at this pitch, and 1.5 to 2.4% at 2.304 um.
+# Straps of 0.24 um cover 42% of M9, as 1.6 um straps at 8.0 um would, so a
+# parent landing on them every 50 um sees the same strap drop at 0.4 ohm a
+# square (1.4 mV over cells, 4.1 mV over a fakeram_256x64). They stay under
+# the 0.5 um at which the wide-metal spacing of M8 and M9 begins.
+# check_power.tcl holds the placed design to the budget with the cells' own
+# power and the macros' figures below.
 set power_net           VDD
 set ground_net          VSS
 set rail_layers         {M1 M2}
 set rail_width          0.018
-set strap(M9)           {width 0.480 pitch 5.40 offset 1.35 spacing 2.22}
+set strap(M9)           {width 0.240 pitch 1.152 offset 0.544 spacing 0.336}
 set ring                {width 0.400 spacing 0.300 core_offset 0.300}
 set strap_stack_columns 2
 set cut_pitch(M8,M9)    {0.114 0.114}
