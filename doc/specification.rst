@@ -302,6 +302,54 @@ Edge  Step
 
 This gives 8 against the limit of 9 (interface section 12).
 
+4.11 Implementation rules
+-------------------------
+
+The RTL settles the points below, which sections 4.2 to 4.10 leave open.
+
+1. The status changes that a P2 decision makes take effect one cycle later, in
+   a P3 stage: the clearing of busy and done, the head bit of the successor or
+   of the entry itself, the epoch release, the freeing of the buffer slot, the
+   events to the coalescer and the DMA command with its buffer data. The tail
+   compare and clear and the context update stay in P2.
+2. A context miss holds P1 for one cycle. A picked entry reads its context
+   macro in its first P1 cycle, whether or not the cache hits. A walked entry
+   never misses, because it has the QP of the entry before it. The context is
+   installed in the least recently used entry that P2 and P3 do not use, and a
+   changed victim is written back in the same cycle.
+3. QP set-up writes the cached entry, or allocates one and evicts the least
+   recent, rather than writing the macro. It takes a cycle in which P1 holds no
+   freshly picked entry.
+4. A corrected ROB word is not retired from the corrected data. The slot is
+   rewritten through its bank while the entry waits in the link-wait register,
+   and the entry is then read again. The error is logged once.
+5. An entry without a link at P2 waits in the link-wait register when a link
+   update of it is queued or being accepted, is made head again when the
+   update was read in the cycle before, and otherwise retires and clears the
+   tail.
+6. When the link-wait, command-wait or park register that an entry needs is
+   taken, the entry is made head again rather than stalling the engine. The
+   command-wait register holds a FLUSH or ATOMIC WRITE whose issue pass found
+   the command path busy.
+7. The intake's hold register lives exactly one cycle. Acceptance reserves
+   room in the bank queues for the held word, a link update and the next held
+   word.
+8. A completion that arrives between the tag stage and a refusal of its WRITE
+   with syndrome 2 is absorbed without a CPL_ERROR.
+9. STATUS reports the fences outstanding as the current epoch minus the oldest,
+   modulo 4. The oldest epoch pointer is registered, so a fence may wait one
+   cycle longer than the epoch counts require.
+10. NAK 1 carries PSN bits 21:0 from the operation and bits 23:22 from the
+    failed context word. An uncorrectable high codeword of a context also
+    gives NAK 1.
+11. A NAK 3 and the retire that caused it reach the coalescer in one cycle, and
+    the coalescer sends the NAK first. An 8-entry event queue sits in front of
+    the coalescer, and P0 issues only while it has room.
+12. The atomic buffer has a 2-entry write queue. Reads of the issue pass go
+    first and take pending data from the queue.
+13. The picker is round robin over 64 groups of 32 slots and takes the lowest
+    ready slot within a group. The walk has priority over it.
+
 5 Clocks, resets and test
 =========================
 
