@@ -60,7 +60,7 @@ module atomic_buffer
   function automatic logic [AWB_SLOTS-1:0] slot_select(logic valid, logic [7:0] slot);
     logic [15:0] low;
     logic [15:0] high;
-    low  = 16'(valid) << slot[3:0];
+    low  = valid ? 16'(1) << slot[3:0] : '0;
     high = 16'(1) << slot[7:4];
     for (int r = 0; r < AWB_SLOTS; r++) begin
       slot_select[r] = high[r / 16] & low[r % 16];

@@ -22,12 +22,13 @@ module ordering_engine
   input  logic                  ready_query,
 
   // ROB banks
-  output logic                  read_valid,
-  output logic [TAG_WIDTH-1:0]  read_tag,
-  input  logic                  forward_valid,
-  input  logic [CODE_BITS-1:0]  forward_codeword,
-  input  logic                  override_valid,
-  input  logic [TAG_WIDTH-1:0]  override_link,
+  output logic                  walk_read,
+  output logic [TAG_WIDTH-1:0]  walk_tag,
+  output logic                  pick_read,
+  input  logic [1:0]            forward_valid,
+  input  logic [1:0][CODE_BITS-1:0] forward_codeword,
+  input  logic [1:0]            override_valid,
+  input  logic [1:0][TAG_WIDTH-1:0] override_link,
   input  logic [CODE_BITS-1:0]  read_codeword,
   output logic [TAG_WIDTH-1:0]  query_tag,
   input  logic                  query_queued,
@@ -55,8 +56,6 @@ module ordering_engine
   output logic [1:0]            epoch_release,
   output logic                  slot_free_valid,
   output logic [7:0]            slot_free,
-  output logic [1:0]            disable_valid,
-  output logic [1:0][QP_WIDTH-1:0] disable_qp,
   input  logic                  setup_valid,
   input  logic [QP_WIDTH-1:0]   setup_qp,
   input  logic [PSN_WIDTH-1:0]  setup_psn,
@@ -163,10 +162,10 @@ module ordering_engine
   logic                 p1_valid_q;
   logic                 p1_walk_q;
   logic [TAG_WIDTH-1:0] p1_tag_q;
-  logic                 p1_forward_q;
-  logic [CODE_BITS-1:0] p1_forward_codeword_q;
-  logic                 p1_override_q;
-  logic [TAG_WIDTH-1:0] p1_override_link_q;
+  logic [1:0]                 p1_forward_q;
+  logic [1:0][CODE_BITS-1:0]  p1_forward_codeword_q;
+  logic [1:0]                 p1_override_q;
+  logic [1:0][TAG_WIDTH-1:0]  p1_override_link_q;
   logic                 p1_stalled_q;
   logic                 p1_read_sent_q;
   logic [CODE_BITS-1:0] p1_held_codeword_q;
@@ -221,6 +220,7 @@ module ordering_engine
   // before a successor that is not done.
   rob_word_t            p1_word;
   logic [CODE_BITS-1:0] p1_codeword;
+  logic                 p1_port;
   logic                 p1_has_link;
   logic                 p1_stop;
   logic                 p1_context_hit;
@@ -228,17 +228,19 @@ module ordering_engine
   logic                 walk_go;
   logic                 pick_go;
 
+  assign p1_port = p1_walk_q ? 1'(READ_WALK) : 1'(READ_PICK);
+
   always_comb begin
     if (p1_stalled_q) begin
       p1_codeword = p1_held_codeword_q;
-    end else if (p1_forward_q) begin
-      p1_codeword = p1_forward_codeword_q;
+    end else if (p1_forward_q[p1_port]) begin
+      p1_codeword = p1_forward_codeword_q[p1_port];
     end else begin
       p1_codeword = read_codeword;
     end
     p1_word = rob_word_t'(p1_codeword[DATA_BITS-1:0]);
-    if (p1_override_q) begin
-      p1_word.link = p1_override_link_q;
+    if (p1_override_q[p1_port]) begin
+      p1_word.link = p1_override_link_q[p1_port];
     end
   end
 
@@ -250,28 +252,36 @@ module ordering_engine
   assign issued_query_slot = p1_word.slot;
 
   assign walk_go   = p1_valid_q & p1_has_link & ready_query & ~p1_stop & p1_context_hit & p0_allow;
-  assign pick_go   = ~walk_go & pick_valid & p0_allow & ~p1_stall;
+  assign pick_read = pick_valid & p0_allow & ~p1_stall;
+  assign pick_go   = ~walk_go & pick_read;
   assign pick_take = pick_go;
 
-  assign read_valid = walk_go | pick_go;
-  assign read_tag   = walk_go ? p1_word.link : TAG_WIDTH'(pick_tag);
+  assign walk_read = walk_go;
+  assign walk_tag  = p1_word.link;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       p1_valid_q <= 1'b0;
     end else begin
-      p1_valid_q <= read_valid | p1_stall;
+      p1_valid_q <= walk_go | pick_go | p1_stall;
     end
   end
 
+  // Forwarding results of both read ports are registered and P1 selects
+  // them by p1_walk_q, which keeps the walk decision off these registers.
+  // The forwarded word is used only in the cycle after the read, while an
+  // override stays with a stalled entry.
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      p1_walk_q             <= walk_go;
-      p1_tag_q              <= read_tag;
-      p1_forward_q          <= forward_valid;
-      p1_forward_codeword_q <= forward_codeword;
-      p1_override_q         <= override_valid & ~forward_valid;
-      p1_override_link_q    <= override_link;
+    p1_forward_q          <= forward_valid;
+    p1_forward_codeword_q <= forward_codeword;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!p1_stall) begin
+      p1_walk_q          <= walk_go;
+      p1_tag_q           <= walk_go ? p1_word.link : TAG_WIDTH'(pick_tag);
+      p1_override_q      <= override_valid & ~forward_valid;
+      p1_override_link_q <= override_link;
     end
   end
 
@@ -839,11 +849,6 @@ module ordering_engine
     fill_event.qp       = p1_word.qp;
     fill_event.psn      = failed_psn;
   end
-
-  assign disable_valid[0] = p3_buffer_failed;
-  assign disable_qp[0]    = p3_word_q.qp;
-  assign disable_valid[1] = fill_failed;
-  assign disable_qp[1]    = p1_word.qp;
 
   // cache entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_cache

@@ -129,12 +129,13 @@ module rdma_retire
   logic                       hold_valid;
   logic [TAG_WIDTH-1:0]       hold_tag;
   logic [CODE_BITS-1:0]       hold_codeword;
-  logic                       read_valid;
-  logic [TAG_WIDTH-1:0]       read_tag;
-  logic                       forward_valid;
-  logic [CODE_BITS-1:0]       forward_codeword;
-  logic                       override_valid;
-  logic [TAG_WIDTH-1:0]       override_link;
+  logic                       walk_read;
+  logic [TAG_WIDTH-1:0]       walk_tag;
+  logic                       pick_read;
+  logic [1:0]                 forward_valid;
+  logic [1:0][CODE_BITS-1:0]  forward_codeword;
+  logic [1:0]                 override_valid;
+  logic [1:0][TAG_WIDTH-1:0]  override_link;
   logic [CODE_BITS-1:0]       read_codeword;
   logic [TAG_WIDTH-1:0]       query_tag;
   logic                       query_queued;
@@ -155,8 +156,6 @@ module rdma_retire
   logic [1:0]                 epoch_release;
   logic                       slot_free_valid;
   logic [7:0]                 slot_free;
-  logic [1:0]                 disable_valid;
-  logic [1:0][QP_WIDTH-1:0]   disable_qp;
   logic                       setup_valid;
   logic [QP_WIDTH-1:0]        setup_qp;
   logic [PSN_WIDTH-1:0]       setup_psn;
@@ -290,8 +289,6 @@ module rdma_retire
     .epoch_release        (epoch_release),
     .slot_free_valid      (slot_free_valid),
     .slot_free            (slot_free),
-    .disable_valid        (disable_valid),
-    .disable_qp           (disable_qp),
     .setup_valid          (setup_valid),
     .setup_qp             (setup_qp),
     .setup_psn            (setup_psn),
@@ -392,8 +389,10 @@ module rdma_retire
     .hold_valid          (hold_valid),
     .hold_tag            (hold_tag),
     .hold_codeword       (hold_codeword),
-    .read_valid          (read_valid),
-    .read_tag            (read_tag),
+    .walk_read           (walk_read),
+    .walk_tag            (walk_tag),
+    .pick_read           (pick_read),
+    .pick_tag            (TAG_WIDTH'(pick_tag)),
     .forward_valid       (forward_valid),
     .forward_codeword    (forward_codeword),
     .override_valid      (override_valid),
@@ -432,8 +431,9 @@ module rdma_retire
     .pick_take             (pick_take),
     .ready_query_tag       (ready_query_tag),
     .ready_query           (ready_query),
-    .read_valid            (read_valid),
-    .read_tag              (read_tag),
+    .walk_read             (walk_read),
+    .walk_tag              (walk_tag),
+    .pick_read             (pick_read),
     .forward_valid         (forward_valid),
     .forward_codeword      (forward_codeword),
     .override_valid        (override_valid),
@@ -461,8 +461,6 @@ module rdma_retire
     .epoch_release         (epoch_release),
     .slot_free_valid       (slot_free_valid),
     .slot_free             (slot_free),
-    .disable_valid         (disable_valid),
-    .disable_qp            (disable_qp),
     .setup_valid           (setup_valid),
     .setup_qp              (setup_qp),
     .setup_psn             (setup_psn),

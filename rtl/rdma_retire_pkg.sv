@@ -150,6 +150,10 @@ package rdma_retire_pkg;
 
   localparam logic [TAG_WIDTH-1:0] LINK_NONE = '1;
 
+  // ports of the retire read
+  localparam int READ_PICK = 0;
+  localparam int READ_WALK = 1;
+
   // ---------------------------------------------------------------------------
   // Time base
   // ---------------------------------------------------------------------------

@@ -55,8 +55,6 @@ module request_intake
   input  logic [1:0]                    epoch_release,
   input  logic                          slot_free_valid,
   input  logic [7:0]                    slot_free,
-  input  logic [1:0]                    disable_valid,
-  input  logic [1:0][QP_WIDTH-1:0]      disable_qp,
   output logic                          setup_valid,
   output logic [QP_WIDTH-1:0]           setup_qp,
   output logic [PSN_WIDTH-1:0]          setup_psn,
@@ -126,7 +124,7 @@ module request_intake
   function automatic logic [QP_COUNT-1:0] qp_select(logic valid, logic [QP_WIDTH-1:0] qp);
     logic [15:0] low;
     logic [31:0] high;
-    low  = 16'(valid) << qp[3:0];
+    low  = valid ? 16'(1) << qp[3:0] : '0;
     high = 32'(1) << qp[QP_WIDTH-1:4];
     for (int r = 0; r < QP_COUNT; r++) begin
       qp_select[r] = high[r / 16] & low[r % 16];
@@ -469,17 +467,17 @@ module request_intake
 
   logic [QP_COUNT-1:0] qp_enable_q;
   logic [QP_COUNT-1:0] qp_set;
-  logic [QP_COUNT-1:0] qp_disable;
   logic                setup_commit;
 
-  assign qp_set     = qp_select(setup_commit, a2_qp);
-  assign qp_disable = qp_select(disable_valid[0], disable_qp[0]) | qp_select(disable_valid[1], disable_qp[1]);
+  // Only QP_SETUP changes the enable here. A QP that an ECC error disabled
+  // stays enabled at acceptance, and its operations drain in the engine.
+  assign qp_set = qp_select(setup_commit, a2_qp);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       qp_enable_q <= '0;
     end else begin
-      qp_enable_q <= (qp_set & {QP_COUNT{a2_q.descriptor.data[16]}}) | (qp_enable_q & ~qp_set & ~qp_disable);
+      qp_enable_q <= (qp_set & {QP_COUNT{a2_q.descriptor.data[16]}}) | (qp_enable_q & ~qp_set);
     end
   end
 

@@ -25,13 +25,15 @@ module rob_banks
   input  logic [TAG_WIDTH-1:0]            hold_tag,
   input  logic [CODE_BITS-1:0]            hold_codeword,
 
-  // retire read
-  input  logic                            read_valid,
-  input  logic [TAG_WIDTH-1:0]            read_tag,
-  output logic                            forward_valid,
-  output logic [CODE_BITS-1:0]            forward_codeword,
-  output logic                            override_valid,
-  output logic [TAG_WIDTH-1:0]            override_link,
+  // retire read, of the walk or else of the picker
+  input  logic                            walk_read,
+  input  logic [TAG_WIDTH-1:0]            walk_tag,
+  input  logic                            pick_read,
+  input  logic [TAG_WIDTH-1:0]            pick_tag,
+  output logic [1:0]                      forward_valid,
+  output logic [1:0][CODE_BITS-1:0]       forward_codeword,
+  output logic [1:0]                      override_valid,
+  output logic [1:0][TAG_WIDTH-1:0]       override_link,
   output logic [CODE_BITS-1:0]            read_codeword,
 
   // link state of a slot
@@ -74,29 +76,36 @@ module rob_banks
   // Shared decode of requests
   // ---------------------------------------------------------------------------
 
-  logic [BANK_BITS-1:0] write_bank;
-  logic [BANK_BITS-1:0] link_bank;
-  logic [BANK_BITS-1:0] read_bank;
-  logic [BANK_BITS-1:0] query_bank;
-  logic [BANK_BITS-1:0] wait_bank;
-  logic [7:0]           write_row;
-  logic [7:0]           link_row;
-  logic [7:0]           read_row;
-  logic [7:0]           query_row;
-  logic [7:0]           wait_row;
-  logic [CODE_BITS-1:0] inject_flip;
+  logic [BANK_BITS-1:0]       write_bank;
+  logic [BANK_BITS-1:0]       link_bank;
+  logic [1:0][TAG_WIDTH-1:0]  read_tag;
+  logic [1:0][BANK_BITS-1:0]  read_bank;
+  logic [1:0][7:0]            read_row;
+  logic [BANK_BITS-1:0]       query_bank;
+  logic [BANK_BITS-1:0]       wait_bank;
+  logic [7:0]                 write_row;
+  logic [7:0]                 link_row;
+  logic [7:0]                 query_row;
+  logic [7:0]                 wait_row;
+  logic [CODE_BITS-1:0]       inject_flip;
+
+  assign read_tag[READ_PICK] = pick_tag;
+  assign read_tag[READ_WALK] = walk_tag;
 
   assign write_bank  = bank_of(write_tag);
   assign link_bank   = bank_of(link_tag);
-  assign read_bank   = bank_of(read_tag);
   assign query_bank  = bank_of(query_tag);
   assign wait_bank   = bank_of(wait_tag);
   assign write_row   = row_of(write_tag);
   assign link_row    = row_of(link_tag);
-  assign read_row    = row_of(read_tag);
   assign query_row   = row_of(query_tag);
   assign wait_row    = row_of(wait_tag);
   assign inject_flip = inject_mask(inject_mode, inject_bit);
+
+  for (genvar p = 0; p < 2; p++) begin : g_read_decode
+    assign read_bank[p] = bank_of(read_tag[p]);
+    assign read_row[p]  = row_of(read_tag[p]);
+  end
 
   // ---------------------------------------------------------------------------
   // Scrub request
@@ -151,16 +160,32 @@ module rob_banks
     logic                 push_link;
     logic [1:0]           write_index;
     logic [1:0]           link_index;
+    logic                 walk_hit;
+    logic                 pick_hit;
     logic                 retire_hit;
     logic                 rmw_idle;
-    logic                 write_back;
+    logic                 scrub_request;
     logic                 head_is_link;
+    logic                 head_write_request;
+    logic                 head_read_request;
+    logic                 other_enable;
+    logic                 other_write;
+    logic [7:0]           other_address;
+    logic                 walk_enable;
+    logic                 walk_write;
+    logic [7:0]           walk_address;
+    logic                 pick_enable;
+    logic                 pick_write;
+    logic [7:0]           pick_address;
+    logic                 write_back;
     logic                 head_write;
     logic                 head_read;
     logic                 pop;
+    logic [2:0]           count_pushed;
     logic                 chip_enable;
     logic                 write_enable;
     logic [7:0]           address;
+    logic                 inject_match;
     logic [CODE_BITS-1:0] write_word;
     logic                 flight_valid_q;
     logic                 flight_keep_q;
@@ -222,47 +247,73 @@ module rob_banks
     end
 
     // access priority: retire read, write-back, scrub, queue head
-    assign retire_hit   = read_valid & (read_bank == BANK_BITS'(b));
-    assign rmw_idle     = ~flight_valid_q & ~wb_valid_q;
-    assign write_back   = ~retire_hit & wb_valid_q;
-    assign scrub_go[b]  = ~retire_hit & rmw_idle & scrub_held_q
-                        & (bank_of(scrub_tag_q) == BANK_BITS'(b));
-    assign head_is_link = entry_link[b][head_q];
-    assign head_write   = ~retire_hit & ~wb_valid_q & ~scrub_go[b] & (count_q != '0) & ~head_is_link;
-    assign head_read    = ~retire_hit & rmw_idle & ~scrub_go[b] & (count_q != '0) & head_is_link;
-    assign pop          = head_write | head_read;
+    assign rmw_idle           = ~flight_valid_q & ~wb_valid_q;
+    assign scrub_request      = rmw_idle & scrub_held_q & (bank_of(scrub_tag_q) == BANK_BITS'(b));
+    assign head_is_link       = entry_link[b][head_q];
+    assign head_write_request = ~wb_valid_q & ~scrub_request & (count_q != '0) & ~head_is_link;
+    assign head_read_request  = rmw_idle & ~scrub_request & (count_q != '0) & head_is_link;
+
+    // access without a retire read
+    assign other_enable = wb_valid_q | scrub_request | head_write_request | head_read_request;
+    assign other_write  = wb_valid_q | head_write_request;
+
+    always_comb begin
+      if (wb_valid_q) begin
+        other_address = wb_row_q;
+      end else if (scrub_request) begin
+        other_address = row_of(scrub_tag_q);
+      end else begin
+        other_address = entry_row[b][head_q];
+      end
+    end
+
+    // The walk decision arrives late, so both outcomes are formed here and
+    // it selects between them last.
+    assign walk_hit     = read_bank[READ_WALK] == BANK_BITS'(b);
+    assign walk_enable  = walk_hit | other_enable;
+    assign walk_write   = ~walk_hit & other_write;
+    assign walk_address = walk_hit ? read_row[READ_WALK] : other_address;
+
+    assign pick_hit     = pick_read & (read_bank[READ_PICK] == BANK_BITS'(b));
+    assign pick_enable  = pick_hit | other_enable;
+    assign pick_write   = ~pick_hit & other_write;
+    assign pick_address = pick_hit ? read_row[READ_PICK] : other_address;
+
+    assign retire_hit   = walk_read ? walk_hit : pick_hit;
+    assign chip_enable  = walk_read ? walk_enable : pick_enable;
+    assign write_enable = walk_read ? walk_write : pick_write;
+    assign address      = walk_read ? walk_address : pick_address;
+
+    assign write_back  = ~retire_hit & wb_valid_q;
+    assign scrub_go[b] = ~retire_hit & scrub_request;
+    assign head_write  = ~retire_hit & head_write_request;
+    assign head_read   = ~retire_hit & head_read_request;
+    assign pop         = head_write | head_read;
+
+    // pop selects last, since it depends on the walk
+    assign count_pushed = count_q + 3'(push_write) + 3'(push_link);
 
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
         head_q  <= '0;
         count_q <= '0;
+      end else if (pop) begin
+        head_q  <= head_q + 2'd1;
+        count_q <= count_pushed - 3'd1;
       end else begin
-        head_q  <= head_q + 2'(pop);
-        count_q <= count_q + 3'(push_write) + 3'(push_link) - 3'(pop);
+        count_q <= count_pushed;
       end
     end
 
     assign queue_count[b] = count_q;
 
     // SRAM port
-    assign chip_enable  = retire_hit | write_back | scrub_go[b] | head_write | head_read;
-    assign write_enable = write_back | head_write;
-
-    always_comb begin
-      if (retire_hit) begin
-        address = read_row;
-      end else if (write_back) begin
-        address = wb_row_q;
-      end else if (scrub_go[b]) begin
-        address = row_of(scrub_tag_q);
-      end else begin
-        address = entry_row[b][head_q];
-      end
-    end
-
-    assign inject_here[b] = write_enable & (inject_memory == MEM_ROB_BASE + 4'(b));
-    assign write_word     = (write_back ? wb_codeword_q : entry_payload[b][head_q])
-                          ^ (inject_here[b] ? inject_flip : '0);
+    // Write data comes from the write candidate even in a retire read
+    // cycle, in which the macro ignores it, to keep it off the walk path.
+    assign inject_match   = inject_memory == MEM_ROB_BASE + 4'(b);
+    assign inject_here[b] = write_enable & inject_match;
+    assign write_word     = (wb_valid_q ? wb_codeword_q : entry_payload[b][head_q])
+                          ^ (inject_match ? inject_flip : '0);
 
     sram_256x64 u_sram (
       .clk          (clk),
@@ -282,10 +333,12 @@ module rob_banks
       end
     end
 
+    // The flight registers are free whenever either request is raised, so
+    // they load on the request and not on the grant, which waits on the walk.
     always_ff @(posedge clk) begin
-      if (head_read | scrub_go[b]) begin
-        flight_keep_q <= scrub_go[b];
-        flight_row_q  <= address;
+      if (head_read_request | scrub_request) begin
+        flight_keep_q <= scrub_request;
+        flight_row_q  <= other_address;
         flight_link_q <= entry_payload[b][head_q][TAG_WIDTH-1:0];
       end
     end
@@ -354,12 +407,12 @@ module rob_banks
   // Read data
   // ---------------------------------------------------------------------------
 
+  // Read data is used only in the cycle after the read, so the bank is
+  // taken every cycle.
   logic [BANK_BITS-1:0] read_bank_q;
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_bank_q <= read_bank;
-    end
+    read_bank_q <= walk_read ? read_bank[READ_WALK] : read_bank[READ_PICK];
   end
 
   assign read_codeword = sram_read[read_bank_q];
@@ -368,52 +421,56 @@ module rob_banks
   // Forwarding of pending words
   // ---------------------------------------------------------------------------
 
-  // The newest pending word wins. The hold register is newest, then an initial
-  // write in the queue, then the write-back register. A link update whose
-  // write-back is being formed passes only its link.
-  logic                 hold_match;
-  logic                 queue_match;
-  logic                 wb_match;
-  logic [CODE_BITS-1:0] queue_word;
-  logic [CODE_BITS-1:0] wb_word;
+  // Each read port has its own compare, so that the walk decision only
+  // selects between results. The newest pending word wins. The hold register
+  // is newest, then an initial write in the queue, then the write-back
+  // register. A link update whose write-back is being formed passes only its
+  // link.
+  for (genvar p = 0; p < 2; p++) begin : g_forward
+    logic                 hold_match;
+    logic                 queue_match;
+    logic                 wb_match;
+    logic [CODE_BITS-1:0] queue_word;
+    logic [CODE_BITS-1:0] wb_word;
 
-  always_comb begin
-    queue_match    = 1'b0;
-    queue_word     = '0;
-    wb_match       = 1'b0;
-    wb_word        = '0;
-    override_valid = 1'b0;
-    override_link  = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (read_bank == BANK_BITS'(b)) begin
-        for (int k = 0; k < DEPTH; k++) begin
-          if (entry_valid[b][k] & ~entry_link[b][k] & (entry_row[b][k] == read_row)) begin
-            queue_match = 1'b1;
-            queue_word  = entry_payload[b][k];
+    always_comb begin
+      queue_match       = 1'b0;
+      queue_word        = '0;
+      wb_match          = 1'b0;
+      wb_word           = '0;
+      override_valid[p] = 1'b0;
+      override_link[p]  = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (read_bank[p] == BANK_BITS'(b)) begin
+          for (int k = 0; k < DEPTH; k++) begin
+            if (entry_valid[b][k] & ~entry_link[b][k] & (entry_row[b][k] == read_row[p])) begin
+              queue_match = 1'b1;
+              queue_word  = entry_payload[b][k];
+            end
           end
-        end
-        if (wb_valid[b] & (wb_row[b] == read_row)) begin
-          wb_match = 1'b1;
-          wb_word  = wb_codeword[b];
-        end
-        if (flight_valid[b] & ~flight_keep[b] & (flight_row[b] == read_row)) begin
-          override_valid = 1'b1;
-          override_link  = flight_link[b];
+          if (wb_valid[b] & (wb_row[b] == read_row[p])) begin
+            wb_match = 1'b1;
+            wb_word  = wb_codeword[b];
+          end
+          if (flight_valid[b] & ~flight_keep[b] & (flight_row[b] == read_row[p])) begin
+            override_valid[p] = 1'b1;
+            override_link[p]  = flight_link[b];
+          end
         end
       end
     end
-  end
 
-  assign hold_match    = hold_valid & (hold_tag == read_tag);
-  assign forward_valid = hold_match | queue_match | wb_match;
+    assign hold_match       = hold_valid & (hold_tag == read_tag[p]);
+    assign forward_valid[p] = hold_match | queue_match | wb_match;
 
-  always_comb begin
-    if (hold_match) begin
-      forward_codeword = hold_codeword;
-    end else if (queue_match) begin
-      forward_codeword = queue_word;
-    end else begin
-      forward_codeword = wb_word;
+    always_comb begin
+      if (hold_match) begin
+        forward_codeword[p] = hold_codeword;
+      end else if (queue_match) begin
+        forward_codeword[p] = queue_word;
+      end else begin
+        forward_codeword[p] = wb_word;
+      end
     end
   end
 

@@ -51,9 +51,10 @@ module rob_status
   localparam int GROUP_BITS = SLOT_BITS - INDEX_BITS;
 
   // Every write port is a group one-hot times an index one-hot, so that each
-  // slot needs one AND per port.
+  // slot needs one AND per port. An idle port selects no group even while
+  // its tag is unknown, which a shifted valid bit would not in four states.
   function automatic logic [GROUPS-1:0] group_select(logic valid, logic [GROUP_BITS-1:0] group);
-    group_select = GROUPS'(valid) << group;
+    group_select = valid ? GROUPS'(1) << group : '0;
   endfunction
 
   function automatic logic [WIDTH-1:0] index_select(logic [INDEX_BITS-1:0] index);
@@ -64,6 +65,7 @@ module rob_status
   logic [SLOTS-1:0] done;
   logic [SLOTS-1:0] head;
   logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] ready_held;
 
   // ---------------------------------------------------------------------------
   // Write ports
@@ -74,13 +76,14 @@ module rob_status
   logic [GROUPS-1:0] done_group;
   logic [GROUPS-1:0] clear_group;
   logic [GROUPS-1:0] head_group;
-  logic [GROUPS-1:0] pick_group;
+  logic [GROUPS-1:0] restore_group;
   logic [WIDTH-1:0]  tag_index;
   logic [WIDTH-1:0]  accept_index;
   logic [WIDTH-1:0]  done_index;
   logic [WIDTH-1:0]  clear_index;
   logic [WIDTH-1:0]  head_index;
   logic [WIDTH-1:0]  pick_index;
+  logic [WIDTH-1:0]  restore_index;
   logic [GROUPS-1:0] chosen_q;
 
   assign tag_group    = group_select(tag_set_valid, tag_set_tag[SLOT_BITS-1:INDEX_BITS]);
@@ -88,12 +91,32 @@ module rob_status
   assign done_group   = group_select(done_set_valid, done_set_tag[SLOT_BITS-1:INDEX_BITS]);
   assign clear_group  = group_select(clear_valid, clear_tag[SLOT_BITS-1:INDEX_BITS]);
   assign head_group   = group_select(head_set_valid, head_set_tag[SLOT_BITS-1:INDEX_BITS]);
-  assign pick_group   = pick_take ? chosen_q : '0;
   assign tag_index    = index_select(tag_set_tag[INDEX_BITS-1:0]);
   assign accept_index = index_select(accept_tag[INDEX_BITS-1:0]);
   assign done_index   = index_select(done_set_tag[INDEX_BITS-1:0]);
   assign clear_index  = index_select(clear_tag[INDEX_BITS-1:0]);
   assign head_index   = index_select(head_set_tag[INDEX_BITS-1:0]);
+
+  // The offered slot loses its head bit whether or not the engine takes it,
+  // because the take depends on the walk and arrives late. A slot offered and
+  // not taken is restored from a register in the next cycle.
+  logic                 restore_q;
+  logic [SLOT_BITS-1:0] restore_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      restore_q <= 1'b0;
+    end else begin
+      restore_q <= pick_valid & ~pick_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restore_tag_q <= pick_tag;
+  end
+
+  assign restore_group = group_select(restore_q, restore_tag_q[SLOT_BITS-1:INDEX_BITS]);
+  assign restore_index = index_select(restore_tag_q[INDEX_BITS-1:0]);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     for (genvar i = 0; i < WIDTH; i++) begin : g_slot
@@ -104,17 +127,19 @@ module rob_status
       logic done_set;
       logic cleared;
       logic head_set;
-      logic picked;
+      logic offered;
+      logic head_live;
       logic busy_bit_q;
       logic done_bit_q;
       logic head_bit_q;
 
-      assign tag_set  = tag_group[g] & tag_index[i];
-      assign accepted = accept_group[g] & accept_index[i];
-      assign done_set = done_group[g] & done_index[i];
-      assign cleared  = clear_group[g] & clear_index[i];
-      assign head_set = head_group[g] & head_index[i];
-      assign picked   = pick_group[g] & pick_index[i];
+      assign tag_set   = tag_group[g] & tag_index[i];
+      assign accepted  = accept_group[g] & accept_index[i];
+      assign done_set  = done_group[g] & done_index[i];
+      assign cleared   = clear_group[g] & clear_index[i];
+      assign head_set  = head_group[g] & head_index[i];
+      assign offered   = chosen_q[g] & pick_index[i];
+      assign head_live = head_bit_q | (restore_group[g] & restore_index[i]);
 
       // Only busy is reset. Done and head count only while busy is set, and
       // the tag stage writes both when it sets busy.
@@ -132,14 +157,15 @@ module rob_status
           head_bit_q <= 1'b0;
         end else begin
           done_bit_q <= done_set | (done_bit_q & ~(accepted & accept_clear) & ~cleared);
-          head_bit_q <= (accepted & accept_head) | head_set | (head_bit_q & ~picked);
+          head_bit_q <= (accepted & accept_head) | head_set | (head_live & ~offered);
         end
       end
 
-      assign busy[S] = busy_bit_q;
-      assign done[S] = done_bit_q;
-      assign head[S] = head_bit_q;
-      assign ready[S] = busy[S] & done[S] & head[S];
+      assign busy[S]       = busy_bit_q;
+      assign done[S]       = done_bit_q;
+      assign head[S]       = head_live;
+      assign ready[S]      = busy[S] & done[S] & head[S];
+      assign ready_held[S] = busy_bit_q & done_bit_q & head_bit_q;
     end
   end
 
@@ -171,8 +197,10 @@ module rob_status
   logic [GROUP_BITS-1:0] chosen_index_q;
   logic [WIDTH-1:0]      group_bits;
 
+  // A restored slot is still busy and done, so stage one counts its group
+  // directly, which keeps the restore decode off the slot bits.
   for (genvar g = 0; g < GROUPS; g++) begin : g_summary
-    assign group_ready[g] = |ready[g*WIDTH +: WIDTH];
+    assign group_ready[g] = (|ready_held[g*WIDTH +: WIDTH]) | restore_group[g];
   end
 
   assign above_last = {GROUPS{1'b1}} << (chosen_index_q + 1'b1);
