@@ -20,4 +20,6 @@ r02    7b4a76a     placement   -150.7     -95.2      not run   not run   not    
                                                                          run
 r03    0093bcd     synthesis   --         --         not run   not run   not    22,841         r03_six_banks
        (6 banks)                                                         run
+r04    092a544     placement   -88.9      -13.0      not run   not run   not    29,705         r04_walk_timing
+                                                                         run
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
