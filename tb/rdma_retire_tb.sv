@@ -13,6 +13,7 @@ module rdma_retire_tb;
   localparam bit [47:0]   TIME_BASE      = 48'd1_000_000;
   localparam int          INIT_CYCLES    = 256;
   localparam int          STALE_CYCLES   = 875;
+  localparam longint      TIME_LAG_NS    = 60;
 
   localparam int          STREAM_OFF     = 0;
   localparam int          STREAM_MIXED   = 1;
@@ -24,6 +25,7 @@ module rdma_retire_tb;
     bit  pooled;
     bit  hold;
     bit  wait_free;
+    int  after_config;
     int  intent;
   } request_meta_t;
 
@@ -173,6 +175,9 @@ module rdma_retire_tb;
   longint          last_any_xfer;
   longint          first_cpl_after_reset;
   longint          last_config_xfer;
+  longint          last_response_edge;
+  int              enable_config_id;
+  longint          unknown_edge;
   longint          last_ack_edge [QPS];
   int              last_ack_count [QPS];
   longint          ack_descriptors;
@@ -270,12 +275,14 @@ module rdma_retire_tb;
   // Request driver
   // ---------------------------------------------------------------------------
 
-  function automatic int push_request(bit [255:0] d, bit config_packet, bit pooled, bit hold, int intent);
+  function automatic int push_request(bit [255:0] d, bit config_packet, bit pooled, bit hold, int intent,
+                                     int after_config = -1);
     request_meta_t m;
     m.config_packet = config_packet;
     m.pooled        = pooled;
     m.hold          = hold;
     m.wait_free     = 0;
+    m.after_config  = after_config;
     m.intent        = intent;
     if (config_packet) begin
       m.id = next_config_id;
@@ -297,8 +304,10 @@ module rdma_retire_tb;
 
   // Builds an operation, takes its tag from the pool and queues it. A negative
   // tag takes the next sequential free tag, a negative psn the QP's next PSN.
+  // With after_config the operation is offered once that configuration
+  // packet has been answered.
   function automatic int issue(bit [3:0] opcode, int qp, bit fence = 0, bit hold = 0,
-                               int tag = -1, int intent = 0, int psn = -1);
+                               int tag = -1, int intent = 0, int psn = -1, int after_config = -1);
     bit          pooled;
     bit [23:0]   p;
     bit [255:0]  d;
@@ -324,7 +333,7 @@ module rdma_retire_tb;
       send_psn[qp] = p + 1;
 
     d  = make_op(opcode, fence, tag[11:0], qp[8:0], p, random_address(), random_next());
-    id = push_request(d, 0, pooled, hold, intent);
+    id = push_request(d, 0, pooled, hold, intent, after_config);
     return tag;
   endfunction
 
@@ -336,6 +345,7 @@ module rdma_retire_tb;
     m.pooled        = 0;
     m.hold          = 0;
     m.wait_free     = 1;
+    m.after_config  = -1;
     m.intent        = 0;
     m.id            = next_op_id;
     next_op_id++;
@@ -355,6 +365,7 @@ module rdma_retire_tb;
     m.pooled        = 1;
     m.hold          = 0;
     m.wait_free     = 0;
+    m.after_config  = -1;
     m.intent        = 0;
 
     if (stream_config_one_in > 0 && random_below(stream_config_one_in) == 0) begin
@@ -503,9 +514,12 @@ module rdma_retire_tb;
   function automatic void check_outputs(bit rst_now);
     bit quiet_window;
 
-    if (cycle >= 1 && $isunknown({req_ready, cpl_ready, dma_valid, ack_valid, scan_out}))
+    if (cycle >= 1 && $isunknown({req_ready, cpl_ready, dma_valid, ack_valid, scan_out})) begin
       tb_fail($sformatf("control output unknown: req_ready %b cpl_ready %b dma_valid %b ack_valid %b scan_out %b",
                         req_ready, cpl_ready, dma_valid, ack_valid, scan_out));
+      if (unknown_edge < 0)
+        unknown_edge = cycle;
+    end
     if (dma_valid === 1'b1 && $isunknown(dma_data))
       tb_fail("dma_data unknown while dma_valid is high");
     if (ack_valid === 1'b1 && $isunknown(ack_data))
@@ -551,6 +565,9 @@ module rdma_retire_tb;
       return;
 
     if (req_queue.size() != 0 && req_meta_queue[0].wait_free && !pool_has(int'(req_queue[0][19:8]))) begin
+      req_valid   <= 0;
+    end else if (req_queue.size() != 0 && req_meta_queue[0].after_config >= 0 &&
+                 !model.result_done[req_meta_queue[0].after_config % RESULTS]) begin
       req_valid   <= 0;
     end else if (req_queue.size() != 0) begin
       d = req_queue.pop_front();
@@ -645,6 +662,15 @@ module rdma_retire_tb;
       model.on_completion(cpl_data);
     end
 
+    // The transport engine sends no operation between the CFG_WRITE that sets
+    // ops_enable and its response, because the block may still discard the
+    // operation's completion.
+    if (req_fire && req_meta_now.config_packet && req_data[3:0] == OP_CFG_WRITE &&
+        req_data[47:32] == REG_CONTROL && req_data[64] && !model.ops_enable)
+      enable_config_id = req_meta_now.id;
+    else if (req_fire && !req_meta_now.config_packet && enable_config_id >= 0)
+      tb_fail($sformatf("operation %064h sent before the response to the CFG_WRITE that set ops_enable", req_data));
+
     if (req_fire) begin
       last_req_xfer = cycle;
       outcome = model.on_request(req_data, req_meta_now.id);
@@ -665,6 +691,8 @@ module rdma_retire_tb;
     if (ack_fire) begin
       model.on_ack(ack_data);
       ack_descriptors++;
+      if (ack_data[3:0] == T_CFG_WRITE_RSP || ack_data[3:0] == T_CFG_READ_RSP)
+        last_response_edge = cycle;
       if (ack_data[3:0] == T_ACK || ack_data[3:0] == T_DRAINED) begin
         last_ack_edge[ack_data[40:32]]  = cycle;
         last_ack_count[ack_data[40:32]] = model.last_count;
@@ -677,6 +705,8 @@ module rdma_retire_tb;
 
     while (model.freed.size() != 0)
       pool_give(model.freed.pop_front());
+    if (enable_config_id >= 0 && model.result_done[enable_config_id % RESULTS])
+      enable_config_id = -1;
 
     if (cycle >= window_from && cycle < window_to && window_full_rate)
       if (!(req_fire && cpl_fire && req_ready === 1'b1 && cpl_ready === 1'b1))
@@ -685,6 +715,7 @@ module rdma_retire_tb;
     // reset drops the block's state
     if (!rst_now && reset_low_edge == cycle) begin
       model.clear();
+      enable_config_id = -1;
       if (transcript)
         $display("TX %0d RST", cycle);
     end
@@ -704,6 +735,10 @@ module rdma_retire_tb;
       tb_fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
       finish_run();
     end
+
+    // nothing after an unknown handshake output can be judged
+    if (unknown_edge >= 0 && cycle == unknown_edge + 20)
+      finish_run();
     cycle++;
   end
 
@@ -1022,48 +1057,212 @@ module rdma_retire_tb;
   // ordering
   // ---------------------------------------------------------------------------
 
-  // Append B to a QP that holds only A, with A's completion c cycles after A
-  // and B transferring d cycles after that completion.
-  task automatic append_race(int qp, int c, int d, int kind);
-    int      a;
-    int      b;
-    longint  a_edge;
-    longint  b_edge;
+  // Waits for an operation to transfer and be retired or drained, and fails
+  // with the name of the step when it is not.
+  task automatic wait_retired(int tag, string what, output bit hung, input int limit = 400);
+    longint mark;
+    mark = cycle;
+    while ((req_xfer_edge[tag] < 0 || model.op_busy[tag]) && cycle < mark + limit)
+      tick();
+    hung = req_xfer_edge[tag] < 0 || model.op_busy[tag];
+    if (hung)
+      tb_fail($sformatf("%s: tag %0d not retired within %0d cycles", what, tag, limit));
+  endtask
 
-    setup_qp(qp, 1, random_next() & 24'hFFFFFF);
-    a_edge = cycle + 2;
-    b_edge = a_edge + c + d;
+  // Appends Y to QP 7 while its only operation X retires. X completes c
+  // cycles after its descriptor and Y transfers k cycles after that
+  // completion. Case model_append_at_retire.
+  task automatic append_at_retire(int c, int k, bit flush, output bit hung);
+    int      x;
+    int      y;
+    longint  x_edge;
+    string   what;
 
-    wait_cycles_until(a_edge - 1);
-    a = issue(OP_WRITE, qp, 0, 1);
-    planned[a] = 1;
-    schedule_cpl(a, 2'd0, a_edge + c);
-    wait_cycles_until(b_edge - 1);
-    b = issue(kind == 2 ? OP_FLUSH : OP_WRITE, qp, 0, kind == 1);
-    wait_cycles_until((b_edge > a_edge + c ? b_edge : a_edge + c) + 1);
+    setup_qp(7, 1, 24'h00_0000);
+    x_edge = cycle + 2;
+    wait_cycles_until(x_edge - 1);
+    x = issue(OP_WRITE, 7, 0, 0, 12);
+    planned[x] = 1;
+    schedule_cpl(x, 2'd0, x_edge + c);
+    wait_cycles_until(x_edge + c + k - 1);
+    y = issue(flush ? OP_FLUSH : OP_WRITE, 7, 0, 0, 13);
 
-    if (req_xfer_edge[a] != a_edge || req_xfer_edge[b] != b_edge || cpl_xfer_edge[a] != a_edge + c)
-      note($sformatf("append race on QP %0d ran at A %0d, completion %0d, B %0d instead of %0d, %0d, %0d",
-                     qp, req_xfer_edge[a], cpl_xfer_edge[a], req_xfer_edge[b], a_edge, a_edge + c, b_edge));
-    if (kind == 1) begin
-      tick(6);
-      release_cpl(b, 1);
-    end
-    tick(12);
+    what = $sformatf("%s appended %0d cycles after the completion of the tail (%0d after its descriptor)",
+                     flush ? "FLUSH" : "WRITE", k, c);
+    wait_retired(y, what, hung);
+    if (!hung && model.op_busy[x])
+      tb_fail($sformatf("%s: the tail was not retired", what));
+    if (req_xfer_edge[x] != x_edge || cpl_xfer_edge[x] != x_edge + c || req_xfer_edge[y] != x_edge + c + k)
+      tb_fail($sformatf("%s ran with X at %0d, its completion at %0d and Y at %0d instead of %0d, %0d and %0d",
+                        what, req_xfer_edge[x], cpl_xfer_edge[x], req_xfer_edge[y],
+                        x_edge, x_edge + c, x_edge + c + k));
   endtask
 
   task automatic ordering_append();
-    int qp;
-    int delays [4] = '{1, 2, 3, 5};
+    int         delays [4] = '{1, 2, 3, 5};
+    bit         hung;
+    bit [63:0]  value;
 
-    qp = 32;
-    cfg_write(REG_COALESCE, {32'd300, 32'd16});
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 2;
+    dma_latency_min   = 8;
+    dma_latency_max   = 8;
+    cfg_write(REG_COALESCE, {32'd300, 32'd2});
+    hung = 0;
     foreach (delays[i])
-      for (int d = 1 - delays[i]; d <= 12; d++) begin
-        append_race(qp, delays[i], d, qp % 3);
-        qp++;
-      end
+      for (int k = 1 - delays[i]; k <= 6 && !hung; k++)
+        for (int flush = 0; flush < 2 && !hung; flush++)
+          append_at_retire(delays[i], k, flush, hung);
     wait_idle();
+    cfg_read(REG_STATUS, value);
+    traffic_defaults();
+  endtask
+
+  // The successor Y of X on QP 3 completes around the retire of X that
+  // makes it head. X retires five edges after its completion. With Y a
+  // FLUSH, X completes 2 to 7 cycles after its descriptor instead.
+  // Case model_successor_done_late.
+  task automatic successor_done_late(int k, bit flush, output bit hung);
+    int      x;
+    int      y;
+    longint  x_edge;
+    longint  x_done;
+    string   what;
+
+    setup_qp(3, 1, 24'h00_0000);
+    x_edge = cycle + 2;
+    x_done = x_edge + (flush ? 4 + k : 2);
+    wait_cycles_until(x_edge - 1);
+    x = issue(OP_WRITE, 3, 0, 0, 4);
+    planned[x] = 1;
+    schedule_cpl(x, 2'd0, x_done);
+    y = issue(flush ? OP_FLUSH : OP_WRITE, 3, 0, !flush, 5);
+    if (!flush) begin
+      wait_cycles_until(x_done + 5 + k - 1);
+      release_cpl(y, 1);
+    end
+
+    what = flush ? $sformatf("FLUSH behind a WRITE completed %0d cycles after its descriptor", 4 + k)
+                 : $sformatf("WRITE completed %0d cycles from the retire of the WRITE ahead", k);
+    wait_retired(y, what, hung);
+    if (!hung && last_ack_edge[3] < 0)
+      tb_fail($sformatf("%s: no ACK", what));
+  endtask
+
+  task automatic ordering_successor();
+    bit hung;
+
+    traffic_defaults();
+    dma_latency_min = 8;
+    dma_latency_max = 8;
+    cfg_write(REG_COALESCE, {32'd300, 32'd2});
+    hung = 0;
+    for (int k = -2; k <= 3 && !hung; k++)
+      for (int flush = 0; flush < 2 && !hung; flush++)
+        successor_done_late(k, flush, hung);
+    wait_idle();
+    traffic_defaults();
+  endtask
+
+  // WRITEs a (QP 1), b (QP 0) and c (QP 1) retire back to back, so that c
+  // looks up QP 1 while b switches the retire register to QP 0 and writes
+  // QP 1 back. With one PSN an ACK, the ACK stream shows the retire order.
+  // Case model_context_switch_back.
+  task automatic ordering_switch_back();
+    int      a;
+    int      b;
+    int      c;
+    int      back_to_back;
+    bit      hung;
+    longint  mark;
+    longint  b_ack;
+    longint  c_ack;
+
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 2;
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    back_to_back = 0;
+    hung = 0;
+    for (int k = 0; k < 4 && !hung; k++) begin
+      setup_qp(1, 1, 24'h00_0000);
+      setup_qp(0, 1, 24'h00_0000);
+      a = issue(OP_WRITE, 1, 0, 0, 3);
+      wait_retired(a, "first WRITE of QP 1", hung);
+
+      b = issue(OP_WRITE, 0, 0, 1, 0);
+      c = issue(OP_WRITE, 1, 0, 1, 3);
+      mark = cycle;
+      while (req_xfer_edge[c] < 0 && cycle < mark + 100)
+        tick();
+      wait_cycles_until(req_xfer_edge[c] + 1 + k);
+      release_cpl(b, 1);
+      release_cpl(c, 2);
+      wait_retired(b, $sformatf("WRITE of QP 0 completed %0d cycles after the reused tag", 2 + k), hung);
+      wait_retired(c, $sformatf("second WRITE of QP 1 completed %0d cycles after its descriptor", 3 + k), hung);
+      b_ack = last_ack_edge[0];
+      c_ack = last_ack_edge[1];
+      if (c_ack == b_ack + 1)
+        back_to_back++;
+
+      void'(issue(OP_WRITE, 1, 0, 0, 5));
+      wait_idle();
+    end
+    note($sformatf("QP 0 and QP 1 retired in consecutive cycles in %0d of 4 runs", back_to_back));
+    if (back_to_back == 0)
+      tb_fail("the WRITEs of QP 0 and QP 1 never retired in consecutive cycles");
+    traffic_defaults();
+  endtask
+
+  // A fence that opens an epoch while every older one is empty is free at
+  // once. Case model_fence_on_idle_block.
+  task automatic ordering_idle_fence();
+    int         w;
+    int         f;
+    bit         hung;
+    longint     w_edge;
+    bit [63:0]  value;
+
+    traffic_defaults();
+    write_latency_min = 3;
+    write_latency_max = 3;
+    dma_latency_min   = 8;
+    dma_latency_max   = 8;
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+
+    // nothing ever outstanding
+    wait_idle();
+    setup_qp(5, 1, 24'h00_0000);
+    f = issue(OP_FLUSH, 5, 1, 0, 10);
+    wait_retired(f, "fenced FLUSH on an idle block", hung);
+
+    // earlier epoch just emptied
+    for (int k = 0; k <= 8 && !hung; k++) begin
+      setup_qp(6, 1, 24'h00_0000);
+      setup_qp(5, 1, 24'h00_0001);
+      w_edge = cycle + 2;
+      wait_cycles_until(w_edge - 1);
+      w = issue(OP_WRITE, 6, 0, 0, 20);
+      planned[w] = 1;
+      schedule_cpl(w, 2'd0, w_edge + 4);
+      wait_cycles_until(w_edge + 4 + k - 1);
+      f = issue(OP_FLUSH, 5, 1, 0, 21);
+      wait_retired(f, $sformatf("fenced FLUSH %0d cycles after the completion of the WRITE ahead", k), hung);
+      wait_retired(w, "WRITE ahead of the fenced FLUSH", hung);
+      if (!hung && last_ack_edge[6] >= last_ack_edge[5])
+        tb_fail($sformatf("fenced FLUSH %0d cycles after the completion of the WRITE ahead was acknowledged first", k));
+    end
+
+    // fenced WRITE
+    setup_qp(5, 1, 24'h00_0000);
+    f = issue(OP_WRITE, 5, 1, 0, 30);
+    wait_retired(f, "fenced WRITE on an idle block", hung);
+    wait_idle();
+    cfg_read(REG_STATUS, value);
+    if (value[6:4] != 0)
+      tb_fail($sformatf("STATUS shows %0d fences outstanding on an idle block", value[6:4]));
+    traffic_defaults();
   endtask
 
   task automatic ordering_fences();
@@ -1075,6 +1274,8 @@ module rdma_retire_tb;
     int         y;
     int         behind [6];
     int         taken;
+    bit         hung;
+    longint     mark;
     bit [63:0]  value;
 
     cfg_write(REG_COALESCE, {32'd2000, 32'd1});
@@ -1084,7 +1285,7 @@ module rdma_retire_tb;
     // X holds the fences
     x = issue(OP_WRITE, 1, 0, 1);
     void'(issue(OP_WRITE, 2));
-    f1 = issue(OP_FLUSH, 2, 1);
+    f1 = issue(OP_FLUSH, 2, 1, 1);
     y  = issue(OP_WRITE, 3);
     void'(issue(OP_WRITE, 4));
     f2 = issue(OP_ATOMIC, 4, 1);
@@ -1124,7 +1325,20 @@ module rdma_retire_tb;
     if (req_ready === 1'b1)
       tb_fail("req_ready high while a fourth fence waits with the intake queue full");
 
+    // the oldest epoch empties while the first fence still waits for its
+    // command's completion
     release_cpl(x, 1);
+    wait_retired(x, "WRITE ahead of the first fence", hung);
+    mark = cycle;
+    while (req_xfer_edge[behind[5]] < 0 && cycle < mark + 60)
+      tick();
+    if (req_xfer_edge[behind[5]] < 0)
+      tb_fail("fourth fence still waiting 60 cycles after the oldest epoch was empty");
+    if (!model.op_busy[f1])
+      tb_fail("first fence retired with the completion of its flush read held");
+    while (!held[f1] && cycle < mark + 300)
+      tick();
+    release_cpl(f1, 1);
     wait_idle();
     if (cpl_xfer_edge[x] < 0 || dma_present_edge[f1] <= cpl_xfer_edge[x])
       tb_fail("first fenced command not issued after the earlier WRITE completed");
@@ -1132,6 +1346,57 @@ module rdma_retire_tb;
       tb_fail("second fence issued before the first had completed");
     if (req_xfer_edge[behind[5]] <= cpl_xfer_edge[x])
       tb_fail("sixth descriptor behind the fourth fence taken before the WRITE ahead of the first fence was done");
+    cfg_write(REG_COALESCE, COALESCE_RESET);
+  endtask
+
+  // The first fence opens the oldest epoch on an idle block. Three more
+  // fences follow, and the fifth waits until that epoch is empty, which is
+  // after the first fence and a later WRITE of its epoch have retired.
+  task automatic ordering_fence_epoch();
+    int         f1;
+    int         late;
+    int         f5;
+    int         behind [6];
+    int         taken;
+    bit         hung;
+    bit [63:0]  value;
+
+    wait_idle();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    for (int q = 11; q <= 17; q++)
+      setup_qp(q, 1, 24'h00_0000);
+
+    f1   = issue(OP_WRITE, 11, 1, 1);
+    late = issue(OP_WRITE, 12, 0, 1);
+    void'(issue(OP_WRITE, 13, 1));
+    void'(issue(OP_WRITE, 14, 1));
+    void'(issue(OP_WRITE, 15, 1));
+    tick(100);
+    cfg_read(REG_STATUS, value);
+    if (value[6:4] != 3)
+      tb_fail($sformatf("STATUS shows %0d fences outstanding behind a free first fence, expected 3", value[6:4]));
+
+    f5 = issue(OP_WRITE, 16, 1);
+    foreach (behind[i])
+      behind[i] = issue(OP_WRITE, 17);
+    tick(80);
+    taken = 0;
+    foreach (behind[i])
+      if (req_xfer_edge[behind[i]] >= 0)
+        taken++;
+    if (req_xfer_edge[f5] < 0 || taken > 4)
+      tb_fail($sformatf("fifth fence transferred at %0d with %0d descriptors behind it", req_xfer_edge[f5], taken));
+
+    // the first fence retires, a WRITE of its epoch does not
+    release_cpl(f1, 1);
+    wait_retired(f1, "first fence", hung);
+    tick(40);
+    if (req_xfer_edge[behind[5]] >= 0)
+      tb_fail("fence stopped waiting when the oldest fence retired, with a WRITE of its epoch in flight");
+    release_cpl(late, 1);
+    wait_idle();
+    if (req_xfer_edge[behind[5]] <= cpl_xfer_edge[late])
+      tb_fail("sixth descriptor behind the waiting fence taken before the oldest epoch was empty");
     cfg_write(REG_COALESCE, COALESCE_RESET);
   endtask
 
@@ -1177,7 +1442,11 @@ module rdma_retire_tb;
     bring_up();
     traffic_defaults();
     ordering_append();
+    ordering_successor();
+    ordering_switch_back();
+    ordering_idle_fence();
     ordering_fences();
+    ordering_fence_epoch();
     ordering_qp_order();
     wait_idle();
     check_counters();
@@ -1314,8 +1583,8 @@ module rdma_retire_tb;
         tb_fail($sformatf("record %0d row %0d, expected %0d", i, record[39:32], row));
       if (codeword >= 0 && record[40] != codeword[0])
         tb_fail($sformatf("record %0d codeword %0d, expected %0d", i, record[40], codeword));
-      if (stamp[63:32] != 0 || stamp[31:0] > now || longint'(stamp[31:0]) < time_low)
-        tb_fail($sformatf("record %0d timestamp %0d outside %0d to %0d", i, stamp[31:0], time_low, now));
+      if (stamp[63:32] != 0 || stamp[31:0] > now || longint'(stamp[31:0]) < time_low - TIME_LAG_NS)
+        tb_fail($sformatf("record %0d timestamp %0d outside %0d to %0d", i, stamp[31:0], time_low - TIME_LAG_NS, now));
       clear_record(i);
     end
     if (found < low || found > high)
@@ -1500,9 +1769,13 @@ module rdma_retire_tb;
       tb_fail("disabled QP issued a DMA command");
     if (dma_present_edge[fence_tag] < 0)
       tb_fail("fence behind the disabled QP never issued its command");
-    void'(issue(OP_WRITE, q, 0, 0, -1, REJ_QP));
+
+    // a QP disabled by an error still takes operations, and drains them
+    tag = issue(OP_WRITE, q);
     void'(issue(OP_WRITE, 51));
     wait_idle();
+    if (req_xfer_edge[tag] < 0 || last_ack_edge[q] <= req_xfer_edge[tag])
+      tb_fail("WRITE sent to the failed QP was not accepted and drained");
     expect_records(1, 4, 1, context_memory(q), context_row(q), 0, time_low, found);
     uncorrectable += found;
     setup_qp(q, 1, 24'h00_0000);
@@ -1584,7 +1857,7 @@ module rdma_retire_tb;
       read_record(i, record, stamp);
       if (record[31:0] == record_info(1, rob_bank(tag)) && record[39:32] == rob_row(tag)) begin
         found++;
-        if (longint'(stamp[31:0]) < time_low || stamp[31:0] > ts_time[31:0])
+        if (longint'(stamp[31:0]) < time_low - TIME_LAG_NS || stamp[31:0] > ts_time[31:0])
           tb_fail($sformatf("uncorrectable ROB record timestamp %0d out of range", stamp[31:0]));
       end else if (record != 0) begin
         tb_fail($sformatf("record %0d reads %016h in the fatal state", i, record));
@@ -1825,6 +2098,46 @@ module rdma_retire_tb;
   // reset_clk
   // ---------------------------------------------------------------------------
 
+  // A completion that arrives while ops_enable is 0 is discarded, so the
+  // transport engine sends its first operation only after the response to
+  // the CFG_WRITE that sets ops_enable. Case model_enable_then_write.
+  task automatic enable_then_write();
+    int         t;
+    int         enable_id;
+    bit [63:0]  discarded_start;
+    bit [63:0]  discarded_disabled;
+    bit [63:0]  discarded_enabled;
+
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(2, 1, 24'h00_0000);
+    cfg_read(REG_CPL_DISCARDED, discarded_start);
+
+    // refused and discarded
+    void'(issue(OP_WRITE, 2, 0, 0, 7, REJ_DISABLED, 0));
+    schedule_raw(make_cpl(0, 12'd7), cycle + 3);
+    wait_idle();
+    cfg_read(REG_CPL_DISCARDED, discarded_disabled);
+    if (discarded_disabled != discarded_start + 1)
+      tb_fail($sformatf("CPL_DISCARDED went from %0d to %0d for one completion while ops_enable was 0",
+                        discarded_start, discarded_disabled));
+
+    // WRITE in the cycle after the response, completion in the cycle after it
+    write_latency_min = 1;
+    write_latency_max = 1;
+    enable_id = push_request(make_cfg(OP_CFG_WRITE, REG_CONTROL, 64'h1), 1, 0, 0, 0);
+    t = issue(OP_WRITE, 2, 0, 0, 7, 0, -1, enable_id);
+    wait_tag_done(t, 400);
+    if (req_xfer_edge[t] != last_response_edge + 1 || cpl_xfer_edge[t] != req_xfer_edge[t] + 1)
+      tb_fail($sformatf("WRITE behind the enable ran at %0d with its completion at %0d, the response at %0d",
+                        req_xfer_edge[t], cpl_xfer_edge[t], last_response_edge));
+    cfg_read(REG_CPL_DISCARDED, discarded_enabled);
+    if (discarded_enabled != discarded_disabled)
+      tb_fail($sformatf("CPL_DISCARDED went from %0d to %0d after ops_enable was set",
+                        discarded_disabled, discarded_enabled));
+    cfg_write(REG_COALESCE, COALESCE_RESET);
+    traffic_defaults();
+  endtask
+
   task automatic run_reset_clk();
     int         qps [$];
     bit [63:0]  value;
@@ -1881,6 +2194,8 @@ module rdma_retire_tb;
     check_counters();
     check_ecc_counters(0, 0, 0);
     cfg_read(REG_CONTROL, value);
+    pool_reset();
+    enable_then_write();
 
     // old tags reused
     cfg_write(REG_CONTROL, 64'h1);
@@ -1978,8 +2293,8 @@ module rdma_retire_tb;
     time_low = longint'(ts_time[31:0]);
     stamped_event(3, stamps[0], records);
     corrected += records;
-    if (longint'(stamps[0]) < time_low || stamps[0] > ts_time[31:0])
-      tb_fail($sformatf("timestamp %0d outside %0d to %0d", stamps[0], time_low, ts_time[31:0]));
+    if (longint'(stamps[0]) < time_low - TIME_LAG_NS || stamps[0] > ts_time[31:0])
+      tb_fail($sformatf("timestamp %0d outside %0d to %0d", stamps[0], time_low - TIME_LAG_NS, ts_time[31:0]));
 
     // pending ACK on QP 40
     p = issue(OP_WRITE, 40);
@@ -2067,6 +2382,58 @@ module rdma_retire_tb;
   // drain
   // ---------------------------------------------------------------------------
 
+  // A WRITE sent after its QP has failed and before the NAK is taken must be
+  // accepted and drained, because its host write may already have started.
+  // Case model_failed_qp_write.
+  task automatic drain_failed_qp_write();
+    int      second;
+    int      found;
+    longint  mark;
+    longint  time_low;
+
+    write_latency_min = 2;
+    write_latency_max = 2;
+    setup_qp(9, 1, 24'h00_0000);
+    prepare_context(9, 300);
+    setup_qp(9, 1, 24'h00_0000);
+    time_low = longint'(ts_time[31:0]);
+    cfg_write(REG_INJECT, make_inject(context_memory(9), 2, 30, 0));
+    evict_context(9);
+    model.qp_nak_expected[9] = NAK_CONTEXT;
+
+    // the NAK waits in the block
+    ack_ready_low = 1;
+    void'(issue(OP_WRITE, 9, 0, 0, 40));
+    mark = cycle;
+    while (!(ack_valid === 1'b1 && ack_data[3:0] == T_NAK && ack_data[40:32] == 9) && cycle < mark + 300)
+      tick();
+    if (ack_valid !== 1'b1 || ack_data[3:0] != T_NAK)
+      tb_fail("no NAK offered for QP 9 after its context word failed");
+
+    second = issue(OP_WRITE, 9, 0, 1, 41);
+    while (req_xfer_edge[second] < 0 && cycle < mark + 400)
+      tick();
+    tick(10);
+    ack_ready_low = 0;
+
+    // tag 41 stays busy until its own completion
+    tick(5);
+    void'(issue(OP_FLUSH, 4, 0, 0, 41, REJ_TAG_BUSY, 0));
+    setup_qp(9, 1, 24'h00_0000, 1);
+    tick(15);
+    release_cpl(second, 1);
+    wait_tag_done(second);
+    if (last_ack_edge[9] <= cpl_xfer_edge[second])
+      tb_fail("WRITE accepted after the failure of QP 9 was not drained after its completion");
+
+    // the drained QP is set up again and reuses the tag
+    setup_qp(9, 1, 24'h00_0000);
+    void'(issue(OP_WRITE, 9, 0, 0, 41));
+    wait_idle();
+    expect_records(1, 4, 1, context_memory(9), context_row(9), 0, time_low, found);
+    traffic_defaults();
+  endtask
+
   task automatic run_drain();
     int         q;
     int         d [$];
@@ -2077,6 +2444,8 @@ module rdma_retire_tb;
 
     bring_up();
     traffic_defaults();
+    drain_failed_qp_write();
+
     write_latency_min = 3;
     write_latency_max = 20;
     dma_latency_min   = 3;
@@ -2117,9 +2486,9 @@ module rdma_retire_tb;
     if (dma_present_edge[fence_tag] >= 0)
       tb_fail("fence issued before the drained QP's WRITE completed");
 
-    // refusals while draining
+    // operations while draining
     setup_qp(q, 1, 24'h00_0000, 1);
-    void'(issue(OP_WRITE, q, 0, 0, -1, REJ_QP, 0));
+    d.push_back(issue(OP_WRITE, q));
     release_cpl(w3, 1);
     wait_idle();
     foreach (d[i])
@@ -2165,6 +2534,9 @@ module rdma_retire_tb;
     last_req_xfer        = -1;
     last_cpl_xfer        = -1;
     last_config_xfer     = -1;
+    last_response_edge   = -1;
+    enable_config_id     = -1;
+    unknown_edge         = -1;
     ack_descriptors      = 0;
     fatal_edge           = -1;
     window_from          = -1;

@@ -85,8 +85,10 @@ package retire_model_pkg;
     longint     op_cpl_cycle     [TAGS];
     longint     op_command_cycle [TAGS];
     longint     op_command_xfer  [TAGS];
+    longint     op_epoch         [TAGS];
 
     longint     next_sequence;
+    longint     current_epoch;
     int         busy_count;
     int         fenced_busy;
     int         fatal_tag_expected;
@@ -139,6 +141,7 @@ package retire_model_pkg;
       cpl_errors          = 0;
       cpl_discarded       = 0;
       next_sequence       = 0;
+      current_epoch       = 0;
       busy_count          = 0;
       fenced_busy         = 0;
       fatal_tag_expected  = -1;
@@ -223,13 +226,28 @@ package retire_model_pkg;
       return 1;
     endfunction
 
-    // A fence stops counting as outstanding once it is free, that is, once
-    // every operation accepted before it is done.
-    function bit fence_free(int tag);
-      for (int t = 0; t < TAGS; t++)
-        if (op_busy[t] && op_sequence[t] < op_sequence[tag] && !ready(t))
+    // Whether the block may already have retired or drained the operation,
+    // which it does before the ACK or DRAINED descriptor is sent.
+    function bit may_be_gone(int tag);
+      int t;
+      t = qp_head[op_qp[tag]];
+      while (t >= 0) begin
+        if (!ready(t))
           return 0;
-      return 1;
+        if (t == tag)
+          return 1;
+        t = op_next[t];
+      end
+      return 0;
+    endfunction
+
+    // Epochs are counted without wrapping. A fence four epochs ahead of the
+    // oldest one waits at acceptance until that epoch is empty.
+    function bit fence_waits(int tag);
+      for (int t = 0; t < TAGS; t++)
+        if (op_busy[t] && t != tag && op_epoch[t] <= op_epoch[tag] - 4 && !may_be_gone(t))
+          return 1;
+      return 0;
     endfunction
 
     function bit qp_all_ready(int q);
@@ -323,7 +341,7 @@ package retire_model_pkg;
         syndrome = REJ_TAG_RANGE;
       else if (op_busy[tag])
         syndrome = REJ_TAG_BUSY;
-      else if (!qp_enabled[q])
+      else if (!qp_enabled[q] && !qp_draining[q])
         syndrome = REJ_QP;
       else
         syndrome = 0;
@@ -365,34 +383,29 @@ package retire_model_pkg;
       busy_count++;
       next_sequence++;
 
-      if (psn != qp_arrival_psn[q])
+      // a drained operation has no PSN check
+      if (psn != qp_arrival_psn[q] && !qp_draining[q] && qp_nak_expected[q] == 0)
         qp_bad_psn[q].push_back(psn);
       qp_arrival_psn[q] = psn + 1;
 
       if (op_fenced[tag]) begin
-        if (fenced_busy >= 3 && !any_fence_free(tag)) begin
-          stalled_fence  = tag;
-          stalled_behind = 0;
-        end
+        current_epoch++;
         fenced_busy++;
+      end
+      op_epoch[tag] = current_epoch;
+      if (op_fenced[tag] && fence_waits(tag)) begin
+        stalled_fence  = tag;
+        stalled_behind = 0;
       end
       return 0;
     endfunction
 
-    function bit any_fence_free(int except);
-      for (int t = 0; t < TAGS; t++)
-        if (op_busy[t] && op_fenced[t] && t != except && fence_free(t))
-          return 1;
-      return 0;
-    endfunction
-
-    // A fourth fenced operation transfers and waits at the intake, and the
-    // intake queue takes at most four descriptors behind it until an earlier
-    // fence is free.
+    // The intake queue takes at most four descriptors behind a waiting
+    // fourth fence.
     function void check_intake_stall(bit [255:0] d);
       if (stalled_fence < 0)
         return;
-      if (!op_busy[stalled_fence] || any_fence_free(stalled_fence)) begin
+      if (!op_busy[stalled_fence] || !fence_waits(stalled_fence)) begin
         stalled_fence = -1;
         stalled_behind = 0;
       end
@@ -751,6 +764,7 @@ package retire_model_pkg;
       qp_enabled[q]      = 0;
       qp_draining[q]     = 1;
       qp_nak_cycle[q]    = cycle;
+      qp_bad_psn[q].delete();
     endfunction
 
     function void on_reject(bit [127:0] a);
