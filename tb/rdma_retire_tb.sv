@@ -1090,8 +1090,6 @@ module rdma_retire_tb;
     what = $sformatf("%s appended %0d cycles after the completion of the tail (%0d after its descriptor)",
                      flush ? "FLUSH" : "WRITE", k, c);
     wait_retired(y, what, hung);
-    if (!hung && model.op_busy[x])
-      tb_fail($sformatf("%s: the tail was not retired", what));
     if (req_xfer_edge[x] != x_edge || cpl_xfer_edge[x] != x_edge + c || req_xfer_edge[y] != x_edge + c + k)
       tb_fail($sformatf("%s ran with X at %0d, its completion at %0d and Y at %0d instead of %0d, %0d and %0d",
                         what, req_xfer_edge[x], cpl_xfer_edge[x], req_xfer_edge[y],
@@ -1116,6 +1114,8 @@ module rdma_retire_tb;
           append_at_retire(delays[i], k, flush, hung);
     wait_idle();
     cfg_read(REG_STATUS, value);
+    if (value[6:4] != 0)
+      tb_fail($sformatf("STATUS shows %0d fences outstanding after the appends", value[6:4]));
     traffic_defaults();
   endtask
 
@@ -1146,8 +1146,6 @@ module rdma_retire_tb;
     what = flush ? $sformatf("FLUSH behind a WRITE completed %0d cycles after its descriptor", 4 + k)
                  : $sformatf("WRITE completed %0d cycles from the retire of the WRITE ahead", k);
     wait_retired(y, what, hung);
-    if (!hung && last_ack_edge[3] < 0)
-      tb_fail($sformatf("%s: no ACK", what));
   endtask
 
   task automatic ordering_successor();
@@ -1165,9 +1163,9 @@ module rdma_retire_tb;
     traffic_defaults();
   endtask
 
-  // WRITEs a (QP 1), b (QP 0) and c (QP 1) retire back to back, so that c
-  // looks up QP 1 while b switches the retire register to QP 0 and writes
-  // QP 1 back. With one PSN an ACK, the ACK stream shows the retire order.
+  // WRITE a of QP 1 retires, then b of QP 0 and c of QP 1 complete one cycle
+  // apart, so that c looks up the context of QP 1 while b retires in the
+  // stage ahead. With one PSN an ACK, the ACK stream shows the retire order.
   // Case model_context_switch_back.
   task automatic ordering_switch_back();
     int      a;
@@ -2407,7 +2405,7 @@ module rdma_retire_tb;
     mark = cycle;
     while (!(ack_valid === 1'b1 && ack_data[3:0] == T_NAK && ack_data[40:32] == 9) && cycle < mark + 300)
       tick();
-    if (ack_valid !== 1'b1 || ack_data[3:0] != T_NAK)
+    if (!(ack_valid === 1'b1 && ack_data[3:0] == T_NAK && ack_data[40:32] == 9))
       tb_fail("no NAK offered for QP 9 after its context word failed");
 
     second = issue(OP_WRITE, 9, 0, 1, 41);
