@@ -20,7 +20,7 @@ BENCH_VL_BIN  := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 TEST          ?= workload
 SEED          ?= 1
 
-.PHONY: bench-models bench-sim bench-sim-all bench-vl-build bench-vl bench-vl-all
+.PHONY: bench-models bench-sim bench-sim-all bench-vl-build bench-vl bench-vl-all xcheck
 
 # ---------------------------------------------------------------------------
 # Kit models, corrected run-time copies
@@ -53,6 +53,29 @@ bench-sim-all: $(BENCH_MODELS)
 	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_BUILD)/poppy/$$test.log | tail -n 1); \
 	    printf "%-14s %-12s %6.1f s\n" $$test "$$last" $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------------------
+# Outputs after reset, four-state
+# ---------------------------------------------------------------------------
+
+# Poppy starts every register at X and exits 1 on $error. The bench fails a
+# run on any unknown req_ready, cpl_ready, dma_valid, ack_valid or scan_out
+# from the first edge on, and reset_clk adds a second rst_n in mid-traffic.
+XCHECK_TESTS := protocol reset_clk
+
+xcheck: $(BENCH_MODELS)
+	@mkdir -p $(BENCH_BUILD)/xcheck
+	@failed=0; for test in $(XCHECK_TESTS); do \
+	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
+	        $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	        +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/xcheck/$$test.log 2>&1; \
+	    status=$$?; \
+	    unknown=$$(grep -c "control output unknown" $(BENCH_BUILD)/xcheck/$$test.log); \
+	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_BUILD)/xcheck/$$test.log | tail -n 1); \
+	    printf "%-10s exit %d  %-11s %d cycles with an unknown output\n" $$test $$status "$${last:-no verdict}" $$unknown; \
+	    grep -m 1 "control output unknown" $(BENCH_BUILD)/xcheck/$$test.log; \
+	    [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$unknown -eq 0 ] || failed=1; \
 	done; exit $$failed
 
 # ---------------------------------------------------------------------------
