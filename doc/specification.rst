@@ -347,8 +347,11 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
     the coalescer, and P0 issues only while it has room.
 12. The atomic buffer has a 2-entry write queue. Reads of the issue pass go
     first and take pending data from the queue.
-13. The picker is round robin over 64 groups of 32 slots and takes the lowest
-    ready slot within a group. The walk has priority over it.
+13. The picker searches 64 groups of 32 slots, starting after the group of the
+    newest accepted tag, and takes the lowest ready slot within a group. With
+    tags handed out in ring order it takes the oldest ready head, as the
+    throughput model does. With random tags the choice is arbitrary. The walk
+    has priority over it.
 
 5 Clocks, resets and test
 =========================

@@ -186,15 +186,21 @@ module rob_status
   // Picker
   // ---------------------------------------------------------------------------
 
-  // Stage one registers a group that holds a ready slot, round robin. Stage
-  // two takes the lowest ready slot of that group from the live bits, so a
-  // group emptied in between costs a bubble and nothing else.
+  // Stage one registers the first group holding a ready slot after the group
+  // of the newest accepted tag. Stage two takes the lowest ready slot of that
+  // group from the live bits, so a group emptied in between costs a bubble
+  // and nothing else.
+  //
+  // With tags handed out in ring order the search meets the oldest ready head
+  // first. A round robin that moved on every cycle lost most of its turns to
+  // the walk, and heads of the oldest fence epoch waited hundreds of cycles.
   logic [GROUPS-1:0]     group_ready;
   logic [GROUPS-1:0]     above_last;
   logic [GROUPS-1:0]     candidates;
   logic [GROUPS-1:0]     chosen;
   logic [GROUP_BITS-1:0] chosen_index;
   logic [GROUP_BITS-1:0] chosen_index_q;
+  logic [GROUP_BITS-1:0] newest_group_q;
   logic [WIDTH-1:0]      group_bits;
 
   // A restored slot is still busy and done, so stage one counts its group
@@ -203,7 +209,15 @@ module rob_status
     assign group_ready[g] = (|ready_held[g*WIDTH +: WIDTH]) | restore_group[g];
   end
 
-  assign above_last = {GROUPS{1'b1}} << (chosen_index_q + 1'b1);
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      newest_group_q <= '0;
+    end else if (accept_valid) begin
+      newest_group_q <= accept_tag[SLOT_BITS-1:INDEX_BITS];
+    end
+  end
+
+  assign above_last = {GROUPS{1'b1}} << (newest_group_q + 1'b1);
   assign candidates = (|(group_ready & above_last)) ? group_ready & above_last : group_ready;
   assign chosen     = candidates & (~candidates + 1'b1);
 
