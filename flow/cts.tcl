@@ -123,7 +123,8 @@ puts [format "cts: registers of clk at %.1f ps on average, leaf stage %.1f ps" $
 
 # The tree nets ranked for a sink whose input is at the given place and
 # wants the given arrival; each sink already hung on a net counts 15 ps
-# against it, for the load that it adds.
+# against it, for the load that it adds. The loads' arrivals are taken
+# once, before any sink moves.
 proc rank_nets {x y target hung} {
     global register_tree
     set ranked {}
@@ -139,7 +140,11 @@ proc rank_nets {x y target hung} {
                 set nearest $load
             }
         }
-        set arrival [late_arrival [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]]
+        set name [[$nearest getInst] getName]/[[$nearest getMTerm] getName]
+        if {![info exists ::load_arrival($name)]} {
+            set ::load_arrival($name) [late_arrival [get_pins $name]]
+        }
+        set arrival $::load_arrival($name)
         set shared [expr {[dict exists $hung [$net getName]] ? [dict get $hung [$net getName]] : 0}]
         set cost [expr {abs($arrival + 0.3 * $distance - $target) + 0.1 * $distance + 15 * $shared}]
         lappend ranked [list $cost $net]
@@ -147,21 +152,32 @@ proc rank_nets {x y target hung} {
     return [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
 }
 
-# Offset of each hung sink from where it is aimed: an SRAM by its clock
-# pin, a gate by up to 16 registers of its branch.
+# Offset of a hung sink from where it is aimed: an SRAM by its clock pin,
+# a gate by up to 16 registers of its branch.
+proc sink_offset {sink} {
+    global measured aim
+    set times [lmap pin $measured($sink) { late_arrival $pin }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times] - $aim($sink)}
+}
+
 proc sink_offsets {} {
-    global sinks measured aim
+    global sinks
     estimate_parasitics -placement
     set offsets {}
     foreach sink $sinks {
-        set times [lmap pin $measured($sink) { late_arrival $pin }]
-        dict set offsets $sink [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $aim($sink)}]
+        dict set offsets $sink [sink_offset $sink]
     }
     return $offsets
 }
 
 proc worst_offset {offsets} {
     tcl::mathfunc::max {*}[lmap offset [dict values $offsets] { expr {abs($offset)} }]
+}
+
+proc offset_summary {offsets} {
+    set values [lmap offset [dict values $offsets] { expr {abs($offset)} }]
+    set off [llength [lmap value $values { if {$value > 10} { set value } else continue }]]
+    format "%d sinks, %d more than 10 ps off, worst %.1f ps" [llength $values] $off [tcl::mathfunc::max {*}$values]
 }
 
 # Each SRAM gets a leaf buffer of its own beside its clock pin, hung on a
@@ -186,52 +202,55 @@ foreach macro $macros {
     lappend sinks $macro
 }
 
-# The tree builder balances the branches behind clock gates coarsely, so
-# each gate may move to another tree net, ranked by the arrival its
-# branch needs. The gates are free to be reconnected meanwhile.
-unset_dont_touch $gates
+# The gates of clk stay where the tree builder put them, and are measured
+# by up to 16 registers of their branch. Moving them to other tree nets was
+# tried, and the added load on the upper nets delayed whole subtrees.
+set clk_tree_nets [lmap entry $register_tree { [lindex $entry 0] getName }]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {[[[$gate findITerm CLK] getNet] getName] ni $clk_tree_nets} continue
     set pins [branch_pins [[$gate findITerm GCLK] getNet]]
     if {[llength $pins] == 0} continue
     set measured($gate) [lrange $pins 0 15]
     set aim($gate) $register_mean
     lappend sinks $gate
-    set input($gate) [$gate findITerm CLK]
 }
 set offsets [sink_offsets]
-foreach gate $sinks {
-    if {[info exists candidates($gate)]} continue
-    lassign [$input($gate) getAvgXY] found x y
-    set target [expr {[late_arrival [get_pins [$gate getName]/CLK]] - [dict get $offsets $gate]}]
-    set candidates($gate) [rank_nets $x $y $target $hung]
+puts "cts: SRAMs hung, [offset_summary $offsets]"
+
+# The estimates miss how the sinks load one another's nets, so each SRAM
+# more than 10 ps off is tried on its next five nets. A move stands where
+# it brings the SRAM closer to its aim without more sinks over 10 ps off
+# or a worse worst offset.
+proc off_count {offsets} {
+    llength [lmap offset [dict values $offsets] { if {abs($offset) > 10} { set offset } else continue }]
 }
 
-# The estimates miss how the sinks load one another's nets, so each sink
-# more than 10 ps off is tried on its next five nets, and a move stands
-# only where it narrows the worst offset.
-foreach round {1 2} {
-    foreach sink $sinks {
-        if {abs([dict get $offsets $sink]) <= 10} continue
-        set home [$input($sink) getNet]
-        foreach net [lrange $candidates($sink) 0 5] {
-            if {$net eq $home} continue
-            $input($sink) disconnect
-            $input($sink) connect $net
-            set trial [sink_offsets]
-            if {[worst_offset $trial] < [worst_offset $offsets]} {
-                set offsets $trial
-                set home $net
-            } else {
-                $input($sink) disconnect
-                $input($sink) connect $home
-            }
+set moves 0
+foreach macro $macros {
+    if {abs([dict get $offsets $macro]) <= 10} continue
+    set home [$input($macro) getNet]
+    foreach net [lrange $candidates($macro) 1 5] {
+        if {$net eq $home} continue
+        $input($macro) disconnect
+        $input($macro) connect $net
+        set trial [sink_offsets]
+        if {abs([dict get $trial $macro]) < abs([dict get $offsets $macro])
+            && [off_count $trial] <= [off_count $offsets]
+            && [worst_offset $trial] <= [worst_offset $offsets]} {
+            set offsets $trial
+            set home $net
+            incr moves
+        } else {
+            $input($macro) disconnect
+            $input($macro) connect $home
         }
     }
 }
-set_dont_touch $gates
+puts "cts: $moves SRAM clock buffers moved to other tree nets"
 detailed_placement
 set offsets [sink_offsets]
+puts "cts: placed, [offset_summary $offsets]"
 dict for {sink offset} $offsets {
     puts [format "cts: %-46s %+.1f ps from its aim" [$sink getName] $offset]
 }

@@ -146,6 +146,18 @@ proc hold_ends {margin} {
     return $ends
 }
 
+# Worst setup slack into a pin over every scene; a pin that no scene times
+# for setup (the scan enable of a flop in mode func) has a whole period.
+proc setup_slack {pin} {
+    set worst 1e9
+    foreach scene [scene_names] {
+        foreach path [find_timing_paths -scenes $scene -path_delay max -to $pin] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
 proc mend_hold {margin} {
     global hold_cells hold_mend_step hold_mend_rounds main_scene
     unset_dont_use $hold_cells
@@ -160,7 +172,7 @@ proc mend_hold {margin} {
                 puts [format "mend_hold: output %s lacks %.1f ps of hold" $name $lack]
                 continue
             }
-            set setup [get_property [lindex [find_timing_paths -scenes $main_scene -path_delay max -to $pin] 0] slack]
+            set setup [setup_slack $pin]
             if {$setup < 2 * $lack} {
                 puts [format "mend_hold: %s lacks %.1f ps of hold and has %.1f ps of setup" $name $lack $setup]
                 continue
