@@ -191,11 +191,11 @@ The engine retires up to one operation a cycle in three stages.
   when the walk has ended, from the picker. The retire read of S is sent to its
   bank, and ``head`` of S is cleared, so that the engine owns S.
 * P1, word. The raw word of S arrives from the SRAM or from forwarding. Its raw
-  link L selects the next slot. If L is busy and done, the read of L is sent in
-  this cycle, which continues the walk at one retire a cycle. The context of the
-  word's QP is looked up in the context cache, and in the retire register of
-  P2 first, because P2 may be writing that QP's context back in the same
-  cycle. The word is decoded.
+  link L selects the next slot. The read of L is sent in this cycle, and if L is
+  busy and done it is taken, which continues the walk at one retire a cycle.
+  The context of the word's QP is looked up in the context cache, and in the
+  retire register of P2 first, because P2 may be writing that QP's context back
+  in the same cycle. The word is decoded.
 * P2, retire. The corrected word is used. If its link differs from the raw link
   that P1 used, the read of L is cancelled and the walk restarts from the
   corrected link (replay). An uncorrectable word is fatal.
@@ -352,6 +352,13 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
     tags handed out in ring order it takes the oldest ready head, as the
     throughput model does. With random tags the choice is arbitrary. The walk
     has priority over it.
+14. The read of L is sent before the busy and done look-up of L completes,
+    whenever the word in P1 has a link, its context is at hand and it does not
+    stop the walk. The look-up only decides whether P1 takes that read. The
+    pick is read in another bank in the same cycle and dropped if the walk
+    goes. It waits a cycle when it needs the bank of L, or a bank holding a link
+    write-back, because a run of dropped picks would otherwise hold the
+    write-back off. A read of L that is not taken costs its bank one cycle.
 
 5 Clocks, resets and test
 =========================
@@ -554,10 +561,13 @@ Path                           Terms (ps)                                       
 =============================  ========================================================  ========  =====
 QP context loop                clock to output 76, 24-bit increment in 7 stages 280,     491       617
                                forwarding mux 80, wire 31, setup 24
-Raw-link walk                  SRAM 240, bank select and forwarding 160, busy and done   1004      104
-                               look-up of the link slot in 6 stages 240, retire read
-                               request and bank arbitration 120, wire to and from the
-                               farthest bank 189, SRAM setup 55
+Raw-link walk                  SRAM 240, bank select and forwarding 160, busy and done   807       301
+                               look-up of the link slot in 6 stages 240, walk decision
+                               80, wire to the P1 registers 63, setup 24
+Read of the next slot          SRAM 240, bank select and forwarding 160, link, context   964       144
+                               and stop checks 200, retire read request and bank
+                               arbitration 120, wire to and from the farthest bank
+                               189, SRAM setup 55
 SRAM read and SEC-DED decode   SRAM 240, wire 11, syndrome in 5 XOR levels 250, match    686       422
                                and correction 130, wire 31, setup 24
 Decoded slot to atomic buffer  SRAM 240, wire 11, decode 380, wire 63, address mux 80,   829       279
@@ -567,13 +577,12 @@ Reset tree                     clock to output 76, 6 buffer stages 240, wire 116
 =============================  ========================================================  ========  =====
 
 In the context loop the PSN compare, fence check and select (about 360 ps) run
-beside the increment and are not longer. The raw-link walk is the tightest path
-of the block, and its slack of about 100 ps holds only with the ordering engine
-and the slot status placed over the middle of the macro row. If synthesis shows
-it short, the busy and done look-up is taken off the path. The read of the next
-slot is then sent on the raw link alone, and the walk ends in P2 when that slot
-turns out not to be ready, at the cost of one bank cycle. SLVT cells, at most
-32% of all cells, are spent first on the walk and the context loop.
+beside the increment and are not longer. The busy and done look-up is kept off
+the macro pins: the read of the next slot is sent without it, and the look-up
+only selects the read that P1 takes (section 4.11). The read of the next slot is
+the tightest path to the macros, and its slack holds only with the ordering
+engine and the slot status placed over the middle of the macro row. SLVT cells,
+at most 32% of all cells, are spent first on the walk and the context loop.
 
 The time snapshot needs about 110 ps (clock to output, a short wire and setup)
 of its 1.1 ns bound, provided that the clk-side copy of the snapshot is placed

@@ -24,7 +24,9 @@ module ordering_engine
   // ROB banks
   output logic                  walk_read,
   output logic [TAG_WIDTH-1:0]  walk_tag,
+  output logic                  walk_taken,
   output logic                  pick_read,
+  input  logic [BANKS-1:0]      write_back_pending,
   input  logic [1:0]            forward_valid,
   input  logic [1:0][CODE_BITS-1:0] forward_codeword,
   input  logic [1:0]            override_valid,
@@ -124,6 +126,7 @@ module ordering_engine
   localparam int ENTRY_BITS  = $clog2(ENTRIES);
   localparam int EVENT_DEPTH = 8;
   localparam int EVENT_BITS  = $clog2(EVENT_DEPTH);
+  localparam int BANK_BITS   = $clog2(BANKS);
 
   typedef struct packed {
     logic                 retire;
@@ -149,6 +152,10 @@ module ordering_engine
 
   function automatic logic is_command(logic [1:0] opcode);
     is_command = (opcode == ROB_FLUSH) | (opcode == ROB_ATOMIC_WRITE);
+  endfunction
+
+  function automatic logic [BANK_BITS-1:0] bank_of(logic [TAG_WIDTH-1:0] tag);
+    bank_of = BANK_BITS'(tag % TAG_WIDTH'(BANKS));
   endfunction
 
   logic fatal_q;
@@ -218,6 +225,13 @@ module ordering_engine
   // read from the picker. It stops where the entry in P1 will not retire at
   // once (an unissued command, a fence that is not free, a context miss) and
   // before a successor that is not done.
+  //
+  // The successor's ready look-up arrives too late for the macro pins, so
+  // the read of the successor is sent without it, and the look-up only
+  // chooses which read P1 takes. A pick is read beside it in another bank
+  // and dropped if the walk goes. It waits a cycle when it needs the walk's
+  // bank, or a bank with a link write-back, which a run of dropped picks
+  // would otherwise hold off.
   rob_word_t            p1_word;
   logic [CODE_BITS-1:0] p1_codeword;
   logic                 p1_port;
@@ -225,7 +239,10 @@ module ordering_engine
   logic                 p1_stop;
   logic                 p1_context_hit;
   logic                 p1_stall;
+  logic                 walk_send;
   logic                 walk_go;
+  logic [BANK_BITS-1:0] pick_bank;
+  logic                 pick_blocked;
   logic                 pick_go;
 
   assign p1_port = p1_walk_q ? 1'(READ_WALK) : 1'(READ_PICK);
@@ -251,13 +268,17 @@ module ordering_engine
   assign ready_query_tag   = SLOT_BITS'(p1_word.link);
   assign issued_query_slot = p1_word.slot;
 
-  assign walk_go   = p1_valid_q & p1_has_link & ready_query & ~p1_stop & p1_context_hit & p0_allow;
-  assign pick_read = pick_valid & p0_allow & ~p1_stall;
-  assign pick_go   = ~walk_go & pick_read;
-  assign pick_take = pick_go;
+  assign walk_send    = p1_valid_q & p1_has_link & p1_context_hit & ~p1_stop & p0_allow;
+  assign walk_go      = walk_send & ready_query;
+  assign pick_bank    = bank_of(TAG_WIDTH'(pick_tag));
+  assign pick_blocked = walk_send & ((bank_of(p1_word.link) == pick_bank) | write_back_pending[pick_bank]);
+  assign pick_read    = pick_valid & p0_allow & ~p1_stall & ~pick_blocked;
+  assign pick_go      = pick_read & ~walk_go;
+  assign pick_take    = pick_go;
 
-  assign walk_read = walk_go;
-  assign walk_tag  = p1_word.link;
+  assign walk_read  = walk_send;
+  assign walk_tag   = p1_word.link;
+  assign walk_taken = walk_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin

@@ -131,7 +131,9 @@ module rdma_retire
   logic [CODE_BITS-1:0]       hold_codeword;
   logic                       walk_read;
   logic [TAG_WIDTH-1:0]       walk_tag;
+  logic                       walk_taken;
   logic                       pick_read;
+  logic [BANKS-1:0]           write_back_pending;
   logic [1:0]                 forward_valid;
   logic [1:0][CODE_BITS-1:0]  forward_codeword;
   logic [1:0]                 override_valid;
@@ -391,8 +393,10 @@ module rdma_retire
     .hold_codeword       (hold_codeword),
     .walk_read           (walk_read),
     .walk_tag            (walk_tag),
+    .walk_taken          (walk_taken),
     .pick_read           (pick_read),
     .pick_tag            (TAG_WIDTH'(pick_tag)),
+    .write_back_pending  (write_back_pending),
     .forward_valid       (forward_valid),
     .forward_codeword    (forward_codeword),
     .override_valid      (override_valid),
@@ -433,7 +437,9 @@ module rdma_retire
     .ready_query           (ready_query),
     .walk_read             (walk_read),
     .walk_tag              (walk_tag),
+    .walk_taken            (walk_taken),
     .pick_read             (pick_read),
+    .write_back_pending    (write_back_pending),
     .forward_valid         (forward_valid),
     .forward_codeword      (forward_codeword),
     .override_valid        (override_valid),

@@ -25,11 +25,13 @@ module rob_banks
   input  logic [TAG_WIDTH-1:0]            hold_tag,
   input  logic [CODE_BITS-1:0]            hold_codeword,
 
-  // retire read, of the walk or else of the picker
+  // retire reads of the walk and the picker, and the one taken
   input  logic                            walk_read,
   input  logic [TAG_WIDTH-1:0]            walk_tag,
+  input  logic                            walk_taken,
   input  logic                            pick_read,
   input  logic [TAG_WIDTH-1:0]            pick_tag,
+  output logic [BANKS-1:0]                write_back_pending,
   output logic [1:0]                      forward_valid,
   output logic [1:0][CODE_BITS-1:0]       forward_codeword,
   output logic [1:0]                      override_valid,
@@ -171,12 +173,6 @@ module rob_banks
     logic                 other_enable;
     logic                 other_write;
     logic [7:0]           other_address;
-    logic                 walk_enable;
-    logic                 walk_write;
-    logic [7:0]           walk_address;
-    logic                 pick_enable;
-    logic                 pick_write;
-    logic [7:0]           pick_address;
     logic                 write_back;
     logic                 head_write;
     logic                 head_read;
@@ -267,22 +263,22 @@ module rob_banks
       end
     end
 
-    // The walk decision arrives late, so both outcomes are formed here and
-    // it selects between them last.
-    assign walk_hit     = read_bank[READ_WALK] == BANK_BITS'(b);
-    assign walk_enable  = walk_hit | other_enable;
-    assign walk_write   = ~walk_hit & other_write;
-    assign walk_address = walk_hit ? read_row[READ_WALK] : other_address;
-
+    // The engine never sends both reads to one bank.
+    assign walk_hit     = walk_read & (read_bank[READ_WALK] == BANK_BITS'(b));
     assign pick_hit     = pick_read & (read_bank[READ_PICK] == BANK_BITS'(b));
-    assign pick_enable  = pick_hit | other_enable;
-    assign pick_write   = ~pick_hit & other_write;
-    assign pick_address = pick_hit ? read_row[READ_PICK] : other_address;
+    assign retire_hit   = walk_hit | pick_hit;
+    assign chip_enable  = retire_hit | other_enable;
+    assign write_enable = ~retire_hit & other_write;
 
-    assign retire_hit   = walk_read ? walk_hit : pick_hit;
-    assign chip_enable  = walk_read ? walk_enable : pick_enable;
-    assign write_enable = walk_read ? walk_write : pick_write;
-    assign address      = walk_read ? walk_address : pick_address;
+    always_comb begin
+      if (walk_hit) begin
+        address = read_row[READ_WALK];
+      end else if (pick_hit) begin
+        address = read_row[READ_PICK];
+      end else begin
+        address = other_address;
+      end
+    end
 
     assign write_back  = ~retire_hit & wb_valid_q;
     assign scrub_go[b] = ~retire_hit & scrub_request;
@@ -290,7 +286,6 @@ module rob_banks
     assign head_read   = ~retire_hit & head_read_request;
     assign pop         = head_write | head_read;
 
-    // pop selects last, since it depends on the walk
     assign count_pushed = count_q + 3'(push_write) + 3'(push_link);
 
     always_ff @(posedge clk) begin
@@ -334,7 +329,7 @@ module rob_banks
     end
 
     // The flight registers are free whenever either request is raised, so
-    // they load on the request and not on the grant, which waits on the walk.
+    // they load on the request and not on the grant.
     always_ff @(posedge clk) begin
       if (head_read_request | scrub_request) begin
         flight_keep_q <= scrub_request;
@@ -397,6 +392,8 @@ module rob_banks
     assign flight_row[b]   = flight_row_q;
     assign flight_link[b]  = flight_link_q;
     assign wb_valid[b]     = wb_valid_q;
+
+    assign write_back_pending[b] = wb_valid_q;
     assign wb_row[b]       = wb_row_q;
     assign wb_codeword[b]  = wb_codeword_q;
   end
@@ -412,7 +409,7 @@ module rob_banks
   logic [BANK_BITS-1:0] read_bank_q;
 
   always_ff @(posedge clk) begin
-    read_bank_q <= walk_read ? read_bank[READ_WALK] : read_bank[READ_PICK];
+    read_bank_q <= walk_taken ? read_bank[READ_WALK] : read_bank[READ_PICK];
   end
 
   assign read_codeword = sram_read[read_bank_q];
