@@ -73,10 +73,15 @@ module config_regs
   logic [1:0]  inject_mode_q;
   logic [5:0]  inject_bit_q;
   logic        inject_codeword_q;
+  logic        inject_written_q;
+  logic        inject_clear;
+  logic [1:0]  inject_mode_now;
+  logic        write_inject;
   logic        write_coalesce;
   logic        coalesce_clock;
 
   assign write_coalesce = write_request & (request_address == REG_COALESCE);
+  assign write_inject   = write_request & (request_address == REG_INJECT);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -104,21 +109,31 @@ module config_regs
     end
   end
 
-  // Error injection. A setting written in the cycle of an injected write
-  // stands, because that write used the previous one.
+  // Error injection. inject_done reports the injected write of the cycle
+  // before, which keeps the write decision of the banks off this register.
+  // The mode reads as 0 from the cycle after that write, as it did when it
+  // was cleared in the same cycle, unless a new setting was written in the
+  // cycle of the write. That setting stands.
+  assign inject_clear    = inject_done & ~inject_written_q;
+  assign inject_mode_now = inject_clear ? 2'b00 : inject_mode_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       inject_memory_q   <= '0;
       inject_mode_q     <= '0;
       inject_bit_q      <= '0;
       inject_codeword_q <= 1'b0;
-    end else if (write_request & (request_address == REG_INJECT)) begin
-      inject_memory_q   <= request_data[3:0];
-      inject_mode_q     <= request_data[5:4];
-      inject_bit_q      <= request_data[13:8];
-      inject_codeword_q <= request_data[14];
-    end else if (inject_done) begin
-      inject_mode_q     <= '0;
+      inject_written_q  <= 1'b0;
+    end else begin
+      inject_written_q <= write_inject;
+      if (write_inject) begin
+        inject_memory_q   <= request_data[3:0];
+        inject_mode_q     <= request_data[5:4];
+        inject_bit_q      <= request_data[13:8];
+        inject_codeword_q <= request_data[14];
+      end else begin
+        inject_mode_q     <= inject_mode_now;
+      end
     end
   end
 
@@ -126,7 +141,7 @@ module config_regs
   assign coalesce_limit   = limit_q;
   assign coalesce_timeout = timeout_q;
   assign inject_memory    = inject_memory_q;
-  assign inject_mode      = inject_mode_q;
+  assign inject_mode      = inject_mode_now;
   assign inject_bit       = inject_bit_q;
   assign inject_codeword  = inject_codeword_q;
 
@@ -189,7 +204,7 @@ module config_regs
       end
       REG_INJECT: begin
         register_data[3:0]  = inject_memory_q;
-        register_data[5:4]  = inject_mode_q;
+        register_data[5:4]  = inject_mode_now;
         register_data[13:8] = inject_bit_q;
         register_data[14]   = inject_codeword_q;
         writable            = 1'b1;

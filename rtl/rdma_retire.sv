@@ -235,6 +235,7 @@ module rdma_retire
   logic                       rob_inject_done;
   logic                       context_inject_done;
   logic                       buffer_inject_done;
+  logic                       memory_inject_done_q;
   logic                       req_ready_unit;
   logic                       cpl_ready_unit;
 
@@ -660,6 +661,16 @@ module rdma_retire
     .lost_count          (lost_count)
   );
 
+  // An injected write reaches the registers a cycle late, as the banks
+  // report theirs.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      memory_inject_done_q <= 1'b0;
+    end else begin
+      memory_inject_done_q <= context_inject_done | buffer_inject_done;
+    end
+  end
+
   config_regs u_config_regs (
     .clk                     (clk),
     .rst_n_q                 (rst_n_q),
@@ -677,7 +688,7 @@ module rdma_retire
     .inject_mode             (inject_mode),
     .inject_bit              (inject_bit),
     .inject_codeword         (inject_codeword),
-    .inject_done             (rob_inject_done | context_inject_done | buffer_inject_done),
+    .inject_done             (rob_inject_done | memory_inject_done_q),
     .init_done               (init_done),
     .fatal                   (fatal),
     .time_valid              (time_valid),

@@ -182,6 +182,7 @@ module rob_banks
     logic                 write_enable;
     logic [7:0]           address;
     logic                 inject_match;
+    logic                 injected_q;
     logic [CODE_BITS-1:0] write_word;
     logic                 flight_valid_q;
     logic                 flight_keep_q;
@@ -305,10 +306,20 @@ module rob_banks
     // SRAM port
     // Write data comes from the write candidate even in a retire read
     // cycle, in which the macro ignores it, to keep it off the walk path.
-    assign inject_match   = inject_memory == MEM_ROB_BASE + 4'(b);
-    assign inject_here[b] = write_enable & inject_match;
-    assign write_word     = (wb_valid_q ? wb_codeword_q : entry_payload[b][head_q])
-                          ^ (inject_match ? inject_flip : '0);
+    assign inject_match = inject_memory == MEM_ROB_BASE + 4'(b);
+    assign write_word   = (wb_valid_q ? wb_codeword_q : entry_payload[b][head_q])
+                        ^ (inject_match ? inject_flip : '0);
+
+    // injected write, reported a cycle later
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        injected_q <= 1'b0;
+      end else begin
+        injected_q <= write_enable & inject_match;
+      end
+    end
+
+    assign inject_here[b] = injected_q;
 
     sram_256x64 u_sram (
       .clk          (clk),
