@@ -53,7 +53,7 @@ Unit                   Function                                                 
                        acceptance, configuration, epochs, buffer slots, tail          QP enable 512, slot
                        table, hold of the newest entry, link update requests          map 256
 ``completion_intake``  boundary register, tag check, done marking
-``rob_status``         busy, done and head bit of each slot, ready picker             3 x 256 x BANKS
+``rob_status``         busy, done, head and young bit of each slot, ready picker      4 x 256 x BANKS
 ``rob_banks``          per-bank queue and arbitration, link read-modify-write,       BANKS x ``sram_256x64``
                        forwarding of pending writes, SEC-DED
 ``ordering_engine``    retire pipeline, raw-link walk, context register and cache,   8 contexts, 4 epochs
@@ -110,7 +110,7 @@ The atomic-buffer slot s lies at row s of both macros. Word 0 holds operand bits
 4.1 Slot state
 --------------
 
-Each slot has three status bits in flops.
+Each slot has four status bits in flops.
 
 * ``busy``: the tag is owned by an operation in the block.
 * ``done``: for a WRITE, its completion has arrived. For a FLUSH or ATOMIC WRITE it
@@ -118,6 +118,8 @@ Each slot has three status bits in flops.
   and set again by the command's completion.
 * ``head``: the slot is the oldest operation of its QP, not retired, and not owned
   by the ordering engine.
+* ``young``: the slot was tagged after the last age tick. An age tick clears the
+  bit of every slot once in 512 cycles. The bit only steers the picker.
 
 A slot is ready when busy, done and head are all set. The ordering engine takes
 a ready slot through the picker, or directly as the next entry of a walk.
@@ -348,10 +350,14 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
 12. The atomic buffer has a 2-entry write queue. Reads of the issue pass go
     first and take pending data from the queue.
 13. The picker searches 64 groups of 32 slots, starting after the group of the
-    newest accepted tag, and takes the lowest ready slot within a group. With
-    tags handed out in ring order it takes the oldest ready head, as the
-    throughput model does. With random tags the choice is arbitrary. The walk
-    has priority over it.
+    newest accepted tag, and takes the lowest ready slot within a group. While
+    a ready slot that is not young existed in the cycle before, only groups
+    holding such a slot are searched. A slot restored after a refused offer
+    counts as not young. With tags handed out in ring order the picker takes
+    the oldest ready head, as the throughput model does. With random tags it
+    takes a ready head tagged before the last age tick while there is one,
+    because a younger head has few done successors and gives a short walk.
+    The walk has priority over the picker.
 14. The read of L is sent before the busy and done look-up of L completes,
     whenever the word in P1 has a link, its context is at hand and it does not
     stop the walk. The look-up only decides whether P1 takes that read. The

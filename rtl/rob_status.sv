@@ -49,6 +49,7 @@ module rob_status
   localparam int INDEX_BITS = $clog2(WIDTH);
   localparam int GROUPS     = SLOTS / WIDTH;
   localparam int GROUP_BITS = SLOT_BITS - INDEX_BITS;
+  localparam int AGE_BITS   = 9;
 
   // Every write port is a group one-hot times an index one-hot, so that each
   // slot needs one AND per port. An idle port selects no group even while
@@ -66,6 +67,26 @@ module rob_status
   logic [SLOTS-1:0] head;
   logic [SLOTS-1:0] ready;
   logic [SLOTS-1:0] ready_held;
+  logic [SLOTS-1:0] young;
+  logic             age_tick_q;
+
+  // ---------------------------------------------------------------------------
+  // Age period
+  // ---------------------------------------------------------------------------
+
+  // The young bits of all slots are cleared once in 512 cycles. Periods of 64,
+  // 128 and 1,024 cycles retired less with random tags.
+  logic [AGE_BITS-1:0] age_count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      age_count_q <= '0;
+      age_tick_q  <= 1'b0;
+    end else begin
+      age_count_q <= age_count_q + 1'b1;
+      age_tick_q  <= age_count_q == {{(AGE_BITS - 1){1'b1}}, 1'b0};
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Write ports
@@ -132,6 +153,7 @@ module rob_status
       logic busy_bit_q;
       logic done_bit_q;
       logic head_bit_q;
+      logic young_bit_q;
 
       assign tag_set   = tag_group[g] & tag_index[i];
       assign accepted  = accept_group[g] & accept_index[i];
@@ -161,11 +183,18 @@ module rob_status
         end
       end
 
+      // A slot is young from its tag stage to the next age tick. Like done
+      // and head it counts only while busy is set.
+      always_ff @(posedge clk) begin
+        young_bit_q <= tag_set | (young_bit_q & ~age_tick_q);
+      end
+
       assign busy[S]       = busy_bit_q;
       assign done[S]       = done_bit_q;
       assign head[S]       = head_live;
       assign ready[S]      = busy[S] & done[S] & head[S];
       assign ready_held[S] = busy_bit_q & done_bit_q & head_bit_q;
+      assign young[S]      = young_bit_q;
     end
   end
 
@@ -194,7 +223,17 @@ module rob_status
   // With tags handed out in ring order the search meets the oldest ready head
   // first. A round robin that moved on every cycle lost most of its turns to
   // the walk, and heads of the oldest fence epoch waited hundreds of cycles.
+  //
+  // Stage one searches only groups holding an old ready slot (one that is not
+  // young) while there was one in the cycle before. A young head has few done
+  // successors, so taking it early gives a short walk and a context miss.
+  // Whether an old slot exists is registered to keep the search shallow, so
+  // the last old slot taken costs one empty search. A restored slot counts as
+  // old, which keeps the young bits off the restore path.
   logic [GROUPS-1:0]     group_ready;
+  logic [GROUPS-1:0]     group_old;
+  logic [GROUPS-1:0]     searched;
+  logic                  old_ready_q;
   logic [GROUPS-1:0]     above_last;
   logic [GROUPS-1:0]     candidates;
   logic [GROUPS-1:0]     chosen;
@@ -207,7 +246,18 @@ module rob_status
   // directly, which keeps the restore decode off the slot bits.
   for (genvar g = 0; g < GROUPS; g++) begin : g_summary
     assign group_ready[g] = (|ready_held[g*WIDTH +: WIDTH]) | restore_group[g];
+    assign group_old[g]   = (|(ready_held[g*WIDTH +: WIDTH] & ~young[g*WIDTH +: WIDTH])) | restore_group[g];
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      old_ready_q <= 1'b0;
+    end else begin
+      old_ready_q <= |group_old;
+    end
+  end
+
+  assign searched = old_ready_q ? group_old : group_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -218,7 +268,7 @@ module rob_status
   end
 
   assign above_last = {GROUPS{1'b1}} << (newest_group_q + 1'b1);
-  assign candidates = (|(group_ready & above_last)) ? group_ready & above_last : group_ready;
+  assign candidates = (|(searched & above_last)) ? searched & above_last : searched;
   assign chosen     = candidates & (~candidates + 1'b1);
 
   always_comb begin
