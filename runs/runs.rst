@@ -22,4 +22,6 @@ r03    0093bcd     synthesis   --         --         not run   not run   not    
        (6 banks)                                                         run
 r04    092a544     placement   -88.9      -13.0      not run   not run   not    29,705         r04_walk_timing
                                                                          run
+r05    94337f6     placement   +87.1      0.0        not run   not run   not    30,004         r05_walk_read
+                                                                         run
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
