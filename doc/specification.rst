@@ -665,27 +665,36 @@ It is derived in these steps.
    W >= (BANKS + 4) x 16.72 + (BANKS / 2 + 3) x 11 um, which is 277.64 um at
    8 banks. Where the width of step 5 is smaller, W takes this value and
    H = A\ :sub:`core` / W, rounded up to whole rows.
-7. The die extends the core by 1.08 um (four rows) on every side, which keeps
-   the pins off the first row.
+7. The die extends the core by 2.16 um (eight rows) on every side, which keeps
+   the pins off the first rows and is a multiple of the M4 pitch, so that the
+   macros' M4 pins, flush with the core's south edge, lie on M4 tracks.
 
 The estimate counts about 19,000 flops, mostly the tail table and the slot
-status, and 45,000 other cells at 0.09 um2 each (about one AO21). The figures of
-the trial synthesis at 8 banks replace it when the outline is frozen. Both are
-listed below, areas in um2 and lengths in um.
+status, and 45,000 other cells at 0.09 um2 each (about one AO21). The trial
+synthesis at 8 banks replaced it, and the frozen netlist replaced that. All three
+are listed below, areas in um2 and lengths in um.
 
 ===============  =======  =======  =======  =======  =======  =======  =======  =======
 Source           Flops    Cells    A cells  A core   H        W        Channel  Util.
 ===============  =======  =======  =======  =======  =======  =======  =======  =======
 Estimate         19,000   64,000   10,976   39,541   140.67   281.124  11.50    53.0%
 Trial synthesis  25,529   104,459  17,920   52,643   162.27   324.432  17.68    53.0%
+RTL freeze       27,694   118,065  19,856   56,322   167.94   335.394  19.25    53.0%
 ===============  =======  =======  =======  =======  =======  =======  =======  =======
 
-The estimate gives 521 rows of 5,206 sites and a die of 283.284 x 142.830 um.
-The trial synthesis is run r02 (commit ``7b4a76a``, 16,059 um2 of cells), which
-gives 601 rows of 6,008 sites. The flow's settings still hold a core of
-323.622 x 162.000 um, derived from an earlier synthesis 0.4% smaller, so run
-r02 placed at 56.0%. The outline is derived again from the netlist that is
-frozen.
+The trial synthesis is run r02 (commit ``7b4a76a``). The RTL was frozen at
+commit ``d322ab1``, whose synthesis has 118,065 cells (27,694 flops, 661 clock
+gates and 12 macros) and 19,856 um2 of cells with their scan twins. With 5,598
+taps (163 um2) the sum is 29,851 um2, so the core is 622 rows of 6,211 sites,
+335.394 x 167.940 um (56,326 um2), and the die is 339.714 x 172.260 um
+(58,519 um2). The frozen outline starts at 53.0%.
+
+7.1.1 RTL freeze
+~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``d322ab1``. A later change to it needs a reason
+from a timing, crossing, structure, equivalence or gate-level simulation report,
+a review item or a failing test, and is recorded in the run that shows it.
 
 7.2 Macro row
 -------------

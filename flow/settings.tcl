@@ -44,20 +44,20 @@ set clock_wire_layer    M5
 # ---------------------------------------------------------------------------
 
 # The outline is fixed at 53% starting utilization of cells, taps and macros
-# over the core, about 2:1 with the long side north. The floorplan stage
-# prints the same sum for the netlist at hand:
-#   cells with their scan twins   17,797 um2 (synthesis of 102,439 cells)
+# over the core, about 2:1 with the long side north, on the netlist of the
+# RTL freeze. The floorplan stage prints the same sum for the netlist at hand:
+#   cells with their scan twins   19,856 um2 (synthesis of 118,065 cells)
 #   macros                        10 x 16.72 x 42.0 + 2 x 16.72 x 84.0 = 9,831 um2
-#   taps                          157 um2
-#   core area                     27,785 / 0.53 = 52,425 um2
-#   core height                   sqrt(52,425 / 2) = 161.9, so 600 rows of 0.27 um
-#   core width                    52,425 / 162.0 = 323.6, so 5,993 sites of 0.054 um
+#   taps                          622 rows x 9 = 5,598 taps, 163 um2
+#   core area                     29,851 / 0.53 = 56,322 um2
+#   core height                   sqrt(56,322 / 2) = 167.8, so 622 rows of 0.27 um
+#   core width                    56,322 / 167.94 = 335.4, so 6,211 sites of 0.054 um
 # The margin of 2.16 um is a multiple of both the row height and the M4
 # pitch, so that the macros' M4 pins, flush with the core's south edge,
 # lie on M4 tracks; the M8 and M9 ring stands in it.
 set start_utilization   0.53
-set core_width          323.622
-set core_height         162.000
+set core_width          335.394
+set core_height         167.940
 set core_margin         2.16
 set site                asap7sc7p5t
 set aspect_target       2.0
