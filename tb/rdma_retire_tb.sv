@@ -2211,6 +2211,33 @@ module rdma_retire_tb;
   // reset_ts
   // ---------------------------------------------------------------------------
 
+  // Bank accesses left once nothing retires: the held word, four queue
+  // entries of a read and a write-back each, and the write-back register.
+  localparam int BANK_SETTLE_CYCLES = 1 + 4 * 2 + 1;
+
+  // Waits until RETIRED counts every accepted operation and STATUS shows no
+  // fence outstanding, then lets the bank queues empty. A full ROB retires
+  // within the limit at 800 operations per 1,000 cycles.
+  task automatic wait_all_retired(int limit = 2 * TAGS);
+    bit [63:0]  retired;
+    bit [63:0]  status;
+    longint     accepted;
+    longint     start;
+
+    while (req_valid || req_queue.size() != 0)
+      tick();
+    accepted = model.retired + model.drained + model.busy_count;
+    start    = cycle;
+    do begin
+      cfg_read(REG_RETIRED, retired);
+      cfg_read(REG_STATUS, status);
+    end while ((retired[47:0] != accepted || status[6:4] != 0) && cycle < start + limit);
+    if (retired[47:0] != accepted || status[6:4] != 0)
+      tb_fail($sformatf("RETIRED reads %0d of %0d accepted operations, %0d fences outstanding, after %0d cycles",
+                        retired[47:0], accepted, status[6:4], cycle - start));
+    tick(BANK_SETTLE_CYCLES);
+  endtask
+
   // Injects a one-bit error into the bank of the next free tag, retires a
   // WRITE there behind a FLUSH, and returns the earliest timestamp among the
   // records left.
@@ -2221,11 +2248,12 @@ module rdma_retire_tb;
     int         bank;
     int         kind;
 
-    // The stream pauses, so that no other operation takes the injection.
+    // The stream pauses and every accepted operation retires before the
+    // injection is armed. A link update still queued in a bank for an earlier
+    // operation would otherwise be the next write there and take the error.
     kind        = stream_kind;
     stream_kind = STREAM_OFF;
-    while (req_valid || req_queue.size() != 0)
-      tick();
+    wait_all_retired();
     tag  = pool_sequential();
     bank = rob_bank(tag);
     cfg_write(REG_INJECT, make_inject(bank, 1, bit_index, 0));
@@ -2301,10 +2329,12 @@ module rdma_retire_tb;
     if (!model.op_busy[p])
       tb_fail("ACK sent before any coalescing rule applied");
 
-    // ts_rst_n alone in mid-traffic
+    // ts_rst_n alone in mid-traffic, held for 5.1 us so that it outlasts the
+    // second event, whose wait for the backlog to retire can reach about
+    // 2,600 cycles with a full ROB
     ts_low_edge   = cycle;
     fork
-      pulse_ts_rst(360);
+      pulse_ts_rst(800);
     join_none
     while (model.op_busy[p] && cycle < ts_low_edge + STALE_CYCLES + 300)
       tick();
