@@ -113,6 +113,14 @@ set detail_route_iterations  64
 # own instead, one a round, sized by what each lacks (the kit's delay
 # cells give about 10, 16, 23 and 31 ps at the fast corner).
 set hold_mend_step      7
+
+# A delay cell is about six times slower at the slow corner than at the fast
+# one (an HB3xp67 behind a weak driver gave 23 and 143 ps, and took an SRAM
+# address from +3 to -50 ps of setup). An end whose setup cannot carry that
+# gets a plain buffer, about 2.5 times slower, one a round.
+set hold_cell_ratio     6
+set hold_buffer         BUFx2_ASAP7_75t_L
+set hold_buffer_ratio   3
 set hold_mend_rounds    8
 
 # SRAM inputs are mended to 8 ps beyond the margin, because the sign-off
@@ -160,6 +168,7 @@ proc setup_slack {pin} {
 
 proc mend_hold {margin} {
     global hold_cells hold_mend_step hold_mend_rounds main_scene
+    global hold_cell_ratio hold_buffer hold_buffer_ratio
     unset_dont_use $hold_cells
     set total 0
     for {set round 1} {$round <= $hold_mend_rounds} {incr round} {
@@ -173,11 +182,14 @@ proc mend_hold {margin} {
                 continue
             }
             set setup [setup_slack $pin]
-            if {$setup < 2 * $lack} {
+            if {$setup >= $hold_cell_ratio * $lack} {
+                set cell [lindex $hold_cells [expr {min([llength $hold_cells] - 1, int($lack / $hold_mend_step))}]]
+            } elseif {$setup >= $hold_buffer_ratio * $lack} {
+                set cell $hold_buffer
+            } else {
                 puts [format "mend_hold: %s lacks %.1f ps of hold and has %.1f ps of setup" $name $lack $setup]
                 continue
             }
-            set cell [lindex $hold_cells [expr {min([llength $hold_cells] - 1, int($lack / $hold_mend_step))}]]
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend
             incr added
         }
