@@ -25,6 +25,6 @@ r04    092a544     placement   -88.9      -13.0      not run   not run   not    
 r05    94337f6     placement   +87.1      0.0        not run   not run   not    30,004         r05_walk_read
                                                                          run
 r06    4aacd4d     detailed    -33.7      -0.06      +9.0      482       822    30,523         r06_first_route
-                   route,      (global                                     (stopped)
+                   route,      (global
                    stopped     route)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
