@@ -106,3 +106,50 @@ bench-vl-all: bench-vl-build
 	        "$$(grep -h '^FIGURE' $(BENCH_BUILD)/verilator/$$test.log | tr '\n' ' ')"; \
 	    [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; printf "%-27s %6.2f s\n" total $$total; exit $$failed
+
+# ---------------------------------------------------------------------------
+# Scan shift on the stitched netlist, four-state
+# ---------------------------------------------------------------------------
+
+# The Makefile's NETLIST is the synthesized netlist, so the scan run takes
+# NETLIST only from the command line and otherwise the final netlist.
+SCAN_NETLIST  = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/flow/final/rdma_retire.v)
+CHAINS       ?= build/flow/scan_chains.txt
+SCAN_BUILD   ?= $(BENCH_BUILD)/scan
+SCAN_MODELS  := $(BENCH_BUILD)/models/fakeram_256x64.v $(BENCH_BUILD)/models/fakeram_256x128.v
+
+.PHONY: scan-shift scan-shift-fault
+
+# One simulation thread: poppy adds a thread and a compile process of its own.
+scan-shift: $(SCAN_MODELS)
+	@for file in $(SCAN_NETLIST) $(CHAINS); do \
+	    [ -f "$$file" ] || { echo "scan-shift: $$file not found"; exit 1; }; \
+	done
+	@mkdir -p $(SCAN_BUILD)
+	python3 tb/make_scan_table.py --netlist $(SCAN_NETLIST) --chains $(CHAINS) --out $(SCAN_BUILD)
+	@start=$$(date +%s.%N); \
+	poppy sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 --seed $(SEED) \
+	    --top scan_shift_tb +incdir+$(SCAN_BUILD) $(SCAN_BUILD)/cells.v $(SCAN_MODELS) \
+	    $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_BUILD)/scan_shift.log 2>&1; \
+	status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -E "^(shifting|chain |  [a-z]|SCAN |ERROR)" $(SCAN_BUILD)/scan_shift.log; \
+	grep -q "^SCAN " $(SCAN_BUILD)/scan_shift.log || tail -n 20 $(SCAN_BUILD)/scan_shift.log; \
+	printf "simulator exit %d after %.1f s, log %s\n" $$status $$seconds $(SCAN_BUILD)/scan_shift.log; \
+	[ $$status -eq 0 ] && grep -qx "SCAN PASS" $(SCAN_BUILD)/scan_shift.log \
+	    && ! grep -q "SCAN FAIL" $(SCAN_BUILD)/scan_shift.log
+
+# Each fault must make scan-shift fail with a verdict, not with a crash.
+scan-shift-fault:
+	@for fault in swap tie; do \
+	    chain=$$([ $$fault = tie ] && echo 15 || echo 0); \
+	    python3 tests/scan_fault.py $$fault $(SCAN_NETLIST) $(CHAINS) $(SCAN_BUILD)/fault_$$fault.v \
+	        --chain $$chain || exit 1; \
+	    if $(MAKE) --no-print-directory scan-shift NETLIST=$(SCAN_BUILD)/fault_$$fault.v CHAINS=$(CHAINS) \
+	        SCAN_BUILD=$(SCAN_BUILD)/fault_$$fault; then \
+	        echo "scan-shift-fault: the $$fault fault passed"; exit 1; \
+	    fi; \
+	    grep -qx "SCAN FAIL" $(SCAN_BUILD)/fault_$$fault/scan_shift.log \
+	        || { echo "scan-shift-fault: the $$fault run ended without a verdict"; exit 1; }; \
+	done; \
+	echo "scan-shift-fault: both faults failed scan-shift"
