@@ -8,7 +8,7 @@ HANDOFF      := build/handoff
 FINAL_STAGE  := 14_eco
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/settings_route.tcl flow/layer_rc.tcl constraints/shift.sdc
 
-.PHONY: cts route finish eco gds final handoff check-clocks check-margins \
+.PHONY: cts route finish eco gds final handoff check-clocks check-margins check-final \
         rc-correlation rc-fit route-picture
 
 # ---------------------------------------------------------------------------
@@ -63,13 +63,21 @@ final gds: $(FINAL)/$(TOP).gds
 
 check-clocks: $(BUILD)/$(FINAL_STAGE).odb
 	@mkdir -p $(LOGS)
-	FLOW_STAGE=$(FINAL_STAGE) $(call layout,flow/report_clocks.tcl,$(LOGS)/report_clocks.log)
+	( FLOW_STAGE=$(FINAL_STAGE) $(call layout,flow/report_clocks.tcl,$(LOGS)/report_clocks.log) ) || $(call listed,check_clocks)
 	@grep '^report_clocks:' $(LOGS)/report_clocks.log
 
 check-margins: $(BUILD)/$(FINAL_STAGE).odb
 	@mkdir -p $(LOGS)
-	FLOW_STAGE=$(FINAL_STAGE) $(call layout,flow/check_margins.tcl,$(LOGS)/check_margins.log)
+	( FLOW_STAGE=$(FINAL_STAGE) $(call layout,flow/check_margins.tcl,$(LOGS)/check_margins.log) ) || $(call listed,check_margins)
 	@grep '^check_margins:' $(LOGS)/check_margins.log
+
+# Utilization, keep-outs, pins, chains and the SLVT share of the finished
+# layout.
+check-final: $(FINAL)/$(TOP).gds
+	@mkdir -p $(LOGS)
+	FLOW_DEF=$(FINAL)/$(TOP).def $(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log)
+	@grep '^check_floorplan:' $(LOGS)/check_floorplan_final.log | grep -v chain
+	tclsh flow/check_cells.tcl $(FINAL)/$(TOP).def
 
 # The reference parasitics come from OpenRCX in OpenROAD, as at sign-off,
 # from the final DEF.

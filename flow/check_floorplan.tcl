@@ -45,11 +45,13 @@ if {abs($aspect - $aspect_target) > 0.1} {
     fault [format "outline: aspect %.2f, target %.1f long side north" $aspect $aspect_target]
 }
 
+# Fill and decap cells of a finished layout are left out of the area.
 set area 0.0
 set std_cells {}
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
