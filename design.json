@@ -62,15 +62,15 @@
       "+test=workload",
       "+test=random_even",
       "+test=peak",
-      "+test=dma_latency",
-      "+test=ordering",
-      "+test=qp_setup",
+      "+test=dma_latency +then=buffer_slots",
+      "+test=ordering +then=walk_append",
+      "+test=qp_setup +then=tail_table",
       "+test=ecc",
-      "+test=protocol",
+      "+test=protocol +then=coalesce_table",
       "+test=backpressure",
       "+test=reset_clk",
       "+test=reset_ts",
-      "+test=drain"
+      "+test=drain +then=ecc_banks"
     ]
   },
   "spec": "doc/specification.rst",

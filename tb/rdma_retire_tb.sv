@@ -110,6 +110,7 @@ module rdma_retire_tb;
   retire_model     model = new();
 
   string           test_name;
+  string           then_name;
   bit              transcript;
   int              seed;
   longint          watchdog_cycles;
@@ -180,6 +181,7 @@ module rdma_retire_tb;
   longint          unknown_edge;
   longint          last_ack_edge [QPS];
   int              last_ack_count [QPS];
+  int              ack_count [QPS];
   longint          ack_descriptors;
   longint          fatal_edge;
   bit [47:0]       ts_reset_time;
@@ -696,6 +698,7 @@ module rdma_retire_tb;
       if (ack_data[3:0] == T_ACK || ack_data[3:0] == T_DRAINED) begin
         last_ack_edge[ack_data[40:32]]  = cycle;
         last_ack_count[ack_data[40:32]] = model.last_count;
+        ack_count[ack_data[40:32]]++;
       end
       if (ack_data[3:0] == T_FATAL)
         fatal_edge = cycle;
@@ -2535,8 +2538,385 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed helpers
+  // ---------------------------------------------------------------------------
+
+  // Waits until every listed operation has transferred and its completion
+  // has been taken.
+  task automatic wait_completed(int tags [$], string what, int limit = 600);
+    longint mark;
+    bit     pending;
+    mark = cycle;
+    pending = 1;
+    while (pending && cycle < mark + limit) begin
+      pending = 0;
+      foreach (tags[i])
+        if (req_xfer_edge[tags[i]] < 0 || cpl_xfer_edge[tags[i]] < 0)
+          pending = 1;
+      if (pending)
+        tick();
+    end
+    if (pending)
+      tb_fail($sformatf("%s: completions not taken within %0d cycles", what, limit));
+  endtask
+
+  // A free tag of the given bank, searched upward from row.
+  function automatic int free_tag_in_bank(int bank, int row = 0);
+    for (int i = 0; i < TAGS / BANKS; i++) begin
+      int t;
+      t = ((row + i) % (TAGS / BANKS)) * BANKS + bank;
+      if (pool_has(t))
+        return t;
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_time_valid(string what);
+    bit [63:0] value;
+    model.time_known = 1;
+    model.time_valid = 1;
+    model.time_stale = 0;
+    cfg_read(REG_STATUS, value);
+    model.time_known = 0;
+    if (!value[2] || value[3])
+      tb_fail($sformatf("%s: STATUS %016h, time base not valid", what, value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // coalesce_table
+  // ---------------------------------------------------------------------------
+
+  // Pending ACKs of 32 QPs fill the table. The next retire of each QP must
+  // merge into its own entry, whichever entry that is, and the FLUSH after
+  // it sends one ACK for the three PSNs.
+  task automatic run_coalesce_table();
+    int qps [$];
+    int tags [$];
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 3;
+    write_latency_max = 3;
+    dma_latency_min   = 3;
+    dma_latency_max   = 3;
+    cfg_write(REG_COALESCE, {32'd1_000_000, 32'd16});
+    for (int i = 0; i < 32; i++) begin
+      qps.push_back(200 + 9 * i);
+      setup_qp(qps[i], 1, 24'h01_0000 * i + 24'hF0);
+    end
+    expect_time_valid("coalescing table");
+
+    for (int round = 0; round < 2; round++) begin
+      tags.delete();
+      foreach (qps[i])
+        tags.push_back(issue(OP_WRITE, qps[i]));
+      wait_completed(tags, $sformatf("WRITE %0d of every QP", round + 1));
+      tick(40);
+      foreach (qps[i])
+        if (ack_count[qps[i]] != 0)
+          tb_fail($sformatf("QP %0d sent an ACK after %0d WRITEs with 32 QPs pending and no rule to send",
+                            qps[i], round + 1));
+    end
+
+    foreach (qps[i])
+      void'(issue(OP_FLUSH, qps[i]));
+    wait_idle();
+    foreach (qps[i])
+      if (ack_count[qps[i]] != 1 || last_ack_count[qps[i]] != 3)
+        tb_fail($sformatf("QP %0d sent %0d ACKs, the last of %0d PSNs, for WRITE, WRITE, FLUSH",
+                          qps[i], ack_count[qps[i]], last_ack_count[qps[i]]));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tail_table
+  // ---------------------------------------------------------------------------
+
+  // Every QP gets two WRITEs accepted far apart, so that the second is linked
+  // through the tail table, and the second completes first. It must wait for
+  // the first.
+  task automatic run_tail_table();
+    localparam int BATCH = 64;
+    int         first  [$];
+    int         second [$];
+    bit [23:0]  psn;
+
+    bring_up();
+    traffic_defaults();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+
+    for (int base = 0; base < QPS; base += BATCH) begin
+      first.delete();
+      second.delete();
+      for (int q = base; q < base + BATCH; q++) begin
+        psn = random_next() & 24'hFFFFFF;
+        void'(push_request(make_cfg(OP_CFG_WRITE, REG_QP_SETUP, make_setup(q[8:0], 1, psn)), 1, 0, 0, 0));
+        send_psn[q] = psn;
+      end
+      for (int q = base; q < base + BATCH; q++)
+        first.push_back(issue(OP_WRITE, q, 0, 1));
+      for (int q = base; q < base + BATCH; q++)
+        second.push_back(issue(OP_WRITE, q, 0, 1));
+      while (req_queue.size() != 0 || req_valid)
+        tick();
+      tick(4);
+
+      foreach (second[i])
+        release_cpl(second[i], 1);
+      wait_completed(second, $sformatf("second WRITEs of QPs %0d to %0d", base, base + BATCH - 1));
+      tick(30);
+      foreach (second[i])
+        if (!model.op_busy[second[i]])
+          tb_fail($sformatf("second WRITE of QP %0d retired before the first", base + i));
+
+      foreach (first[i])
+        release_cpl(first[i], 1);
+      wait_idle();
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // buffer_slots
+  // ---------------------------------------------------------------------------
+
+  // Sixteen QPs each hold 16 FLUSH and ATOMIC WRITE operations behind a WRITE
+  // without its completion, which takes all 256 buffer slots. A WRITE behind
+  // them is still accepted. The next FLUSH waits for a slot, and the WRITE
+  // behind it waits with it.
+  task automatic run_buffer_slots();
+    int heads [$];
+    int marker;
+    int extra;
+    int late;
+    bit hung;
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 4;
+    write_latency_max = 4;
+    dma_latency_min   = 4;
+    dma_latency_max   = 6;
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    for (int q = 0; q < 16; q++)
+      setup_qp(420 + q, 1, 24'h00_1000 * q + 24'h7F0);
+    for (int q = 440; q < 443; q++)
+      setup_qp(q, 1, 24'h00_0000);
+
+    for (int q = 0; q < 16; q++)
+      heads.push_back(issue(OP_WRITE, 420 + q, 0, 1));
+    for (int i = 0; i < 16; i++)
+      for (int q = 0; q < 16; q++)
+        void'(issue(i % 2 == 0 ? OP_FLUSH : OP_ATOMIC, 420 + q));
+
+    marker = issue(OP_WRITE, 440);
+    wait_retired(marker, "WRITE behind 256 operations that hold buffer slots", hung, 800);
+
+    extra = issue(OP_FLUSH, 441);
+    late  = issue(OP_WRITE, 442);
+    tick(150);
+    if (dma_present_edge[extra] >= 0)
+      tb_fail("FLUSH issued its command while 256 operations held every buffer slot");
+    if (!model.op_busy[late])
+      tb_fail("WRITE behind a FLUSH that waits for a buffer slot was retired");
+
+    foreach (heads[i])
+      release_cpl(heads[i], 1 + i);
+    wait_idle();
+    if (dma_present_edge[extra] < 0)
+      tb_fail("FLUSH that waited for a buffer slot never issued its command");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // walk_append
+  // ---------------------------------------------------------------------------
+
+  // A chain of eight done WRITEs of QP 31 in one bank is walked, one read a
+  // cycle, while a WRITE is appended. The link update of the tail waits in
+  // the bank queue behind the walk reads until the walk has read the tail.
+  // Each repetition puts nine requests into the bank queue, so four of them
+  // place the link update in every queue position.
+  task automatic run_walk_append();
+    int  chain [$];
+    int  tail_bank;
+    int  appended;
+    bit  hung;
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 2;
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(31, 1, 24'hFF_FFF0);
+    hung = 0;
+
+    for (int bank = 0; bank < BANKS && !hung; bank++)
+      for (int position = 0; position < 4 && !hung; position++) begin
+        chain.delete();
+        for (int k = 0; k < 8; k++)
+          chain.push_back(issue(OP_WRITE, 31, 0, k == 0, free_tag_in_bank(bank, 16 * position + 2 * k)));
+        wait_completed(chain[1:$], "chain behind the held WRITE");
+        tick(4);
+
+        release_cpl(chain[0], 1);
+        tail_bank = (bank + 1) % BANKS;
+        appended  = issue(OP_WRITE, 31, 0, 0, free_tag_in_bank(tail_bank, 100 + position));
+        wait_retired(appended, $sformatf("WRITE appended while a chain in bank %0d was walked", bank), hung);
+        wait_idle();
+      end
+    check_ecc_counters(0, 0, 0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ecc_banks
+  // ---------------------------------------------------------------------------
+
+  // Every bank corrects a one-bit error twice: in the read of a link update,
+  // and at a retire read, where the word is rewritten while a walk of another
+  // QP reads the same bank every cycle. The rewritten word links to a FLUSH,
+  // whose command must carry its tag. The 16 events fill the log, and a
+  // second pass with the rows and banks inverted refills it.
+  task automatic run_ecc_banks();
+    int         chain  [$];
+    int         memory [RECORDS];
+    int         row    [RECORDS];
+    longint     time_low [RECORDS];
+    int         index;
+    int         bank;
+    int         first;
+    int         linked;
+    int         lone;
+    int         follower;
+    int         bit_index;
+    bit         hung;
+    bit [63:0]  record;
+    bit [63:0]  stamp;
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 2;
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    for (int q = 460; q < 463; q++)
+      setup_qp(q, 1, 24'h00_0000);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < BANKS; step++) begin
+        bank = pass == 0 ? step : BANKS - 1 - step;
+
+        // link update of a word with a one-bit error
+        index           = 2 * step;
+        row[index]      = ((index * 8'h4B + 8'h96) ^ (pass == 0 ? 8'h00 : 8'hFF)) & 8'hFF;
+        memory[index]   = bank;
+        time_low[index] = longint'(ts_time[31:0]);
+        bit_index       = (5 + 9 * index + 31 * pass) % 64;
+        cfg_write(REG_INJECT, make_inject(bank, 1, bit_index, 0));
+        first = issue(OP_WRITE, 460, 0, 1, row[index] * BANKS + bank);
+        tick(8);
+        linked = issue(OP_WRITE, 460, 0, 0, free_tag_in_bank((bank + 1) % BANKS, 200));
+        tick(20);
+        release_cpl(first, 1);
+        wait_retired(linked, $sformatf("WRITE linked to a corrected word in bank %0d", bank), hung);
+
+        // retire read of a word with a one-bit error, beside a walk
+        index           = 2 * step + 1;
+        row[index]      = ((index * 8'h4B + 8'h96) ^ (pass == 0 ? 8'h00 : 8'hFF)) & 8'hFF;
+        memory[index]   = bank;
+        chain.delete();
+        for (int k = 0; k < 12; k++)
+          chain.push_back(issue(OP_WRITE, 461, 0, k == 0, free_tag_in_bank(bank, row[index] + 1 + k)));
+        wait_completed(chain[1:$], "walk chain");
+        tick(6);
+        time_low[index] = longint'(ts_time[31:0]);
+        bit_index       = (11 + 13 * index + 17 * pass) % 64;
+        cfg_write(REG_INJECT, make_inject(bank, 1, bit_index, 0));
+        lone     = issue(OP_WRITE, 462, 0, 1, row[index] * BANKS + bank);
+        follower = issue(OP_FLUSH, 462, 0, 0, free_tag_in_bank((bank + 3) % BANKS, 220));
+        while (req_xfer_edge[follower] < 0)
+          tick();
+        tick(10);
+        release_cpl(lone, 1);
+        release_cpl(chain[0], 2);
+        wait_retired(follower, $sformatf("FLUSH linked from a corrected word in bank %0d", bank), hung);
+        wait_retired(chain[11], $sformatf("walk of bank %0d beside a corrected word", bank), hung);
+      end
+
+      wait_idle();
+      for (int i = 0; i < RECORDS; i++) begin
+        read_record(i, record, stamp);
+        if (record[31:0] != record_info(0, memory[i]) || record[63:32] != 32'(row[i]))
+          tb_fail($sformatf("record %0d reads %016h, expected a corrected error of bank %0d row %0d",
+                            i, record, memory[i], row[i]));
+        if (stamp[63:32] != 0 || stamp[31:0] > ts_time[31:0] || longint'(stamp[31:0]) < time_low[i] - TIME_LAG_NS)
+          tb_fail($sformatf("record %0d timestamp %0d before the event at %0d", i, stamp[31:0], time_low[i]));
+      end
+      check_ecc_counters(RECORDS * (pass + 1), 0, 0);
+      for (int i = 0; i < RECORDS; i++)
+        cfg_write(REG_ECC_RECORD + 2 * i, 64'h0);
+    end
+    read_record(0, record, stamp);
+    if (record != 0)
+      tb_fail($sformatf("record 0 reads %016h after its clear", record));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
+
+  function automatic longint watchdog_for(string name);
+    case (name)
+      "workload":     return 40000;
+      "random_even":  return 40000;
+      "backpressure": return 30000;
+      "ecc":          return 60000;
+      "tail_table":   return 12000;
+      default:        return 25000;
+    endcase
+  endfunction
+
+  task automatic run_named(string name);
+    case (name)
+      "workload":        run_sustained(0, 0);
+      "random_even":     run_sustained(1, 1);
+      "peak":            run_peak();
+      "dma_latency":     run_dma_latency();
+      "ordering":        run_ordering();
+      "qp_setup":        run_qp_setup();
+      "ecc":             run_ecc();
+      "protocol":        run_protocol();
+      "backpressure":    run_backpressure();
+      "reset_clk":       run_reset_clk();
+      "reset_ts":        run_reset_ts();
+      "drain":           run_drain();
+      "coalesce_table":  run_coalesce_table();
+      "tail_table":      run_tail_table();
+      "buffer_slots":    run_buffer_slots();
+      "walk_append":     run_walk_append();
+      "ecc_banks":       run_ecc_banks();
+      default:           tb_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A second test of the run starts from rst_n, with the testbench state of
+  // a fresh run.
+  task automatic restart();
+    assert_rst();
+    tick(2);
+    pool_reset();
+    drop_held();
+    cpl_schedule.delete();
+    traffic_defaults();
+    fatal_edge = -1;
+    for (int q = 0; q < QPS; q++) begin
+      send_psn[q]       = '0;
+      last_ack_edge[q]  = -1;
+      last_ack_count[q] = 0;
+      ack_count[q]      = 0;
+    end
+  endtask
 
   initial begin : main
     rst_n                = 0;
@@ -2589,6 +2969,7 @@ module rdma_retire_tb;
       send_psn[q]       = '0;
       last_ack_edge[q]  = -1;
       last_ack_count[q] = 0;
+      ack_count[q]      = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
@@ -2600,29 +2981,17 @@ module rdma_retire_tb;
     if (transcript)
       $display("TX 0 TSRST");
 
-    case (test_name)
-      "workload":     watchdog_cycles = 40000;
-      "random_even":  watchdog_cycles = 40000;
-      "backpressure": watchdog_cycles = 30000;
-      "ecc":          watchdog_cycles = 60000;
-      default:        watchdog_cycles = 25000;
-    endcase
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    watchdog_cycles = watchdog_for(test_name) + (then_name != "" ? watchdog_for(then_name) : 0);
 
-    case (test_name)
-      "workload":     run_sustained(0, 0);
-      "random_even":  run_sustained(1, 1);
-      "peak":         run_peak();
-      "dma_latency":  run_dma_latency();
-      "ordering":     run_ordering();
-      "qp_setup":     run_qp_setup();
-      "ecc":          run_ecc();
-      "protocol":     run_protocol();
-      "backpressure": run_backpressure();
-      "reset_clk":    run_reset_clk();
-      "reset_ts":     run_reset_ts();
-      "drain":        run_drain();
-      default:        tb_fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_named(test_name);
+    if (then_name != "") begin
+      wait_idle(8000);
+      restart();
+      test_name = then_name;
+      run_named(test_name);
+    end
 
     wait_idle(8000);
     finish_run();
