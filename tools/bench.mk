@@ -10,7 +10,8 @@ BENCH_BUILD   := build/tb
 BENCH_TOP     := rdma_retire_tb
 BENCH_PERIOD  := 1.1428
 BENCH_TESTS   := workload random_even peak dma_latency ordering qp_setup \
-                 ecc protocol backpressure reset_clk reset_ts drain
+                 ecc protocol backpressure reset_clk reset_ts drain \
+                 coalesce_table tail_table buffer_slots walk_append ecc_banks
 BENCH_MODELS  := $(BENCH_BUILD)/models/fakeram_256x64.v \
                  $(BENCH_BUILD)/models/fakeram_256x128.v \
                  $(BENCH_BUILD)/models/ICGx1_ASAP7_75t_L.v
