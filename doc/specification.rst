@@ -1019,6 +1019,25 @@ Run               What it shows                                                 
                   epochs and slots
 ================  ==============================================================  =============
 
+The sign-off command takes at most twelve runs, so five directed tests follow a
+run in the same simulation, after a reset of the block (``+then=NAME``). Each
+also runs alone with ``+test=NAME``. They are listed below.
+
+==================  ===============  ==============================================================
+Test                After            What it shows
+==================  ===============  ==============================================================
+``coalesce_table``  ``protocol``     32 QPs fill the ACK table, and each QP's next WRITE merges
+                                     into its own entry
+``tail_table``      ``qp_setup``     on all 512 QPs, a second WRITE completed first waits for the
+                                     first
+``buffer_slots``    ``dma_latency``  256 FLUSH and ATOMIC WRITE operations hold every buffer slot,
+                                     a WRITE behind them still retires and the next FLUSH waits
+``walk_append``     ``ordering``     a WRITE appended while a chain is walked, in every bank and
+                                     queue position, leaves the ECC counters at 0
+``ecc_banks``       ``drain``        a 1-bit error in every bank, corrected during a link update
+                                     and during a retire read, with every log record checked
+==================  ===============  ==============================================================
+
 Two Murphi models are checked before the ordering RTL. The message model holds
 two QPs with three operations each, any completion order and fences, and treats
 a message that a state does not expect as an error. The pipeline model holds the
