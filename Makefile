@@ -66,8 +66,11 @@ $(STAMPS)/cells.sum: $(STAMPS)/synth.sum flow/check_cells.tcl FORCE
 $(SYNTH_DIR)/cells.txt: $(STAMPS)/cells.sum | $(NETLIST)
 	tclsh flow/check_cells.tcl $(NETLIST) > $@
 
+# The file list and its order count, not the rest of design.json, so that a
+# change to the bench's runs does not start the layout again.
+$(STAMPS)/synth.sum: STAMP_TEXT = $(RTL_FILES)
 $(STAMPS)/synth.sum: $(STAMPS)/kit.sum tools/synthesis.tcl flow/kit/synthesis_dont_use.txt \
-                     constraints/func.sdc design.json $(RTL_FILES) FORCE
+                     constraints/func.sdc $(RTL_FILES) FORCE
 	$(stamp)
 
 $(NETLIST): $(STAMPS)/synth.sum | $(KIT)/kit.tcl
