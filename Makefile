@@ -172,8 +172,8 @@ $(BUILD)/layout.png: $(STAMPS)/picture.sum | $(BUILD)/9_place.odb
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # The layout view draws the cells only from about 2000 pixels, so the small
-# picture for the documents is scaled down from that one.
-figure: $(BUILD)/layout.png
+# picture for the documents is scaled down from that of the routed block.
+figure: $(BUILD)/routed.png
 	@mkdir -p doc/figures
 	convert $< -resize 800x -colors 64 doc/figures/layout.png
 

@@ -119,6 +119,8 @@ handoff: $(HANDOFF)/$(TOP).gds
 # Pictures
 # ---------------------------------------------------------------------------
 
-route-picture: $(FINAL)/$(TOP).gds
-	FLOW_DEF=$(FINAL)/$(TOP).def FLOW_IMAGE=$(BUILD)/routed.png FLOW_IMAGE_WIDTH=2000 \
+$(BUILD)/routed.png: $(FINAL)/$(TOP).gds flow/picture.tcl
+	FLOW_DEF=$(FINAL)/$(TOP).def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=2000 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOGS)/route_picture.log 2>&1
+
+route-picture: $(BUILD)/routed.png
