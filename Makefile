@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include $(KIT)/kit.mk
 
 .PHONY: all kit synth layout place ci check-cells check-design check-floorplan check-power \
-        equivalence early picture figure test model-check bench coverage throughput model signoff clean FORCE
+        equivalence early picture figure test model-check bench coverage mutants throughput model signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,7 +193,11 @@ model-check:
 bench: bench-sim-all
 
 coverage:
-	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/coverage
+	signoff run signoff/$(TOP).toml --only coverage --out build/signoff/coverage
+
+# The mutation check takes about 12 minutes, so CI leaves it to the full run.
+mutants:
+	signoff run signoff/$(TOP).toml --only mutants --out build/signoff/mutants
 
 throughput:
 	python3 model/throughput.py --seeds 1 2 3 4 5
