@@ -7,8 +7,11 @@ Runs
 ====
 
 Each run of the flow that decided something is listed below, with the stage
-that it reached. Setup figures are for mode func at the SS corner, hold for FF.
-Area is the placed area of cells and macros. A record of each run stands beside
+that it reached. Setup figures are for mode func at the SS corner, hold for FF,
+and are the router's own where marked; the sign-off figures of a run stand in
+its record. Overflow counts gcell edges after global routing, and DRC the
+detailed router's violations. Area is the
+design area of cells and macros at the last stage reached. A record of each run stands beside
 this table.
 
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
@@ -27,4 +30,8 @@ r05    94337f6     placement   +87.1      0.0        not run   not run   not    
 r06    4aacd4d     detailed    -33.7      -0.06      +9.0      482       822    30,523         r06_first_route
                    route,      (global
                    stopped     route)
+r07    8059253     GDS,        +1.4       0.0        +10.0     137       0      32,242         r07_first_gds
+                   sign-off    (router)              (router)
+r08    7a0b411     GDS,        +0.5       0.0        +10.0     109       0      32,021         r08_final
+                   sign-off    (router)              (router)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
