@@ -162,6 +162,7 @@ module rdma_retire_tb;
   longint          reset_high_edge;
   longint          ready_rise_edge;
   bit              rst_sampled;
+  bit              reset_registered;
   bit              dma_pending;
   bit              ack_pending;
   bit [255:0]      dma_previous;
@@ -619,12 +620,14 @@ module rdma_retire_tb;
     int  outcome;
     int  tag;
 
+    // Until the block has registered rst_n low once, its outputs come from
+    // the power-on state and no handshake on them is taken as a transfer.
     model.cycle = cycle;
     rst_now  = rst_n;
-    req_fire = req_valid && req_ready === 1'b1;
-    cpl_fire = cpl_valid && cpl_ready === 1'b1;
-    dma_fire = dma_valid === 1'b1 && dma_ready;
-    ack_fire = ack_valid === 1'b1 && ack_ready;
+    req_fire = reset_registered && req_valid && req_ready === 1'b1;
+    cpl_fire = reset_registered && cpl_valid && cpl_ready === 1'b1;
+    dma_fire = reset_registered && dma_valid === 1'b1 && dma_ready;
+    ack_fire = reset_registered && ack_valid === 1'b1 && ack_ready;
 
     if (!rst_now && rst_sampled)
       reset_low_edge = cycle;
@@ -633,9 +636,9 @@ module rdma_retire_tb;
 
     check_outputs(rst_now);
 
-    if (req_ready === 1'b1 && first_req_ready_edge < 0)
+    if (reset_registered && req_ready === 1'b1 && first_req_ready_edge < 0)
       first_req_ready_edge = cycle;
-    if (cpl_ready === 1'b1 && first_cpl_ready_edge < 0)
+    if (reset_registered && cpl_ready === 1'b1 && first_cpl_ready_edge < 0)
       first_cpl_ready_edge = cycle;
 
     if (transcript) begin
@@ -679,7 +682,7 @@ module rdma_retire_tb;
       after_request(outcome);
     end
 
-    if (dma_valid === 1'b1 && !dma_pending) begin
+    if (reset_registered && dma_valid === 1'b1 && !dma_pending) begin
       tag = int'(dma_data[15:4]);
       if (tag < TAGS)
         dma_present_edge[tag] = cycle;
@@ -728,6 +731,8 @@ module rdma_retire_tb;
     dma_previous = dma_data;
     ack_previous = ack_data;
     rst_sampled  = rst_now;
+    if (!rst_now)
+      reset_registered = 1;
 
     drive_request(req_fire);
     drive_completion(cpl_fire);
@@ -2935,6 +2940,7 @@ module rdma_retire_tb;
     reset_high_edge      = -1;
     ready_rise_edge      = -1;
     rst_sampled          = 1;
+    reset_registered     = 0;
     dma_pending          = 0;
     ack_pending          = 0;
     first_req_ready_edge = -1;
