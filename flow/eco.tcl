@@ -42,6 +42,11 @@ proc net_pins {block} {
 read_extraction 13_fill
 report_stage 14_eco_before
 
+# The sign-off timer read setup at SS about 9 ps worse than this one on the
+# same layout (run r08: -8.3 ps against +0.5 ps), so the ECO repairs to
+# 15 ps above the detailed-route margin.
+set eco_setup_margin [expr {$setup_margin(detail_route) + 15}]
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
@@ -51,15 +56,15 @@ set hold_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {
     lindex [scene_slack $scene min] 0
 }]]
 puts [format "eco: setup WNS %.1f ps against %.1f ps, hold WNS %.1f ps" \
-    $setup_wns $setup_margin(detail_route) $hold_wns]
+    $setup_wns $eco_setup_margin $hold_wns]
 
-if {$setup_wns < $setup_margin(detail_route) || [dict size [hold_ends $hold_margin(cts)]] > 0} {
+if {$setup_wns < $eco_setup_margin || [dict size [hold_ends $hold_margin(cts)]] > 0} {
     set before [net_pins $block]
     remove_fillers
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin(detail_route)
+    repair_timing -setup -setup_margin $eco_setup_margin
     mend_hold $hold_margin(cts)
     detailed_placement
     check_placement -verbose
