@@ -29,9 +29,12 @@ and net, early and late (``set_timing_derate -early 0.95`` and ``-late 1.05``
 in its effective SDC), and the project's constraints carry a derate only on
 the SRAMs. The path arrives 1,444 ps after the clock edge, so the late derate
 alone adds about 70 ps to its launch side, and the two timers differ by at
-least 34 ps on it. The margin was therefore the wrong fix. The ECO stage now repairs
-with the sign-off derate and a margin of 5 ps (run r10), and the stages before it
-still repair without the derate, which is listed as open.
+least 34 ps on it. A margin of 15 ps was therefore too small. Applying the same derate in
+the ECO session was tried next: ``set_timing_derate -early 0.95`` and
+``-late 1.05``, with and without on-chip-variation analysis, left the path at
++29.6 ps in the router's timer, so the derate had no effect there. The ECO
+stage now repairs to 45 ps above the detailed-route margin (run r10). The
+stages before it still repair without the derate, which is listed as open.
 
 ===========================  ===========  ===========
 Figure                       r08          r09
