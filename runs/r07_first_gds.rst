@@ -2,9 +2,9 @@
 .. r07_first_gds.rst    first routed GDS and first full sign-off
 .. ---------------------------------------------------------------------------
 
-==========================================
+===========================================
 Run r07: first routed GDS and full sign-off
-==========================================
+===========================================
 
 Run r07 took the frozen RTL (``d322ab1``) through the whole flow of commit
 ``8059253`` on the frozen outline: synthesis, routability-driven placement, the

@@ -34,4 +34,10 @@ r07    8059253     GDS,        +1.4       0.0        +10.0     137       0      
                    sign-off    (router)              (router)
 r08    7a0b411     GDS,        +0.5       0.0        +10.0     109       0      32,021         r08_final
                    sign-off    (router)              (router)
+r09    b52a321     ECO,        -8.3       -0.02      +10.0     109       0      32,021         r09_eco_margin
+                   slack       (sign-                (router)
+                   check       off)
+r10    bfcd19b     ECO,        +38.8      0.0        +4.9      109       0      32,051         r10_eco_45
+                   slack       (sign-                (sign-
+                   check       off)                  off)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
