@@ -121,6 +121,14 @@ The failing setup item reads::
         to u_ordering_engine.p1_forward_codeword_q[103]$_DFF_P_/D; 4 of 57023 endpoints miss,
         by 0.01956 ns in all
 
+The routing check reruns the router's checker on the final DEF in tiles. Its
+first tiling (17 um) marked 300 places on M1 to M7, 111 of them on M3: 153
+end-of-line keep-outs, 48 minimum widths, 46 corner spacings, 28 metal
+spacings and 25 end-of-line spacings, on signal nets, a clock net and VDD, where the router's own check of the same
+layout had reported none. The check was going through a second tiling (21 um)
+when this record was written, so it is not known yet which of these marks
+stand. DRC had checked 112 of its windows by then.
+
 The static drop at the workload's power (99.7 mW) is 0.17% on VDD and 0.18% on
 VSS.
 
