@@ -84,8 +84,9 @@ Sign-off
 --------
 
 The full run (``signoff run signoff/rdma_retire.toml -j 4 --record``) on the
-final layout of r08 had ended the checks below when this record was written. Routing, DRC, the mutants, goals and the record were still
-running, and have no result here::
+final layout of r08 gave the checks below, in the order in which they ended.
+Routing and DRC ended later and are given further down; the mutants, goals and
+the record had not ended when this record was written::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -124,10 +125,11 @@ The failing setup item reads::
 The routing check reruns the router's checker on the final DEF in tiles. Its
 first tiling (17 um) marked 300 places on M1 to M7, 111 of them on M3: 153
 end-of-line keep-outs, 48 minimum widths, 46 corner spacings, 28 metal
-spacings and 25 end-of-line spacings, on signal nets, a clock net and VDD, where the router's own check of the same
-layout had reported none. The check was going through a second tiling (21 um)
-when this record was written, so it is not known yet which of these marks
-stand. DRC had checked 112 of its windows by then.
+spacings and 25 end-of-line spacings, where the router's own check had
+reported none. After its second tiling (21 um) the check passed::
+
+   PASS  drc          3 of 3 items passed, 9077 s
+   PASS  routing      6 of 6 items passed, 9320 s
 
 The static drop at the workload's power (99.7 mW) is 0.17% on VDD and 0.18% on
 VSS.
@@ -147,4 +149,5 @@ transfers of that first edge into its model. The testbench now takes no
 transfer before the block has registered rst_n low for the first time (commit
 ``e47a1c3``); a reset in mid-traffic is checked as before. ``signoff run --only
 gatesim`` then passed all 24 items on the synthesized netlist and the final
-netlist of r09, from three random starts and from all ones.
+netlist of r09, from three random starts and from all ones, and again on those
+of r10 (24 of 24 items).

@@ -39,7 +39,8 @@ differ by less than on r08, since the repair worked every path under 45 ps.
 
 The RC correlation on this layout gives a mean error of 3.27% and a worst of
 7.12%, and the scan shift passes on every chain. The other sign-off checks were
-not run again on r10: the ECO stage changed 11,940 nets and the netlist, so
-routing, DRC, LVS, equivalence, the gate-level simulations, power and IR drop
-of the full run on r08 do not stand for it. A full run of r10 is the next
-step.
+``signoff run --only gatesim`` passed all 24 items on the synthesized netlist
+and the final netlist of r10, from three random starts and from all ones. The
+other sign-off checks were not run again on r10: the ECO stage changed 11,940
+nets and the netlist, so routing, DRC, LVS, equivalence, power and IR drop of
+the full run on r08 do not stand for it. A full run of r10 is the next step.
