@@ -131,6 +131,8 @@ reported none. After its second tiling (21 um) the check passed::
    PASS  drc          3 of 3 items passed, 9077 s
    PASS  routing      6 of 6 items passed, 9320 s
 
+The DRC deck ran on 123 of the die's 612 windows, drawn by the run's seed.
+
 The static drop at the workload's power (99.7 mW) is 0.17% on VDD and 0.18% on
 VSS.
 
