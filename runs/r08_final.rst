@@ -84,9 +84,10 @@ Sign-off
 --------
 
 The full run (``signoff run signoff/rdma_retire.toml -j 4 --record``) on the
-final layout of r08 gave the checks below, in the order in which they ended.
-Routing and DRC ended later and are given further down; the mutants, goals and
-the record had not ended when this record was written::
+final layout of r08 ended in ``SIGNOFF FAIL``, with 26 checks passed and slack
+and gatesim failed. The checks are listed below in the order in which they
+ended, routing and DRC further down. The run wrote its figures to
+``runs/signoff.csv`` (``--record``)::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -115,6 +116,14 @@ the record had not ended when this record was written::
    PASS  constrained  19 of 19 items passed, 6209 s
    PASS  clocks       16 of 16 items passed, 6209 s
    PASS  sdc          23 of 23 items passed, 6209 s
+   PASS  mutants      2 of 2 items passed, 9838 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The mutants were 26 of 30 caught over all modules (86.7%) and 18 of 20 in
+control logic (90%).
 
 The failing setup item reads::
 
