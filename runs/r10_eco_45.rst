@@ -38,7 +38,7 @@ queue entry of ROB bank 7. The router's +46.4 ps and sign-off's +38.8 ps
 differ by less than on r08, since the repair worked every path under 45 ps.
 
 The RC correlation on this layout gives a mean error of 3.27% and a worst of
-7.12%, and the scan shift passes on every chain. The other sign-off checks were
+7.12%, and the scan shift passes on every chain.
 ``signoff run --only gatesim`` passed all 24 items on the synthesized netlist
 and the final netlist of r10, from three random starts and from all ones. The
 other sign-off checks were not run again on r10: the ECO stage changed 11,940
