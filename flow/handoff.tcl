@@ -42,6 +42,11 @@ close $target
 set ::clock_tree_built 1
 read_sdc $build_dir/final/func_undriven.sdc
 
+# The technology LEF gives the cuts no resistance, which sign-off's
+# extraction adds.
+foreach {via resistance} $via_resistance {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
+}
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $handoff/${design}_$corner.spef
 read_spef $handoff/${design}_$corner.spef

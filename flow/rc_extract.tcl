@@ -12,6 +12,11 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 }
 read_def $env(FLOW_DEF)
 
+# The technology LEF gives the cuts no resistance, which sign-off's
+# extraction adds.
+foreach {via resistance} $via_resistance {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $env(FLOW_SPEF)
