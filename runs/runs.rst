@@ -40,4 +40,12 @@ r09    b52a321     ECO,        -8.3       -0.02      +10.0     109       0      
 r10    bfcd19b     ECO,        +38.8      0.0        +4.9      109       0      32,051         r10_eco_45
                    slack       (sign-                (sign-
                    check       off)                  off)
+r11    30828c0     full        +38.8      0.0        +4.9      109       0      32,051         r11_signoff
+       (layout     sign-off    (sign-                (sign-
+       of r10)                 off)                  off)
+r12    30af8b9     ECO,        +45.1      0.0        +10.0     139       0      31,614         r12_clock_tree
+       (branch)    GDS         (router)              (router)
+r13    2c15f71     ECO,        -26.7      -0.63      +2.2      139       0      31,823         r13_route_hold
+       (branch)    slack       (sign-                (sign-
+                   check       off)                  off)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
