@@ -105,19 +105,23 @@ Layout             ``rdma_retire.gds``                    routed block, cells an
                                                           merged
 Abstract           ``rdma_retire.lef``                    outline, pins, M1 to M9
                                                           obstructions
-Timing model       ``rdma_retire_ss.lib``,                one view a corner, port to
-                   ``rdma_retire_tt.lib``,                register arcs
-                   ``rdma_retire_ff.lib``
+Timing model       ``rdma_retire_slow.lib``,              one view a corner (SS and FF),
+                   ``rdma_retire_fast.lib``               port to register arcs
 Netlist            ``rdma_retire.v``                      routed netlist with scan
-Parasitics         ``rdma_retire.spef``                   extracted
-Constraints        ``func.sdc``, ``shift.sdc``            the constraints of the block
+Parasitics         ``rdma_retire_slow.spef``,             extracted with the cuts'
+                   ``rdma_retire_fast.spef``              resistance
+Constraints        ``rdma_retire_func.sdc``,              the constraints of the block
+                   ``rdma_retire_shift.sdc``
 =================  =====================================  ==============================
 
 Each timing model is written with one corner loaded and from constraints
 without the driving cell, so that the fast view carries no slow clock-to-output
 and the clock pin's driver is not counted twice. Every port ends at a register,
 so no arc of the models passes through an SRAM and none rests on their
-typical-only views.
+typical-only views. The session that writes the fast view of the final layout
+reads a worst hold slack of +1.7 ps inside the block (run r11), less than the
+10 ps that the block's own repair aims to keep, so flat timing at the top,
+which reads hold inside a block a few ps worse, may find misses there.
 
 6 Inherited set-up
 ==================
