@@ -135,3 +135,43 @@ The mutation check left the mutants below alive, as it describes them::
    survivor 21 (all): rtl/rob_status.sv:264: bit 3 of the value after 'newest_group_q <= '0;' inverted, in the logic of u_rob_status.newest_group_q (Yosys's $mux, pin Y, bit 3 of 6)
    survivor 97 (control): rtl/ordering_engine.sv:274: u_ordering_engine.pick_bank[0] stuck at 0 as the condition of 'write_back_pending[pick_bank]', in the logic of u_ordering_engine.pick_blocked (Yosys's $bmux, pin S, bit 0 of 3)
    survivor 108 (control): rtl/rob_banks.sv:500: 'flight_row[b] == query_row' stuck at 1, in the logic of u_ordering_engine.query_in_flight
+
+No test was added for them. The reasons below come from reading the RTL
+against both specifications, and for mutants 19, 97 and 108 from running
+mutated copies of the RTL in the simulator (the time base alone for 19, the
+workload and random-tag runs at seeds 1 to 5 for 97 and 108). The bench may not reach inside the block,
+so a mutant that no port shows stays alive.
+
+========  ==========================================================================
+Mutant    Reason
+========  ==========================================================================
+1         Row 53 of the tail table is written half a cycle early, with the same
+          enable and data. Its one reader samples it on the next rising edge and
+          already bypasses that cycle's write and clear, so it reads the same
+          value. Not seen at the ports (judged from the RTL, not simulated).
+8         The flag matters only when both words of one atomic-buffer read report
+          an error. Injection corrupts one memory a write, both words of a slot
+          are written together, and forwarded reads report no error, so that
+          case cannot arise. Not seen at the ports (judged from the RTL).
+19        The time snapshot handshake still works, faster: 13 snapshots in 20
+          tsclk cycles in place of 6 or 7, with the time valid, never going back
+          and at most 19 ns late, and the reset_ts run passes. What is lost is the guarantee that the held
+          time is stable when clk samples it, which no simulation shows. The
+          crossing check judges that structure.
+21        The reset value of the newest group is never read: the first accepted
+          tag overwrites it on the edge at which any slot can first be ready.
+          Not seen at the ports (judged from the RTL).
+97        A pick may be read from an odd bank that holds a link write-back, which
+          implementation rule 14 of the specification forbids. Only the cycles
+          change: at seeds 1 to 5 the figures lie within the spread of the RTL's
+          own (workload 834 to 848, random tags 782 to 820), and no port limit
+          binds them.
+108       A retire is replayed when another row of its bank has a link update in
+          flight. Only the cycles change, as for mutant 97 (workload 809 to 832,
+          random tags 808 to 838 at seeds 1 to 5). The directed tests of commit
+          ``4b632ff`` had been seen to fail on mutant 108, but not in this run.
+========  ==========================================================================
+
+The same runs of the RTL at seeds 1 to 5 gave 830 to 849 on the workload and
+777 to 818 with random tags; the random-tag figure falls under 800 at seed 3,
+which the README lists as open.
