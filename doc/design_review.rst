@@ -51,8 +51,9 @@ twelve bench runs pass.
      - high
      - bank = tag mod BANKS, row = tag div BANKS.
      - Bench runs ``workload`` (sequential tags) and ``random_even`` (random
-       tags); throughput model at 6, 8 and 10 banks. The workload gives 792
-       against 800 and is open; random_even passes its check of 800.
+       tags); throughput model at 6, 8 and 10 banks. The workload gives 830 to
+       849 at seeds 1 to 5. random_even gives 803 at the bench's seed 1 but 777
+       at seed 3, so it is open.
    * - DR-4
      - Three even QPs retire round robin. With the context macro chosen by QP
        bit 0, each switch reads and writes one single-port macro.
