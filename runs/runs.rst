@@ -48,4 +48,6 @@ r12    30af8b9     ECO,        +45.1      0.0        +10.0     139       0      
 r13    2c15f71     ECO,        -26.7      -0.63      +2.2      139       0      31,823         r13_route_hold
        (branch)    slack       (sign-                (sign-
                    check       off)                  off)
+r14    eda7123     ECO,        +29.5      0.0        +9.5      129       0      32,117         r14_rc_refit
+       (branch)    GDS         (router)              (router)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
