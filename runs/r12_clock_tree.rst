@@ -68,8 +68,5 @@ RC correlation, mean and worst     3.27%, 7.12%  1.93%, 6.22%
 The insertion delay stays 3.5 ps over its budget, and global routing ended
 0.2 ps under its margin. Its log shows why: the setup repair reached +45.3 ps
 and was then taken back whole, because it cost hold slack at FF, where 1,093
-ends already missed hold before it::
-
-   [INFO RSZ-9930] The repair is taken back (WNS 45.256, TNS 0.0, area -0.2%): it cost hold slack.
-
-Run r13 mends hold ahead of that repair.
+ends already missed hold before it (the router's line is quoted in
+``tools/README.rst``). Run r13 mends hold ahead of that repair.
