@@ -118,10 +118,22 @@ Each timing model is written with one corner loaded and from constraints
 without the driving cell, so that the fast view carries no slow clock-to-output
 and the clock pin's driver is not counted twice. Every port ends at a register,
 so no arc of the models passes through an SRAM and none rests on their
-typical-only views. The session that writes the fast view of the final layout
-reads a worst hold slack of +1.7 ps inside the block (run r11), less than the
-10 ps that the block's own repair aims to keep, so flat timing at the top,
-which reads hold inside a block a few ps worse, may find misses there.
+typical-only views.
+
+The sessions that write the views of the final layout (run r15) read the worst
+slacks below, without the 5% derate that sign-off applies. At the fast corner
+the worst hold is on ports. It runs from the request and time inputs to their
+boundary registers, against the minimum input delay of 0 ps and with no
+driving cell, so the parent's own driver and wire add to it. Between registers
+inside the block, hold at the fast corner is +11.9 ps in the session, above the
+10 ps that the block keeps for flat timing at the top.
+
+============  ============  =================  ===========================
+Corner        Setup         Hold, worst        Hold between registers
+============  ============  =================  ===========================
+Slow          +21.2 ps      +14.5 ps           not read apart
+Fast          +310.1 ps     +3.4 ps (ports)    +11.9 ps
+============  ============  =================  ===========================
 
 6 Inherited set-up
 ==================

@@ -634,6 +634,11 @@ The rules below follow from the table.
 * Hold is repaired from the clock tree on with 10 ps of margin at SS and FF,
   because flat timing at the NIC top reads hold a few ps worse than the block
   alone.
+* The last stage, a hold ECO on the routed block, mends every end under 12 ps
+  of hold, timed on an extraction that gives the vias their resistance, as
+  sign-off's does. The 2 ps over the margin are for sign-off's 5% derate, which
+  the router's timer leaves out. A delay cell goes only where the end's setup
+  slack covers its slow-corner delay.
 
 A path that misses the margin of its stage by more than the next stage can
 recover is fixed in the RTL, by pipelining or restructuring, and not by relaxing

@@ -50,4 +50,8 @@ r13    2c15f71     ECO,        -26.7      -0.63      +2.2      139       0      
                    check       off)                  off)
 r14    eda7123     ECO,        +29.5      0.0        +9.5      129       0      32,117         r14_rc_refit
        (branch)    GDS         (router)              (router)
+r15    8e90909     hold ECO,   +38.7      0.0        +9.1      109       0      32,177         r15_eco_hold
+       (layout     slack       (sign-                (sign-
+       of r10 +    check       off)                  off)
+       hold ECO)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
