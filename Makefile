@@ -216,7 +216,8 @@ include flow/backend.mk
 
 # The full run from a clean checkout: the layout to GDS, the project's own
 # checks, the hand-off views and the sign-off command on every check. The
-# sign-off command runs on four cores, within the machine's memory.
+# sign-off command runs on four cores, within the machine's memory, and writes
+# its figures to runs/signoff.csv.
 signoff: $(FINAL)/$(TOP).gds check-final check-clocks check-margins rc-correlation \
          scan-shift xcheck handoff
-	signoff run signoff/$(TOP).toml -j 4
+	signoff run signoff/$(TOP).toml -j 4 --record
