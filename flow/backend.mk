@@ -57,6 +57,12 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/final.sum | $(BUILD)/$(FINAL_STAGE).odb
 
 final gds: $(FINAL)/$(TOP).gds
 
+# The scan shift reads the final netlist unless NETLIST is given on the command
+# line, so that it waits for the layout in a parallel make signoff.
+ifneq ($(origin NETLIST),command line)
+scan-shift: $(FINAL)/$(TOP).gds
+endif
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
