@@ -195,7 +195,7 @@ bench: bench-sim-all
 coverage:
 	signoff run signoff/$(TOP).toml --only coverage --out build/signoff/coverage
 
-# The mutation check takes about 12 minutes, so CI leaves it to the full run.
+# The mutation check takes about 12 minutes; CI runs it beside the flow.
 mutants:
 	signoff run signoff/$(TOP).toml --only mutants --out build/signoff/mutants
 
