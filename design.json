@@ -61,15 +61,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random_even",
-      "+test=peak",
+      "+test=peak +then=pick_order",
       "+test=dma_latency +then=buffer_slots",
       "+test=ordering +then=walk_append",
       "+test=qp_setup +then=tail_table",
       "+test=ecc",
       "+test=protocol +then=coalesce_table",
-      "+test=backpressure",
-      "+test=reset_clk",
-      "+test=reset_ts",
+      "+test=backpressure +then=link_neighbour",
+      "+test=reset_clk +then=time_steps",
+      "+test=reset_ts +then=pick_neighbour",
       "+test=drain +then=ecc_banks"
     ]
   },

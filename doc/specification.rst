@@ -1024,7 +1024,7 @@ Run               What it shows                                                 
                   epochs and slots
 ================  ==============================================================  =============
 
-The sign-off command takes at most twelve runs, so five directed tests follow a
+The sign-off command takes at most twelve runs, so nine directed tests follow a
 run in the same simulation, after a reset of the block (``+then=NAME``). Each
 also runs alone with ``+test=NAME``. They are listed below.
 
@@ -1041,6 +1041,14 @@ Test                After            What it shows
                                      queue position, leaves the ECC counters at 0
 ``ecc_banks``       ``drain``        a 1-bit error in every bank, corrected during a link update
                                      and during a retire read, with every log record checked
+``pick_order``      ``peak``         twelve heads tagged in ring order and made ready during a walk
+                                     retire oldest first (section 4.11, rule 13)
+``link_neighbour``  ``backpressure`` a walked chain retires one a cycle to its last entry, while a
+                                     link update of another row of that entry's bank is read
+``time_steps``      ``reset_clk``    ECC timestamps taken a few cycles apart step by at least one
+                                     handshake round trip, three tsclk edges (section 5.2)
+``pick_neighbour``  ``reset_ts``     a pick goes when the walk stops, though the even bank beside
+                                     it holds a link write-back (section 4.11, rule 14)
 ==================  ===============  ==============================================================
 
 Two Murphi models are checked before the ordering RTL. The message model holds

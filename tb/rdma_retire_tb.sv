@@ -14,6 +14,10 @@ module rdma_retire_tb;
   localparam int          INIT_CYCLES    = 256;
   localparam int          STALE_CYCLES   = 875;
   localparam longint      TIME_LAG_NS    = 60;
+  localparam int          LINK_OFFSET_LOW  = 5;
+  localparam int          LINK_OFFSET_HIGH = 8;
+  localparam int          PICK_OFFSET_LOW  = 3;
+  localparam int          PICK_OFFSET_HIGH = 6;
 
   localparam int          STREAM_OFF     = 0;
   localparam int          STREAM_MIXED   = 1;
@@ -73,8 +77,15 @@ module rdma_retire_tb;
     forever #3.2 tsclk = ~tsclk;
   end
 
-  always @(posedge tsclk)
+  // tsclk edge at which each NIC time value was driven
+  int            ts_edge_of [bit [31:0]];
+  int            ts_edges = 0;
+
+  always @(posedge tsclk) begin
     ts_time <= TIME_BASE + 48'($rtoi($realtime));
+    ts_edge_of[32'(TIME_BASE + 48'($rtoi($realtime)))] = ts_edges;
+    ts_edges++;
+  end
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -185,6 +196,8 @@ module rdma_retire_tb;
   int              ack_count [QPS];
   longint          ack_descriptors;
   longint          fatal_edge;
+  int              watch_qp;
+  longint          watch_edges [$];
   bit [47:0]       ts_reset_time;
 
   // measurement window
@@ -705,6 +718,8 @@ module rdma_retire_tb;
       end
       if (ack_data[3:0] == T_FATAL)
         fatal_edge = cycle;
+      if (ack_data[3:0] == T_ACK && int'(ack_data[40:32]) == watch_qp)
+        watch_edges.push_back(cycle);
       if (ack_data[3:0] == T_ACK && cycle >= window_from && cycle < window_to)
         window_psns += model.last_count;
     end
@@ -2868,6 +2883,266 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // pick_order
+  // ---------------------------------------------------------------------------
+
+  // Twelve WRITEs of their own QPs take tags in ring order, one a group, and
+  // a chain of 32 WRITEs of QP 140 fills the next group. The twelve complete
+  // while the chain is walked, so that all are ready when the walk ends. The
+  // picker must then take them oldest first, which with one PSN an ACK is
+  // the order of their ACKs. The search must wrap round from the chain's
+  // group to the oldest head, and one that started from any group between
+  // the heads would meet a younger head first. The second round starts where
+  // the first left off in the ring, again with the chain's group number
+  // above the heads'.
+  task automatic run_pick_order();
+    localparam int HEADS = 12;
+    localparam int CHAIN = 32;
+    int         heads [$];
+    int         chain [$];
+    int         first_group;
+    bit         hung;
+
+    bring_up();
+    traffic_defaults();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(140, 1, 24'h00_0000);
+    for (int i = 0; i < HEADS; i++)
+      setup_qp(141 + i, 1, 24'h00_1000 * i);
+    hung = 0;
+
+    for (int round = 0; round < 2 && !hung; round++) begin
+      first_group = round == 0 ? 0 : 14;
+      heads.delete();
+      chain.delete();
+      for (int i = 0; i < HEADS; i++)
+        heads.push_back(issue(OP_WRITE, 141 + i, 0, 1, 32 * (first_group + i) + i % BANKS));
+      for (int k = 0; k < CHAIN; k++)
+        chain.push_back(issue(OP_WRITE, 140, 0, 1, 32 * (first_group + HEADS) + k));
+      while (req_queue.size() != 0 || req_valid)
+        tick();
+      tick(4);
+
+      foreach (chain[k])
+        if (k != 0)
+          release_cpl(chain[k], k);
+      wait_completed(chain[1:$], "chain behind its held head");
+      tick(4);
+
+      release_cpl(chain[0], 1);
+      foreach (heads[i])
+        release_cpl(heads[i], 6 + i);
+      wait_retired(chain[CHAIN - 1], "end of the walked chain", hung);
+      foreach (heads[i])
+        wait_retired(heads[i], $sformatf("head in group %0d", first_group + i), hung);
+      if (hung)
+        break;
+
+      for (int i = 1; i < HEADS; i++)
+        if (last_ack_edge[141 + i] <= last_ack_edge[140 + i])
+          tb_fail($sformatf("round %0d: head in group %0d retired at %0d, not after the older head in group %0d at %0d",
+                            round, first_group + i, last_ack_edge[141 + i], first_group + i - 1,
+                            last_ack_edge[140 + i]));
+      wait_idle();
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // link_neighbour
+  // ---------------------------------------------------------------------------
+
+  // A chain of eight done WRITEs of QP 150, one in each bank, is walked and
+  // must retire one a cycle, the last one too, which has no link. Meanwhile
+  // a WRITE of QP 151 is appended, so that the link update of QP 151's tail,
+  // another row of the last entry's bank, is read around that entry's
+  // retire. The offsets place the read in the cycles before and after it,
+  // in every bank.
+  task automatic run_link_neighbour();
+    localparam int CHAIN = 8;
+    int      chain [$];
+    int      tail;
+    int      appended;
+    longint  start;
+    bit      hung;
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 2;
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(150, 1, 24'h00_0000);
+    setup_qp(151, 1, 24'h00_0000);
+    watch_qp = 150;
+    hung = 0;
+
+    for (int bank = 0; bank < BANKS && !hung; bank++)
+      for (int offset = LINK_OFFSET_LOW; offset <= LINK_OFFSET_HIGH && !hung; offset++) begin
+        tail = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank(bank, 40));
+        chain.delete();
+        for (int k = 0; k < CHAIN; k++)
+          chain.push_back(issue(OP_WRITE, 150, 0, k == 0, free_tag_in_bank((bank + 1 + k) % BANKS, 8)));
+        wait_completed(chain[1:$], "chain behind its held head");
+        tick(4);
+
+        watch_edges.delete();
+        start = cycle + 1;
+        release_cpl(chain[0], 1);
+        wait_cycles_until(start + offset - 1);
+        appended = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
+        wait_retired(chain[CHAIN - 1], $sformatf("last entry of the chain in bank %0d", bank), hung);
+        tick(4);
+
+        if (watch_edges.size() != CHAIN)
+          tb_fail($sformatf("chain ending in bank %0d sent %0d ACKs for %0d WRITEs", bank, watch_edges.size(), CHAIN));
+        else
+          for (int k = 1; k < CHAIN; k++)
+            if (watch_edges[k] != watch_edges[k - 1] + 1)
+              tb_fail($sformatf("chain ending in bank %0d, append %0d cycles after the completion: WRITE %0d retired %0d cycles after the one before",
+                                bank, offset, k, watch_edges[k] - watch_edges[k - 1]));
+        release_cpl(tail, 1);
+        release_cpl(appended, 2);
+        wait_idle();
+      end
+    watch_qp = -1;
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pick_neighbour
+  // ---------------------------------------------------------------------------
+
+  // A chain of eight done WRITEs of QP 160 is walked up to a successor that
+  // is not done, while the lone WRITE of QP 161 in an odd bank is ready. The
+  // pick of QP 161 goes in the cycle in which the walk stops, since neither
+  // its bank nor that of the successor holds a link write-back. A WRITE of
+  // QP 162 is appended at one offset after another, so that the write-back
+  // of its link update waits in the even bank beside the pick, which the
+  // chain reads last. The retire of QP 161 must follow the last retire of
+  // the chain by as many cycles as without the append.
+  task automatic run_pick_neighbour();
+    localparam int CHAIN = 8;
+    int      chain [$];
+    int      successor;
+    int      lone;
+    int      tail;
+    int      appended;
+    int      gap;
+    int      quiet_gap;
+    longint  start;
+    bit      hung;
+
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 2;
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    for (int q = 160; q < 163; q++)
+      setup_qp(q, 1, 24'h00_0000);
+    hung = 0;
+
+    for (int bank = 1; bank < BANKS && !hung; bank += 2)
+      for (int offset = PICK_OFFSET_LOW - 1; offset <= PICK_OFFSET_HIGH && !hung; offset++) begin
+        tail = issue(OP_WRITE, 162, 0, 1, free_tag_in_bank(bank - 1, 40));
+        chain.delete();
+        for (int k = 0; k < CHAIN; k++)
+          chain.push_back(issue(OP_WRITE, 160, 0, k == 0, free_tag_in_bank((bank + k) % BANKS, 8)));
+        successor = issue(OP_WRITE, 160, 0, 1, free_tag_in_bank((bank + 3) % BANKS, 24));
+        lone      = issue(OP_WRITE, 161, 0, 1, free_tag_in_bank(bank, 60));
+        wait_completed(chain[1:$], "chain behind its held head");
+        tick(4);
+
+        // the first pass, one offset below the range, appends nothing
+        start = cycle + 1;
+        release_cpl(chain[0], 1);
+        release_cpl(lone, 6);
+        appended = -1;
+        if (offset >= PICK_OFFSET_LOW) begin
+          wait_cycles_until(start + offset - 1);
+          appended = issue(OP_WRITE, 162, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
+        end
+        wait_retired(lone, $sformatf("lone WRITE in bank %0d", bank), hung);
+        wait_retired(chain[CHAIN - 1], $sformatf("chain beside bank %0d", bank), hung);
+
+        gap = int'(last_ack_edge[161] - last_ack_edge[160]);
+        if (appended < 0)
+          quiet_gap = gap;
+        else if (gap != quiet_gap)
+          tb_fail($sformatf("lone WRITE in bank %0d retired %0d cycles after the chain with an append %0d cycles after the completion, %0d without",
+                            bank, gap, offset, quiet_gap));
+        release_cpl(successor, 1);
+        release_cpl(tail, 2);
+        if (appended >= 0)
+          release_cpl(appended, 3);
+        wait_idle();
+      end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // time_steps
+  // ---------------------------------------------------------------------------
+
+  // Sixteen WRITEs of their own QPs are stored with a one-bit error each and
+  // retire three cycles apart, so that their records sample the NIC time
+  // more often than it changes. Every timestamp must be a value that ts_time
+  // held, and two different ones must be at least one handshake round trip,
+  // three tsclk edges, apart.
+  task automatic run_time_steps();
+    localparam int EVENTS = 16;
+    int         tags  [$];
+    int         edges [$];
+    int         steps [$];
+    int         tag;
+    bit [63:0]  record;
+    bit [63:0]  stamp;
+
+    bring_up();
+    traffic_defaults();
+    for (int i = 0; i < EVENTS; i++)
+      setup_qp(120 + i, 1, 24'h00_0100 * i);
+    expect_time_valid("time steps");
+
+    for (int i = 0; i < EVENTS; i++) begin
+      tag = free_tag_in_bank(i % BANKS, 4 * i);
+      cfg_write(REG_INJECT, make_inject(i % BANKS, 1, 3, 0));
+      tags.push_back(issue(OP_WRITE, 120 + i, 0, 1, tag));
+      while (req_xfer_edge[tag] < 0)
+        tick();
+      tick(8);
+    end
+
+    foreach (tags[i])
+      release_cpl(tags[i], 1 + 3 * i);
+    wait_idle();
+
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record(i, record, stamp);
+      if (record == 0)
+        continue;
+      if (record[31:0] != record_info(0, record[31:24]) || record[31:24] >= BANKS)
+        tb_fail($sformatf("record %0d reads %016h, expected a corrected error of a ROB bank", i, record));
+      if (stamp[63:32] != 0 || !ts_edge_of.exists(stamp[31:0]))
+        tb_fail($sformatf("record %0d timestamp %0d is no value of ts_time", i, stamp[31:0]));
+      else
+        edges.push_back(ts_edge_of[stamp[31:0]]);
+    end
+
+    edges.sort();
+    for (int i = 1; i < edges.size(); i++)
+      if (edges[i] != edges[i - 1])
+        steps.push_back(edges[i] - edges[i - 1]);
+    note($sformatf("%0d records, NIC time steps of %p tsclk edges", edges.size(), steps));
+    if (steps.size() == 0)
+      tb_fail($sformatf("%0d records all carry one timestamp, so no step of the NIC time was seen", edges.size()));
+    foreach (steps[i])
+      if (steps[i] < 3)
+        tb_fail($sformatf("NIC time stepped by %0d tsclk edges, less than one round trip of the handshake",
+                          steps[i]));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -2901,6 +3176,10 @@ module rdma_retire_tb;
       "buffer_slots":    run_buffer_slots();
       "walk_append":     run_walk_append();
       "ecc_banks":       run_ecc_banks();
+      "pick_order":      run_pick_order();
+      "time_steps":      run_time_steps();
+      "link_neighbour":  run_link_neighbour();
+      "pick_neighbour":  run_pick_neighbour();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2953,6 +3232,7 @@ module rdma_retire_tb;
     unknown_edge         = -1;
     ack_descriptors      = 0;
     fatal_edge           = -1;
+    watch_qp             = -1;
     window_from          = -1;
     window_to            = -1;
     window_psns          = 0;
