@@ -54,4 +54,12 @@ r15    8e90909     hold ECO,   +38.7      0.0        +9.1      109       0      
        (layout     slack       (sign-                (sign-
        of r10 +    check       off)                  off)
        hold ECO)
+r16    8cf2a2b     full        +38.7      0.0        +9.1      109       0      32,177         r16_signoff
+       (clean      sign-off,   (sign-                (sign-
+       rebuild)    4 checks    off)                  off)
+                   timed out
+r17    2128222     bench,      --         --         --        --        --     --             survivor_tests
+       (layout     coverage,
+       of r16)     mutants,
+                   gate sim
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
