@@ -120,7 +120,7 @@ and the clock pin's driver is not counted twice. Every port ends at a register,
 so no arc of the models passes through an SRAM and none rests on their
 typical-only views.
 
-The sessions that write the views of the final layout (run r15) read the worst
+The sessions that write the views of the final layout (run r16) read the worst
 slacks below, without the 5% derate that sign-off applies. At the fast corner
 the worst hold is on ports. It runs from the request and time inputs to their
 boundary registers, against the minimum input delay of 0 ps and with no
