@@ -95,8 +95,15 @@ two and a half hours with a CI run whose mutation check used every core and
 with the bench and mutation runs of the new tests, and the load stood between
 15 and 22 on 15 cores. The cause is taken to be that load, not the design, but
 this is not shown until the audit ends on this layout. The four checks were
-started again alone on the same build as run r18. Run r18's result is
-recorded below.
+started again on the same build as run r18, with only the command's own
+timing sessions beside them::
+
+   signoff run signoff/rdma_retire.toml --only sdc,exceptions,constrained,clocks -j 4 --out build/signoff/audit
+
+Run r18 had not ended when this record was written, so the final layout has
+no full ``SIGNOFF PASS`` yet. The four checks are not listed in
+``signoff/pending``: no figure of the design fails them, and the early run of
+CI passes the same checks on the placed database.
 
 Figures
 -------

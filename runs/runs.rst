@@ -62,4 +62,7 @@ r17    2128222     bench,      --         --         --        --        --     
        (layout     coverage,
        of r16)     mutants,
                    gate sim
+r18    8cf2a2b     audit of    --         --         --        --        --     --             r16_signoff
+       (layout     the SDC,
+       of r16)     not ended
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
