@@ -103,7 +103,8 @@ timing sessions beside them::
 Run r18 had not ended when this record was written, so the final layout has
 no full ``SIGNOFF PASS`` yet. The four checks are not listed in
 ``signoff/pending``: no figure of the design fails them, and the early run of
-CI passes the same checks on the placed database.
+CI passes three of them (sdc, exceptions and constrained) on the placed
+database.
 
 Figures
 -------
