@@ -64,5 +64,5 @@ r17    2128222     bench,      --         --         --        --        --     
                    gate sim
 r18    8cf2a2b     audit of    --         --         --        --        --     --             r16_signoff
        (layout     the SDC,
-       of r16)     not ended
+       of r16)     timed out
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
