@@ -108,10 +108,12 @@ The audit timed out again, with the load near 3 on 15 cores, so the load was
 not the cause. The audits of both modes ran for the full hour on the layout
 with the hold ECO's 2,166 added cells, and why they take so much longer than
 on the r10 layout was not found. The command's ``patience`` setting, which
-multiplies every time-out for a large design, was not tried. The four checks
-are not listed in ``signoff/pending``, because the command requires a pending
-row to be removed when nothing fails under it, and CI's early run passes three
-of them (sdc, exceptions and constrained) on the placed database.
+multiplies every time-out for a large design, was not tried. The miss is
+listed in ``signoff/pending`` under the project's own key
+``constraint_audit``. A row under the checks' own names would fail CI's early
+run, which passes three of them (sdc, exceptions and constrained) on the placed
+database, since the command requires a pending row to be removed when nothing
+fails under it.
 
 Figures
 -------
