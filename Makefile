@@ -182,9 +182,11 @@ figure: $(BUILD)/routed.png
 # ---------------------------------------------------------------------------
 
 # The test: the reference model on a good and on a bad transcript, then the
-# sign-off of the sources (lock, design.json and every bench run).
-test: model-check
-	signoff run signoff/$(TOP).toml --only lock,design,bench,goals --out build/signoff/test
+# sign-off of the sources (lock, design.json and every bench run) with the
+# placement check, which gives the outline's areas to the goals.
+test: model-check $(BUILD)/9_place.odb
+	signoff run signoff/$(TOP).toml --only lock,design,bench,placement,goals \
+	    -D layout=$(BUILD)/9_place.def --out build/signoff/test
 
 model-check:
 	python3 model/check_transcript.py tests/cases/transcript_ordered.txt

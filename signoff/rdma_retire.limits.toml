@@ -94,9 +94,21 @@ figure = "bench_retire_per_kcycle"        # sustained, workload run
 min    = 800
 
 [[goal]]
+figure = "bench_random_retire_per_kcycle" # sustained, tags from a free list in any order
+min    = 800
+
+[[goal]]
 figure = "bench_peak_retire_per_kcycle"   # one QP, back to back
 min    = 1000
 
 [[goal]]
 figure = "bench_dma_issue_cycles"         # completion to flush or commit command
 max    = 9
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                   # 339.714 x 172.260 um, 53% at RTL freeze
+max    = 58520

@@ -5,9 +5,14 @@
 include = "signoff/rdma_retire.limits.toml"
 design  = "design.json"
 
+# The placement check gives the outline's areas from this DEF. CI, which
+# places but does not route, names the placed one (-D layout=...).
+[vars]
+layout = "build/flow/final/rdma_retire.def"
+
 [files]
 synth = "build/flow/synth/rdma_retire.v"
-def   = "build/flow/final/rdma_retire.def"
+def   = "$layout"
 gds   = "build/flow/final/rdma_retire.gds"
 
 # ---------------------------------------------------------------------------

@@ -986,7 +986,7 @@ module rdma_retire_tb;
     if (!even_qps) begin
       $display("FIGURE retire_per_kcycle %0d", rate);
     end else begin
-      $display("random_even retire_per_kcycle %0d", rate);
+      $display("FIGURE random_retire_per_kcycle %0d", rate);
       if (rate < 800)
         tb_fail($sformatf("random tags on even QPs retired %0d per 1,000 cycles, below 800", rate));
     end
