@@ -8,8 +8,8 @@ HANDOFF      := build/handoff
 FINAL_STAGE  := 15_eco_hold
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/settings_route.tcl flow/layer_rc.tcl constraints/shift.sdc
 
-.PHONY: cts route finish eco gds final handoff check-clocks check-margins check-final \
-        rc-correlation rc-fit route-picture
+.PHONY: cts route finish eco gds final handoff views check-clocks check-margins \
+        check-final rc-correlation rc-fit route-picture
 
 # ---------------------------------------------------------------------------
 # Stages after placement
@@ -110,7 +110,8 @@ rc-fit: $(RCX)/$(TOP).spef
 # ---------------------------------------------------------------------------
 
 # One session a corner; the slow one writes the abstract too.
-$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds flow/handoff.tcl flow/layer_rc.tcl constraints/func.sdc
+$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds flow/handoff.tcl flow/load.tcl flow/settings.tcl \
+                       flow/settings_route.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(HANDOFF) $(LOGS)
 	cp $(FINAL)/$(TOP).v $(HANDOFF)/
 	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
@@ -120,6 +121,13 @@ $(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds flow/handoff.tcl flow/layer_rc.tcl co
 	cp $(FINAL)/$(TOP).gds $@
 
 handoff: $(HANDOFF)/$(TOP).gds
+
+# views/ holds the released abstract and timing models, which sign-off's
+# rebuilt check holds equal to those built here.
+VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+
+views: handoff
+	cp $(addprefix $(HANDOFF)/,$(VIEWS)) views/
 
 # ---------------------------------------------------------------------------
 # Pictures
