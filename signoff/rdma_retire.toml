@@ -156,3 +156,19 @@ names  = [
     "cpl_data[124]", "cpl_data[125]", "cpl_data[126]", "cpl_data[127]"
 ]
 reason = "the completion's kind field, which is not checked, and its reserved bits (interface specification, section 4); a completion is matched by its tag alone"
+
+# ---------------------------------------------------------------------------
+# Released views
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/rdma_retire.lef"
+built     = "build/handoff/rdma_retire.lef"
+
+[[rebuilt]]
+committed = "views/rdma_retire_slow.lib"
+built     = "build/handoff/rdma_retire_slow.lib"
+
+[[rebuilt]]
+committed = "views/rdma_retire_fast.lib"
+built     = "build/handoff/rdma_retire_fast.lib"
