@@ -8,8 +8,8 @@ HANDOFF      := build/handoff
 FINAL_STAGE  := 15_eco_hold
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/settings_route.tcl flow/layer_rc.tcl constraints/shift.sdc
 
-.PHONY: cts route finish eco gds final handoff views check-clocks check-margins \
-        check-final rc-correlation rc-fit route-picture
+.PHONY: cts route finish eco gds final handoff views check-views check-views-fault check-clocks \
+        check-margins check-final rc-correlation rc-fit route-picture
 
 # ---------------------------------------------------------------------------
 # Stages after placement
@@ -128,6 +128,54 @@ VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
 views: handoff
 	cp $(addprefix $(HANDOFF)/,$(VIEWS)) views/
+
+# ---------------------------------------------------------------------------
+# Views at the parent
+# ---------------------------------------------------------------------------
+
+# The block is timed flat on its routed database and SPEF at each corner,
+# then the released views are read into a parent of two instances and their
+# port slacks compared with the block's.
+CHECK_VIEWS := $(BUILD)/check_views
+
+$(CHECK_VIEWS)/block_%.txt: $(HANDOFF)/$(TOP).gds flow/check_views.tcl
+	@mkdir -p $(CHECK_VIEWS) $(LOGS)
+	FLOW_SIDE=block FLOW_CORNER=$* FLOW_PORTS=$@ FLOW_SPEF=$(HANDOFF)/$(TOP)_$*.spef \
+	    $(call layout,flow/check_views.tcl,$(LOGS)/check_views_block_$*.log)
+
+check-views: $(CHECK_VIEWS)/block_slow.txt $(CHECK_VIEWS)/block_fast.txt
+	FLOW_SIDE=parent FLOW_CORNER=slow FLOW_PORTS=$(CHECK_VIEWS)/block_slow.txt FLOW_VIEWS=views \
+	    $(call layout,flow/check_views.tcl,$(LOGS)/check_views_slow.log)
+	@grep '^check_views:' $(LOGS)/check_views_slow.log
+	FLOW_SIDE=parent FLOW_CORNER=fast FLOW_PORTS=$(CHECK_VIEWS)/block_fast.txt FLOW_VIEWS=views \
+	    $(call layout,flow/check_views.tcl,$(LOGS)/check_views_fast.log)
+	@grep '^check_views:' $(LOGS)/check_views_fast.log
+
+# The check must fail on a timing model with one arc taken out (the setup
+# check of req_valid), on an abstract without its VDD pin and on one whose
+# obstructions shut the pins in.
+FAULTS     := $(CHECK_VIEWS)/faults
+DIE_OUTLINE = $(shell sed -n 's/^  SIZE \([0-9.]*\) BY \([0-9.]*\) ;/0 0 \1 \2/p' views/$(TOP).lef)
+
+check-views-fault: $(CHECK_VIEWS)/block_slow.txt
+	@mkdir -p $(FAULTS)/arc $(FAULTS)/supply $(FAULTS)/shut
+	tclsh tests/faults/drop_arc.tcl views/$(TOP)_slow.lib $(FAULTS)/arc/$(TOP)_slow.lib req_valid setup_rising
+	cp views/$(TOP).lef $(FAULTS)/arc/
+	cp views/$(TOP)_slow.lib $(FAULTS)/supply/
+	sed '/^  PIN VDD$$/,/^  END VDD$$/d' views/$(TOP).lef > $(FAULTS)/supply/$(TOP).lef
+	cp views/$(TOP)_slow.lib $(FAULTS)/shut/
+	sed '/^  OBS$$/a\$(foreach layer,M3 M4 M5 M6 M7 M8,    LAYER $(layer) ;\n      RECT $(DIE_OUTLINE) ;\n)' \
+	    views/$(TOP).lef > $(FAULTS)/shut/$(TOP).lef
+	for fault in arc supply shut; do \
+	    if ( FLOW_SIDE=parent FLOW_CORNER=slow FLOW_PORTS=$(CHECK_VIEWS)/block_slow.txt FLOW_VIEWS=$(FAULTS)/$$fault \
+	         $(call layout,flow/check_views.tcl,$(LOGS)/check_views_$$fault.log) ) > /dev/null; then \
+	        echo "check-views-fault: the $$fault fault passed"; exit 1; \
+	    fi; \
+	done
+	grep '^check_views: FAIL, port0/req_valid setup: .*arc missing' $(LOGS)/check_views_arc.log
+	grep '^check_views: FAIL, no supply pin VDD' $(LOGS)/check_views_supply.log
+	grep '^check_views: FAIL, pins without access' $(LOGS)/check_views_shut.log
+	@echo "check-views-fault: all three faulty views fail"
 
 # ---------------------------------------------------------------------------
 # Pictures
