@@ -269,8 +269,8 @@ initialize_floorplan -site $site \
 source $kit_tracks
 place_inst -name port0 -location [list $gap $gap] -status FIXED
 place_inst -name port1 -location [list [expr {2 * $gap + $width}] $gap] -status FIXED
-if {[catch {pin_access} message]} {
-    fault "pins without access: [string range $message 0 200]"
+if {[catch {pin_access}]} {
+    fault "pins without access at the parent"
 }
 
 puts [format "check_views: abstract %.3f x %.3f um, %d signal pins, supplies %s, obstructions on %s" \
