@@ -65,4 +65,7 @@ r17    2128222     bench,      --         --         --        --        --     
 r18    8cf2a2b     audit of    --         --         --        --        --     --             r16_signoff
        (layout     the SDC,
        of r16)     timed out
+r19    0908240     hand-off    --         --         --        --        --     --             r16_views
+       (layout     views at a
+       of r16)     parent
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
