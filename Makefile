@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/margins.tcl constraints/func.sdc tools/tools.mk
 
 # ---------------------------------------------------------------------------
 # Kit

@@ -42,12 +42,8 @@ proc net_pins {block} {
 read_extraction 13_fill
 report_stage 14_eco_before
 
-# Sign-off times every cell and net with 5% of on-chip variation, early and
-# late, which the constraints leave to it, and set_timing_derate changes no
-# slack in this session. On run r08 a path that read +29.6 ps here read
-# -8.3 ps at sign-off, so the ECO repairs to 45 ps above the detailed-route
-# margin.
-set eco_setup_margin [expr {$setup_margin(detail_route) + 45}]
+# ECO margin over the detailed route
+set eco_setup_margin [expr {$setup_margin(detail_route) + $setup_margin(eco)}]
 
 # ---------------------------------------------------------------------------
 # Repair

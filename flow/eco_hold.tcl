@@ -47,11 +47,7 @@ report_stage 15_eco_hold_before
 # Hold margin
 # ---------------------------------------------------------------------------
 
-# A parent's flat timing reads hold inside a block a few ps worse than the
-# block alone, so the block keeps 10 ps at sign-off. Sign-off's 5% derate
-# took 1.6 ps from the worst end of run r10 against this extraction, so
-# the ends are mended to 12 ps here.
-set eco_hold_margin 12
+set eco_hold_margin $hold_margin(eco)
 
 # Each end gets one delay cell or buffer, chosen by the setup slack that
 # it has to give. An HB1xp67 of the final layout of run r10 took 45 ps on

@@ -177,17 +177,10 @@ set port_buffer_cell    BUFx4_ASAP7_75t_L
 set repair_dont_use     {SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* HB*_ASAP7_75t_*}
 
 # ---------------------------------------------------------------------------
-# Stage setup margins, ps
+# Stage margins
 # ---------------------------------------------------------------------------
 
-# Each stage repairs to this much setup slack, for what the later stages
-# lose: clock skew and tree latency after placement, detours and coupling
-# after global routing, extraction after detailed routing.
-set setup_margin(placement)     80
-set setup_margin(cts)           50
-set setup_margin(route)         30
-set setup_margin(detail_route)  0
-set hold_margin(cts)            10
+source flow/margins.tcl
 
 # ---------------------------------------------------------------------------
 # Checks
