@@ -2,7 +2,10 @@
 # setup.tcl    ASAP7 kit set-up from the installed platform
 # ---------------------------------------------------------------------------
 # tclsh flow/kit/setup.tcl OUT_DIR
-# The set-up only removes cells. Rules and views are copied unchanged.
+# Written by hand, and run by make kit into build/flow/kit from the ASAP7
+# platform under $FLOW_HOME. The set-up only removes cells, and logs each
+# with its reason in removed.txt. Rules and views are copied unchanged, so
+# the kit's decks still apply. The next block takes it unchanged.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh flow/kit/setup.tcl OUT_DIR"
@@ -20,6 +23,12 @@ set platform [file join $env(FLOW_HOME) platforms asap7]
 # Choices
 # ---------------------------------------------------------------------------
 
+# RVT and the SRAM flavour are left out, because the targets name LVT
+# (unrestricted) and SLVT (capped) alone, and check_cells.tcl fails a
+# netlist with any other flavour. The multi-bit flops (DFFHQNV2X,
+# DFFHQNV4X and DFFHQNH2V2X, in Liberty files named FAKE, and DFHV2X, with
+# a LEF only) are left out, since no single scan flop of the kit can replace
+# one. Only the two SRAM sizes of the design are copied.
 set flavours {LVT L SLVT SL}
 set corners  {SS FF TT}
 set groups   {AO INVBUF OA SIMPLE SEQ}
