@@ -46,30 +46,102 @@ only stalls retirement.
 3 Clocks, resets and test
 =========================
 
-The block needs the clocks and resets listed below at its pins.
+3.1 Clocks
+----------
 
-==============  ============  ================================================
-Pin             Edge          Source
-==============  ============  ================================================
-``clk``         west          the NIC core clock, 875 MHz
-``tsclk``       east          the clock of the NIC time counter, 156.25 MHz
-``ts_time``     east          the NIC time in ns, launched on ``tsclk``
-``rst_n``       west          synchronous to ``clk``, active low
-``ts_rst_n``    east          synchronous to ``tsclk``, active low
-==============  ============  ================================================
+The block takes two clocks, each with one tree inside. Their pins are listed
+below.
+
+==========  ====  =====  ==================================================
+Pin         Edge  Layer  Source
+==========  ====  =====  ==================================================
+``clk``     west  M4     the NIC core clock, 875 MHz
+``tsclk``   east  M4     the clock of the NIC time counter, 156.25 MHz
+==========  ====  =====  ==================================================
 
 ``tsclk`` must be the clock that launches ``ts_time``. Where the time counter
 runs on a divided clock, the block gets that divided clock, or its phase, at the
-boundary. Each reset is held low for at least one cycle of its clock and is
-registered inside at the pin. Both resets are asserted at power-up with both
-clocks running, because the clk side of the time handshake takes its state from
-the tsclk side (Design Specification, section 5.3). After that, either reset can
-be applied alone.
+boundary.
+
+The trees of the final layout (run r16, commit ``8cf2a2b``) are listed below,
+timed on the extraction with the cuts' resistance. Insertion delay counts from
+the clock pin to the registers and SRAMs. Port spread is the largest distance
+of a port register from the mean arrival.
+
+=======  ======  =====  ==========  ==========  ==========  =========  ===========
+Clock    Corner  Sinks  Mean (ps)   Least (ps)  Most (ps)   Skew (ps)  Port spread
+                                                                       (ps)
+=======  ======  =====  ==========  ==========  ==========  =========  ===========
+clk      SS      27653  352.9       333.8       382.0       48.2       12.1
+clk      FF      27653  214.9       200.4       234.6       34.2       11.4
+tsclk    SS      53     150.8       149.1       153.2       4.1        2.3
+tsclk    FF      53     87.2        85.8        88.0        2.2        1.4
+=======  ======  =====  ==========  ==========  ==========  =========  ===========
+
+The insertion delay of clk exceeds the 300 ps of the Design Specification,
+section 6.4, and the miss is listed as open. The NIC top balances its own
+registers against the mean arrival.
 
 The top must meet the external delays of every port, which are the sign-off
 limits of the block and are listed with what they leave inside in the Design
 Specification, section 6.2. Each input is driven as by a ``BUFx2_ASAP7_75t_L``
-and each output sees 5 fF.
+and each output sees 5 fF. The budgets count from the clock's arrival at one
+register of the block near the mean arrival, which the sign-off command's SDC
+helper chooses. With the 5% derate of the constraints that arrival has an
+early and a late value, listed below for the final layout (run r19, on the
+layout of run r16).
+
+=======  ======  ==========  ==========  ==========================================
+Clock    Corner  Early (ps)  Late (ps)   Register
+=======  ======  ==========  ==========  ==========================================
+clk      SS      328.4       377.3       ``u_ack_coalescer.scan_elapsed_q[12]``
+clk      FF      200.1       229.8       ``u_ack_coalescer.scan_elapsed_q[12]``
+tsclk    SS      140.2       161.4       ``u_time_base.held_time_q[21]``
+tsclk    FF      81.2        93.2        ``u_time_base.held_time_q[21]``
+=======  ======  ==========  ==========  ==========================================
+
+To time the ports against the budgets at the NIC top, the late arrival is added
+to the maximum input delay and the early one to the minimum, and at an output
+the early arrival is taken off the maximum output delay and the late one off
+the minimum.
+
+3.2 Resets and enable
+---------------------
+
+Both resets are synchronous, active low and registered at the pin, and each is
+held low for at least one cycle of its clock. The sequence from power-up is
+listed below (Interface Specification, section 10, and Design Specification,
+section 5.3).
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Both clocks run, and ``rst_n`` and ``ts_rst_n`` are asserted together.
+      ``ts_rst_n`` must be asserted at power-up even where only the clk domain
+      is reset later, because the clk side of the time handshake takes its
+      state from the tsclk side.
+2     Both resets are released, in either order. A valid time snapshot
+      reaches the clk side within four tsclk cycles of the release of
+      ``ts_rst_n``, and snapshots that arrive while ``rst_n`` is low are
+      dropped.
+3     After ``rst_n`` is released, the QP context macros are initialized in
+      256 clk cycles, during which ``req_ready`` and ``cpl_ready`` stay low
+      and ``dma_valid`` and ``ack_valid`` stay low.
+4     STATUS.init_done reads 1 and both ready outputs rise. The transport
+      engine sets up its QPs with QP_SETUP.
+5     Once the DMA engine has returned every completion that it owed from
+      before the reset, the transport engine sets CONTROL.ops_enable with a
+      CFG_WRITE.
+6     The first operation is sent only after the response to that CFG_WRITE.
+====  ==========================================================================
+
+After that, either reset can be applied alone. A reset of ``rst_n`` alone is
+followed by steps 3 to 6, and the tsclk domain is not disturbed. A reset of
+``ts_rst_n`` alone leaves the clk domain working with its last time, and the
+time base is valid again within four tsclk cycles.
+
+3.3 Test
+--------
 
 The 16 scan chains have their inputs and outputs on the west edge. In functional
 mode ``scan_en`` is held at 0. In shift mode both clocks run at 100 MHz.
@@ -77,26 +149,90 @@ mode ``scan_en`` is held at 0. In shift mode both clocks run at 100 MHz.
 4 Physical view
 ===============
 
-The outline, pin positions and power straps are given in the Design
-Specification, sections 7 and 8. The points below concern the top.
+4.1 Pins
+--------
 
-* The four wide buses leave the north edge in the order of the transport
-  engine's pins, west to east: request, DMA command, completion, ACK, with bit 0
-  westmost in each. They run on M5 and M7.
-* The block uses M1 to M7 for signals and M8 and M9 for its power straps, so the
-  top routes no signal across it.
-* The power pins are the VDD and VSS straps on M9. The top lands on each M9
-  strap at points no more than 50 um apart along its length, which is what the
-  grid of the block was sized for.
-* The static drop limit of 2% on each rail is the block's share, from its M9 pins
-  to its cells and macros. The drop in the grid and package of the top adds to
-  it and must come out of the top's own share.
+The outline is 339.714 x 172.260 um. Every signal pin is a 0.5 um shape at the
+outline, on the layers and edges listed below for the final layout (run r16).
+The north buses run west to east in the order of the transport engine's pins,
+each from its valid pin through its data bits from bit 0 upward to its ready
+pin. The positions are pin centres in um from the block's origin.
+
+=====  ==========================================  ========  ====================
+Edge   Pins                                        Layers    Span (um)
+=====  ==========================================  ========  ====================
+North  ``req_valid``, ``req_data``, ``req_ready``  M5, M7    x 49.260 to 123.280
+North  ``dma_valid``, ``dma_data``, ``dma_ready``  M5, M7    x 129.564 to 203.600
+North  ``cpl_valid``, ``cpl_data``, ``cpl_ready``  M5, M7    x 209.868 to 246.992
+North  ``ack_valid``, ``ack_data``, ``ack_ready``  M5, M7    x 253.308 to 290.448
+West   ``scan_in``, ``scan_out`` (chains 0 to 15)  M4, M6    y 6.876 to 168.396
+West   ``scan_en``, ``clk``, ``rst_n``             M4, M6    y 82.668 to 91.344
+East   ``ts_time``, with ``tsclk`` and             M4, M6    y 106.524 to 148.880
+       ``ts_rst_n`` among its bits
+=====  ==========================================  ========  ====================
+
+On the north edge the pins alternate between M5 and M7 every 0.288 um, and the
+pins of each chain stand beside the row band that the chain covers (Design
+Specification, section 7.4).
+
+4.2 Keep-outs
+-------------
+
+The block uses M1 to M7 for signals and M8 and M9 for power, and the top places
+no cell and routes no wire inside the outline. The abstract obstructs M1 to M9
+with the block's own shapes, merged, rather than with whole layers, because an
+abstract with every used layer obstructed over the die left 860 of the 861
+signal pins without access at the parent (run r19). The distance of the nearest
+obstruction from the outline is listed below for each layer.
+
+==========  ===================================================================
+Layers      Nearest obstruction
+==========  ===================================================================
+M1          2.16 um from every edge (the core)
+M2, M3      0.09 to 0.50 um, and 1.80 um on M2 at the north edge
+M4 to M7    at the outline on the edges that carry their pins, 0.09 um or
+            more elsewhere
+M8, M9      0.76 um from every edge (the ring and the straps)
+==========  ===================================================================
+
+Placed twice side by side with 21.6 um between them, every pin of both
+instances had access (run r19).
+
+4.3 Power
+---------
+
+The power pins are the VDD and VSS straps on M9, 0.24 um wide with the straps
+of each net every 1.152 um, across the full height of the block. The top lands
+on each M9 strap at points no more than 50 um apart along its length, which is
+what the grid of the block was sized for.
+
+The static drop and the power of the final layout at sign-off are listed below
+(run r16, at TT with every M9 pin shape held at the ideal supply). They rest on
+the stated power of the SRAM macros and are estimates.
+
+=============================  ====================================================
+Figure                         Value
+=============================  ====================================================
+Power at the workload          99.8 mW, of which the SRAM macros 70.4 mW
+Static drop, VDD               0.168% (1.17 mV, at ROB bank 3's SRAM)
+Static drop, VSS               0.178% (1.25 mV, at the clock root buffer)
+Left to the NIC top            1.83% of VDD and 1.82% of VSS
+=============================  ====================================================
+
+The drops of the levels add, so the chip's 2% on each rail is shared out. The
+block takes its own drop from its M9 pins to its cells and macros, and leaves
+the rest to the grid and package of the NIC top, whose share must cover the
+drop along each strap between its landing points.
 
 5 Hand-off views
 ================
 
-The Makefile builds the views below from the routed database into
-``build/handoff/``.
+``make handoff`` builds the views below from the final layout into
+``build/handoff/``. The abstract and the two timing models are also the
+released views in ``views/``, each with a header that names its source and the
+leading digits of the final DEF's SHA-256 sum. ``make views`` copies them there
+from a new layout, and sign-off's rebuilt check holds the committed views equal
+to those just built.
 
 =================  =====================================  ==============================
 View               File                                   Contents
@@ -104,7 +240,7 @@ View               File                                   Contents
 Layout             ``rdma_retire.gds``                    routed block, cells and macros
                                                           merged
 Abstract           ``rdma_retire.lef``                    outline, pins, M1 to M9
-                                                          obstructions
+                                                          obstructions, M9 supply pins
 Timing model       ``rdma_retire_slow.lib``,              one view a corner (SS and FF),
                    ``rdma_retire_fast.lib``               port to register arcs
 Netlist            ``rdma_retire.v``                      routed netlist with scan
@@ -118,32 +254,111 @@ Each timing model is written with one corner loaded and from constraints
 without the driving cell, so that the fast view carries no slow clock-to-output
 and the clock pin's driver is not counted twice. Every port ends at a register,
 so no arc of the models passes through an SRAM and none rests on their
-typical-only views.
+typical-only views. The kit's extraction rules have one corner, so both SPEF
+files hold the same parasitics. The SDC files take the mean clock arrival from
+the sign-off command's SDC helper.
 
-The sessions that write the views of the final layout (run r16) read the worst
-slacks below, without the 5% derate that sign-off applies. At the fast corner
-the worst hold is on ports. It runs from the request and time inputs to their
-boundary registers, against the minimum input delay of 0 ps and with no
-driving cell, so the parent's own driver and wire add to it. Between registers
-inside the block, hold at the fast corner is +11.9 ps in the session, above the
-10 ps that the block keeps for flat timing at the top.
+The setup and hold checks of the models carry the 5% derate of the block's
+constraints, and their clock-to-output arcs carry none. The NIC top therefore
+derates the block's cell like its own cells and sets no check derate on it.
+The block's own timing credits an output with the clock path that its register
+shares with the reference register of section 3.1 (16.5 ps at SS and 10.0 ps
+at FF on most outputs, up to 29.8 ps on the ACK outputs). The NIC top cannot
+see that register, so it reads its output slacks without the credit.
 
-============  ============  =================  ===========================
-Corner        Setup         Hold, worst        Hold between registers
-============  ============  =================  ===========================
-Slow          +21.2 ps      +14.5 ps           not read apart
-Fast          +310.1 ps     +3.4 ps (ports)    +11.9 ps
-============  ============  =================  ===========================
+``make check-views`` reads the released views into a parent of two instances,
+one for each NIC port, with each input driven by a ``BUFx2_ASAP7_75t_L``, 5 fF
+on each port and the budgets of the Design Specification, section 6.2. It holds
+every port's setup and hold slack to the block's flat timing on its routed
+database and SPEF within 1% or 0.5 ps. The worst port slacks of the final layout
+are listed below (run r19, on the layout of run r16), in ps. Every one of the
+2,260 port slacks agreed within 0.51 ps at SS and 0.30 ps at FF.
+
+======  =====  ===================  ==============  ========  ================
+Corner  Check  Block, with credit   Block, without  Parent    Port
+======  =====  ===================  ==============  ========  ================
+SS      setup  +169.68              +153.19         +152.77   ``cpl_ready``
+SS      hold   +29.65               +29.65          +29.69    ``req_data[77]``
+FF      setup  +346.35              +346.35         +346.36   ``rst_n``
+FF      hold   +11.48               +6.14           +6.07     ``dma_data[97]``
+======  =====  ===================  ==============  ========  ================
+
+5.1 Hold at the ports
+---------------------
+
+Hold at the ports is tightest at FF. An input may change no earlier than the
+early arrival of section 3.1 less its hold slack. With an ideal driver, as the
+models are written, the worst input holds with +3.4 ps (run r16), and with the
+``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets with +11.5 ps
+(``req_data[222]``, run r19). The parent's launching register, driver and wire
+must together bring an input's change no earlier than 3.4 ps before that
+arrival, and the driver of the budgets adds about 8 ps to this.
+
+The worst output holds with +6.1 ps at FF (``dma_data[97]``, run r19) against a
+capturing register with no hold time, clocked at the late arrival of section
+3.1. The parent's wire adds to this, and the hold time of its capturing
+register, and any lateness of its clock beyond that arrival, come out of it.
+
+Between registers inside the block, hold at FF is +11.9 ps in the hand-off
+session (run r16), above the 10 ps that the block keeps for flat timing at the
+top.
 
 6 Inherited set-up
 ==================
 
-The next block inherits these parts unchanged.
+The next block takes the files below unchanged. Each begins with a note of
+what it is and how it is made.
 
-* The kit set-up, generated by script from the installed ASAP7 kit. It only
-  removes cells, so the kit's rule decks still apply.
-* The cell lists, with a written reason for every removed cell, and the SLVT cap
-  of 32% of cells that the flow enforces.
-* The RC table, the per-layer R and C used before routing, fitted to
-  extraction.
-* The stage setup margins of the Design Specification, section 6.4.
+===================================  =========================================================
+File                                 Contents
+===================================  =========================================================
+``flow/kit/setup.tcl``               the script that makes the kit set-up (``make kit``) from
+                                     the installed ASAP7 platform, removing cells only, so
+                                     that the kit's rule decks still apply
+``flow/kit/dont_use.txt``,           cells removed from the kit, each pattern with its reason,
+``flow/kit/keep.txt``                and the cells kept against it
+``flow/kit/synthesis_dont_use.txt``  cells barred from synthesis and setup repair, each with
+                                     its reason
+``flow/check_cells.tcl``             the SLVT cap of 32% of cells, enforced on the synthesized
+                                     netlist before the floorplan and on the placed and final
+                                     DEF
+``flow/layer_rc.tcl``                per-layer R and C, cuts included, generated by
+                                     ``make rc-fit`` (``flow/rc_fit.py``) from the routed
+                                     block of run r07 and its OpenRCX parasitics
+``flow/margins.tcl``                 setup and hold margins of every stage and of the two
+                                     ECOs, read by the stages and by ``make check-margins``
+===================================  =========================================================
+
+The RC table is judged on the 1,000 worst setup paths of the routed block,
+whose delays with the table's R and C are compared with those on the OpenRCX
+extraction. The figures of run r16 (commit ``8cf2a2b``) are listed below.
+
+==========================  ========  ========  ======
+RC correlation, 1,000       Limit     Run r16   State
+worst setup paths
+==========================  ========  ========  ======
+Mean error                  5%        4.20%     met
+Worst error                 10%       7.44%     met
+==========================  ========  ========  ======
+
+The worst setup slack of each stage, in mode func at SS, is listed below
+against its margin, for run r16 (commit ``8cf2a2b``), in ps. The hold ECO's
+row gives hold at FF.
+
+==================================  ======  =========  ======
+Stage                               Margin  Run r16    State
+==================================  ======  =========  ======
+Placement                           80      +65.1      missed
+Clock tree synthesis                50      +53.4      met
+Global route                        30      +30.3      met
+Detailed route, extracted           0       +3.3       met
+Setup ECO, over detailed route      45      +46.4      met
+Hold ECO, hold at FF                12      +11.9      missed
+Final layout, extracted             0       +21.2      met
+Sign-off                            0       +38.7      met
+==================================  ======  =========  ======
+
+Routing took 32.2 ps of the 50 ps kept at the clock tree, counted from the
+tree to the final layout. The placement miss is listed as open. The hold ECO
+left 9 ends under its 12 ps, all above the 10 ps that the block keeps (runs r15
+and r16).
