@@ -221,5 +221,5 @@ include flow/backend.mk
 # sign-off command runs on four cores, within the machine's memory, and writes
 # its figures to runs/signoff.csv.
 signoff: $(FINAL)/$(TOP).gds check-final check-clocks check-margins rc-correlation \
-         scan-shift xcheck handoff
+         scan-shift xcheck handoff check-views
 	signoff run signoff/$(TOP).toml -j 4 --record
