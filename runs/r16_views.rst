@@ -124,3 +124,15 @@ Not checked
   in run r09, which this does not bear out, and it was not looked into further.
 * The layout of run r16 is not signed off, so these views are not released
   views of a signed-off block.
+* The inherited set-up that followed (commit ``a7fcecf`` and after) moved the
+  stage margins into a file of their own and gave the kit files and the RC
+  table their notes. Every stage stamp changed with it, so a plain
+  ``make handoff`` on this build would redo the layout from synthesis. The
+  hand-off was therefore run again without remaking the layout::
+
+     make handoff -o build/flow/final/rdma_retire.gds -o build/flow/kit/kit.mk
+
+  It wrote views equal to the committed ones byte for byte, the rebuilt check
+  passed, and ``make check-views`` and ``make check-views-fault`` gave the
+  lines above again. Whether a rebuilt layout equals that of run r16 was not
+  checked.
