@@ -64,9 +64,11 @@ runs on a divided clock, the block gets that divided clock, or its phase, at the
 boundary.
 
 The trees of the final layout (run r16, commit ``8cf2a2b``) are listed below,
-timed on the extraction with the cuts' resistance. Insertion delay counts from
-the clock pin to the registers and SRAMs. Port spread is the largest distance
-of a port register from the mean arrival.
+timed on the extraction with the cuts' resistance. Insertion delay counts to
+the registers and SRAMs from the clock edge at the input of the
+``BUFx2_ASAP7_75t_L`` that the constraints put on every input pin, clocks
+included, whose own delay is about 20 ps at SS. Port spread is the largest
+distance of a port register from the mean arrival.
 
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
 Clock    Corner  Sinks  Mean (ps)   Least (ps)  Most (ps)   Skew (ps)  Port spread
@@ -86,8 +88,8 @@ The top must meet the external delays of every port, which are the sign-off
 limits of the block and are listed with what they leave inside in the Design
 Specification, section 6.2. Each input is driven as by a ``BUFx2_ASAP7_75t_L``
 and each output sees 5 fF. The budgets count from the clock's arrival at one
-register of the block near the mean arrival, which the sign-off command's SDC
-helper chooses. With the 5% derate of the constraints that arrival has an
+register of the block near the mean arrival, which the SDC procedures of the
+sign-off command choose. With the 5% derate of the constraints that arrival has an
 early and a late value, listed below for the final layout (run r19, on the
 layout of run r16).
 
@@ -256,7 +258,7 @@ and the clock pin's driver is not counted twice. Every port ends at a register,
 so no arc of the models passes through an SRAM and none rests on their
 typical-only views. The kit's extraction rules have one corner, so both SPEF
 files hold the same parasitics. The SDC files take the mean clock arrival from
-the sign-off command's SDC helper.
+the SDC procedures that the sign-off command installs.
 
 The setup and hold checks of the models carry the 5% derate of the block's
 constraints, and their clock-to-output arcs carry none. The NIC top therefore
