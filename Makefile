@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/margins.tcl constraints/func.sdc tools/tools.mk
 
 # ---------------------------------------------------------------------------
 # Kit
@@ -221,5 +221,5 @@ include flow/backend.mk
 # sign-off command runs on four cores, within the machine's memory, and writes
 # its figures to runs/signoff.csv.
 signoff: $(FINAL)/$(TOP).gds check-final check-clocks check-margins rc-correlation \
-         scan-shift xcheck handoff
+         scan-shift xcheck handoff check-views
 	signoff run signoff/$(TOP).toml -j 4 --record
