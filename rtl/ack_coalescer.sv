@@ -88,6 +88,28 @@ module ack_coalescer
   } pick_t;
 
   // age bit of entries i < j
+  // The timeout compare is written as a tree of 4-bit groups, because
+  // synthesis maps a plain >= of these operands to a 32-bit ripple chain, the
+  // slowest path of the block at placement.
+  function automatic logic at_least(logic [31:0] value, logic [31:0] bound);
+    logic [7:0] greater, equal;
+    logic [3:0] greater_pair, equal_pair;
+    logic [1:0] greater_half, equal_half;
+    for (int i = 0; i < 8; i++) begin
+      greater[i] = value[4*i +: 4] > bound[4*i +: 4];
+      equal[i]   = value[4*i +: 4] == bound[4*i +: 4];
+    end
+    for (int i = 0; i < 4; i++) begin
+      greater_pair[i] = greater[2*i+1] | (equal[2*i+1] & greater[2*i]);
+      equal_pair[i]   = equal[2*i+1] & equal[2*i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      greater_half[i] = greater_pair[2*i+1] | (equal_pair[2*i+1] & greater_pair[2*i]);
+      equal_half[i]   = equal_pair[2*i+1] & equal_pair[2*i];
+    end
+    return greater_half[1] | (equal_half[1] & (greater_half[0] | equal_half[0]));
+  endfunction
+
   function automatic int pair(int i, int j);
     pair = i * (2 * ENTRIES - i - 1) / 2 + (j - i - 1);
   endfunction
@@ -449,7 +471,7 @@ module ack_coalescer
   end
 
   assign scan_slot = scan_pointer_q - INDEX_BITS'(2);
-  assign scan_due  = scan_open_q & ((scan_elapsed_q >= coalesce_timeout) | scan_full_q);
+  assign scan_due  = scan_open_q & (at_least(scan_elapsed_q, coalesce_timeout) | scan_full_q);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_scan
     assign scan_mark[i] = scan_due & (scan_slot == INDEX_BITS'(i)) & entry_valid_q[i] & ~entry_marked_q[i];
