@@ -31,8 +31,11 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ---------------------------------------------------------------------------
 
+# The testbench's own model of the 256x64 macro can store a word with errors
+# that the design's injection cannot place (both words of a buffer slot).
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["tb/memory_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"

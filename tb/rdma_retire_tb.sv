@@ -324,6 +324,14 @@ module rdma_retire_tb;
   // packet has been answered.
   function automatic int issue(bit [3:0] opcode, int qp, bit fence = 0, bit hold = 0,
                                int tag = -1, int intent = 0, int psn = -1, int after_config = -1);
+    bit [63:0] address;
+    address = random_address();
+    return issue_payload(opcode, qp, address, random_next(), fence, hold, tag, intent, psn, after_config);
+  endfunction
+
+  function automatic int issue_payload(bit [3:0] opcode, int qp, bit [63:0] address, bit [63:0] operand,
+                                       bit fence = 0, bit hold = 0, int tag = -1, int intent = 0,
+                                       int psn = -1, int after_config = -1);
     bit          pooled;
     bit [23:0]   p;
     bit [255:0]  d;
@@ -348,7 +356,7 @@ module rdma_retire_tb;
     if (psn < 0 && intent == 0)
       send_psn[qp] = p + 1;
 
-    d  = make_op(opcode, fence, tag[11:0], qp[8:0], p, random_address(), random_next());
+    d  = make_op(opcode, fence, tag[11:0], qp[8:0], p, address, operand);
     id = push_request(d, 0, pooled, hold, intent, after_config);
     return tag;
   endfunction
@@ -1696,6 +1704,114 @@ module rdma_retire_tb;
       tb_fail($sformatf("INJECT still armed (%016h) after QP %0d left the context cache", value, qp));
   endtask
 
+  function automatic bit [63:0] fault_mask(int bits, int first);
+    bit [63:0] mask;
+    mask = '0;
+    for (int i = 0; i < bits; i++)
+      mask[(first + i) % 64] = 1'b1;
+    return mask;
+  endfunction
+
+  // Puts errors of word0_bits and word1_bits bits into the two words of the
+  // buffer slot of one ATOMIC WRITE. INJECT reaches one macro a write and both
+  // words are written together, so the SRAM model stores the errors, or INJECT
+  // stores that of word 1 alone. Each word is a codeword of its own macro and
+  // is logged under its own memory, with the slot as its row.
+  task automatic buffer_words(int qp, int word0_bits, int word1_bits, bit inject_word1,
+                              ref int corrected, ref int uncorrectable);
+    bit [63:0]  address;
+    bit [63:0]  operand;
+    bit [63:0]  record;
+    bit [63:0]  stamp;
+    bit         failing;
+    int         bits [2];
+    int         found [2];
+    int         row;
+    int         word;
+    int         head;
+    int         atom;
+    longint     time_low;
+    longint     mark;
+
+    bits[0] = word0_bits;
+    bits[1] = word1_bits;
+    failing = word0_bits > 1 || word1_bits > 1;
+    setup_qp(qp, 1, 24'h00_0100 * qp);
+    address = random_address();
+    operand = random_next();
+
+    // faults armed until the slot is written
+    memory_fault_pkg::clear();
+    memory_fault_pkg::data[0]  = operand[56:0];
+    memory_fault_pkg::flip[0]  = fault_mask(word0_bits, 11);
+    memory_fault_pkg::armed[0] = word0_bits > 0;
+    memory_fault_pkg::data[1]  = {1'b0, address[51:3], operand[63:57]};
+    memory_fault_pkg::flip[1]  = fault_mask(word1_bits, 37);
+    memory_fault_pkg::armed[1] = word1_bits > 0 && !inject_word1;
+    if (inject_word1)
+      cfg_write(REG_INJECT, make_inject(MEM_ATOMIC + 1, word1_bits, 37, 0));
+
+    time_low = longint'(ts_time[31:0]);
+    head = issue(OP_WRITE, qp, 0, 1);
+    atom = issue_payload(OP_ATOMIC, qp, address, operand);
+    if (failing) begin
+      model.qp_nak_expected[qp] = NAK_ATOMIC;
+      model.atomic_poisoned_tag = atom;
+    end
+    void'(issue(OP_WRITE, qp));
+    mark = cycle;
+    while (req_xfer_edge[atom] < 0 && cycle < mark + 200)
+      tick();
+    tick(20);
+    for (int w = 0; w < 2; w++)
+      if (memory_fault_pkg::armed[w] && memory_fault_pkg::hits[w] != 1)
+        tb_fail($sformatf("QP %0d: the SRAM model stored %0d faulty copies of buffer word %0d, expected 1",
+                          qp, memory_fault_pkg::hits[w], w));
+    memory_fault_pkg::clear();
+
+    release_cpl(head, 1);
+    wait_idle();
+    model.atomic_poisoned_tag = -1;
+    if (failing && model.qp_nak_cycle[qp] < 0)
+      tb_fail($sformatf("QP %0d: no NAK with buffer word errors of %0d and %0d bits", qp, word0_bits, word1_bits));
+    if (!failing && dma_present_edge[atom] < 0)
+      tb_fail($sformatf("QP %0d: no command with corrected errors in both buffer words", qp));
+
+    // one record set for each word in error, both on the slot's row
+    found[0] = 0;
+    found[1] = 0;
+    row      = -1;
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record(i, record, stamp);
+      if (record == 0)
+        continue;
+      word = int'(record[31:24]) - MEM_ATOMIC;
+      if (word < 0 || word > 1 || bits[word] == 0) begin
+        tb_fail($sformatf("QP %0d: record %0d reads %016h, expected only buffer words with errors", qp, i, record));
+      end else begin
+        found[word]++;
+        if (record[31:0] != record_info(bits[word] > 1, MEM_ATOMIC + word))
+          tb_fail($sformatf("QP %0d: record %0d information %08h, expected %08h for a %0d-bit error in word %0d",
+                            qp, i, record[31:0], record_info(bits[word] > 1, MEM_ATOMIC + word), bits[word], word));
+        if (row >= 0 && record[39:32] != row[7:0])
+          tb_fail($sformatf("QP %0d: record %0d row %0d, another record of the slot has row %0d",
+                            qp, i, record[39:32], row));
+        row = int'(record[39:32]);
+        if (stamp[63:32] != 0 || stamp[31:0] > ts_time[31:0] || longint'(stamp[31:0]) < time_low - TIME_LAG_NS)
+          tb_fail($sformatf("QP %0d: record %0d timestamp %0d out of range", qp, i, stamp[31:0]));
+        if (bits[word] > 1)
+          uncorrectable++;
+        else
+          corrected++;
+      end
+      clear_record(i);
+    end
+    for (int w = 0; w < 2; w++)
+      if (bits[w] > 0 && (found[w] < 1 || found[w] > 4))
+        tb_fail($sformatf("QP %0d: %0d records of buffer word %0d with a %0d-bit error, expected 1 to 4",
+                          qp, found[w], w, bits[w]));
+  endtask
+
   task automatic run_ecc();
     int         corrected;
     int         uncorrectable;
@@ -1820,6 +1936,14 @@ module rdma_retire_tb;
       tb_fail("no NAK for the uncorrectable atomic-buffer word");
     expect_records(1, 4, 1, MEM_ATOMIC, -1, -1, time_low, found);
     uncorrectable += found;
+    check_ecc_counters(corrected, uncorrectable, 0);
+
+    // errors in both buffer words, and in word 1 alone
+    buffer_words(61, 1, 2, 0, corrected, uncorrectable);
+    buffer_words(62, 2, 1, 0, corrected, uncorrectable);
+    buffer_words(63, 2, 2, 0, corrected, uncorrectable);
+    buffer_words(64, 1, 1, 0, corrected, uncorrectable);
+    buffer_words(65, 0, 2, 1, corrected, uncorrectable);
     check_ecc_counters(corrected, uncorrectable, 0);
 
     // full record log
@@ -3240,6 +3364,7 @@ module rdma_retire_tb;
     window_misses        = 0;
     pool_reset();
     traffic_defaults();
+    memory_fault_pkg::clear();
     held_count            = 0;
     last_any_xfer         = -1;
     first_cpl_after_reset = -1;
