@@ -19,6 +19,12 @@ module rdma_retire_tb;
   localparam int          PICK_OFFSET_LOW  = 3;
   localparam int          PICK_OFFSET_HIGH = 6;
 
+  // The random-tag figure varies by about 15 from one part of 10,000 cycles
+  // to the next, so its window is long enough to hold it within 1%.
+  localparam int          SUSTAINED_WINDOW = 10000;
+  localparam int          RANDOM_WINDOW    = 100000;
+  localparam int          WINDOW_PART      = 10000;
+
   localparam int          STREAM_OFF     = 0;
   localparam int          STREAM_MIXED   = 1;
   localparam int          STREAM_PEAK    = 2;
@@ -959,9 +965,11 @@ module rdma_retire_tb;
   // Sustained runs
   // ---------------------------------------------------------------------------
 
-  task automatic run_sustained(bit even_qps, bit random_tags);
+  task automatic run_sustained(bit even_qps, bit random_tags, int window);
     longint  start;
     longint  rate;
+    longint  counted;
+    int      parts [$];
     int      qps [$];
 
     bring_up();
@@ -978,12 +986,27 @@ module rdma_retire_tb;
     stream_kind        = STREAM_MIXED;
     start              = cycle;
     window_from        = start + 2000;
-    window_to          = window_from + 10000;
+    window_to          = window_from + window;
     window_psns        = 0;
 
+    // the rate of each part shows the spread within the window
+    counted = 0;
+    for (longint mark = window_from + WINDOW_PART; mark <= window_to; mark += WINDOW_PART) begin
+      wait_cycles_until(mark);
+      parts.push_back(int'((window_psns - counted) * 1000 / WINDOW_PART));
+      counted = window_psns;
+    end
     wait_cycles_until(window_to);
     stream_kind = STREAM_OFF;
-    rate = window_psns * 1000 / 10000;
+    rate = window_psns * 1000 / window;
+    if (parts.size() > 1) begin
+      string text;
+      text = "";
+      foreach (parts[i])
+        text = {text, $sformatf(" %0d", parts[i])};
+      note($sformatf("%0d operations per 1,000 cycles over %0d cycles, parts of %0d cycles:%s",
+                     rate, window, WINDOW_PART, text));
+    end
 
     wait_idle(8000);
     check_counters();
@@ -3273,7 +3296,7 @@ module rdma_retire_tb;
   function automatic longint watchdog_for(string name);
     case (name)
       "workload":     return 40000;
-      "random_even":  return 40000;
+      "random_even":  return 30000 + RANDOM_WINDOW;
       "backpressure": return 30000;
       "ecc":          return 60000;
       "tail_table":   return 12000;
@@ -3283,8 +3306,8 @@ module rdma_retire_tb;
 
   task automatic run_named(string name);
     case (name)
-      "workload":        run_sustained(0, 0);
-      "random_even":     run_sustained(1, 1);
+      "workload":        run_sustained(0, 0, SUSTAINED_WINDOW);
+      "random_even":     run_sustained(1, 1, RANDOM_WINDOW);
       "peak":            run_peak();
       "dma_latency":     run_dma_latency();
       "ordering":        run_ordering();
