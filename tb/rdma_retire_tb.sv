@@ -3233,8 +3233,10 @@ module rdma_retire_tb;
   // Sixteen WRITEs of their own QPs are stored with a one-bit error each and
   // retire three cycles apart, so that their records sample the NIC time
   // more often than it changes. Every timestamp must be a value that ts_time
-  // held, and two different ones must be at least one handshake round trip,
-  // three tsclk edges, apart.
+  // held, and two different ones must be one handshake round trip, three or
+  // four tsclk edges, apart. A snapshot takes at least 16 clk cycles, far
+  // more than the spacing of the retires, so none can pass unsampled between
+  // two neighbouring timestamps.
   task automatic run_time_steps();
     localparam int EVENTS = 16;
     int         tags  [$];
@@ -3283,8 +3285,8 @@ module rdma_retire_tb;
     if (steps.size() == 0)
       tb_fail($sformatf("%0d records all carry one timestamp, so no step of the NIC time was seen", edges.size()));
     foreach (steps[i])
-      if (steps[i] < 3)
-        tb_fail($sformatf("NIC time stepped by %0d tsclk edges, less than one round trip of the handshake",
+      if (steps[i] < 3 || steps[i] > 4)
+        tb_fail($sformatf("NIC time stepped by %0d tsclk edges, not one round trip of the handshake (3 or 4)",
                           steps[i]));
     check_counters();
   endtask
