@@ -3033,37 +3033,43 @@ module rdma_retire_tb;
   // pick_order
   // ---------------------------------------------------------------------------
 
-  // Twelve WRITEs of their own QPs take tags in ring order, one a group, and
-  // a chain of 32 WRITEs of QP 140 fills the next group. The twelve complete
-  // while the chain is walked, so that all are ready when the walk ends. The
-  // picker must then take them oldest first, which with one PSN an ACK is
-  // the order of their ACKs. The search must wrap round from the chain's
-  // group to the oldest head, and one that started from any group between
-  // the heads would meet a younger head first. The second round starts where
-  // the first left off in the ring, again with the chain's group number
-  // above the heads'.
+  // Twelve WRITEs of their own QPs take tags in ring order, one a group, each
+  // with a FLUSH behind it, and a chain of 32 WRITEs of QP 140 fills the next
+  // group. The twelve complete while the chain is walked, so that all are
+  // ready when the walk ends. The picker must then take them oldest first.
+  // Each pick is seen as the command of the FLUSH behind it, which the walk
+  // reaches straight after the WRITE, because the interface leaves the order
+  // of ACKs of different QPs free and coalescing may merge them. The search
+  // must wrap round from the chain's group to the oldest head, and one that
+  // started from any group between the heads would meet a younger head
+  // first. The second round starts where the first left off in the ring,
+  // again with the chain's group number above the heads'.
   task automatic run_pick_order();
     localparam int HEADS = 12;
     localparam int CHAIN = 32;
     int         heads [$];
+    int         flushes [$];
     int         chain [$];
     int         first_group;
+    longint     mark;
     bit         hung;
 
     bring_up();
     traffic_defaults();
-    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
     setup_qp(140, 1, 24'h00_0000);
     for (int i = 0; i < HEADS; i++)
       setup_qp(141 + i, 1, 24'h00_1000 * i);
     hung = 0;
 
     for (int round = 0; round < 2 && !hung; round++) begin
-      first_group = round == 0 ? 0 : 14;
+      first_group = round == 0 ? 0 : 15;
       heads.delete();
+      flushes.delete();
       chain.delete();
       for (int i = 0; i < HEADS; i++)
         heads.push_back(issue(OP_WRITE, 141 + i, 0, 1, 32 * (first_group + i) + i % BANKS));
+      for (int i = 0; i < HEADS; i++)
+        flushes.push_back(issue(OP_FLUSH, 141 + i, 0, 1, 32 * (first_group + HEADS + 1) + i));
       for (int k = 0; k < CHAIN; k++)
         chain.push_back(issue(OP_WRITE, 140, 0, 1, 32 * (first_group + HEADS) + k));
       while (req_queue.size() != 0 || req_valid)
@@ -3080,16 +3086,24 @@ module rdma_retire_tb;
       foreach (heads[i])
         release_cpl(heads[i], 6 + i);
       wait_retired(chain[CHAIN - 1], "end of the walked chain", hung);
-      foreach (heads[i])
-        wait_retired(heads[i], $sformatf("head in group %0d", first_group + i), hung);
+      mark = cycle;
+      while (dma_present_edge[flushes[HEADS - 1]] < 0 && cycle < mark + 400)
+        tick();
       if (hung)
         break;
 
-      for (int i = 1; i < HEADS; i++)
-        if (last_ack_edge[141 + i] <= last_ack_edge[140 + i])
-          tb_fail($sformatf("round %0d: head in group %0d retired at %0d, not after the older head in group %0d at %0d",
-                            round, first_group + i, last_ack_edge[141 + i], first_group + i - 1,
-                            last_ack_edge[140 + i]));
+      foreach (flushes[i])
+        if (dma_present_edge[flushes[i]] < 0) begin
+          tb_fail($sformatf("round %0d: no command for the FLUSH behind the head in group %0d", round, first_group + i));
+          hung = 1;
+        end else if (i > 0 && dma_present_edge[flushes[i]] <= dma_present_edge[flushes[i - 1]]) begin
+          tb_fail($sformatf("round %0d: head in group %0d picked at %0d, not after the older head in group %0d at %0d",
+                            round, first_group + i, dma_present_edge[flushes[i]], first_group + i - 1,
+                            dma_present_edge[flushes[i - 1]]));
+        end
+      foreach (flushes[i])
+        if (held[flushes[i]])
+          release_cpl(flushes[i], 1 + i);
       wait_idle();
     end
     check_counters();
