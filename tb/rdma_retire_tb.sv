@@ -14,10 +14,6 @@ module rdma_retire_tb;
   localparam int          INIT_CYCLES    = 256;
   localparam int          STALE_CYCLES   = 875;
   localparam longint      TIME_LAG_NS    = 60;
-  localparam int          LINK_OFFSET_LOW  = 5;
-  localparam int          LINK_OFFSET_HIGH = 8;
-  localparam int          PICK_OFFSET_LOW  = 3;
-  localparam int          PICK_OFFSET_HIGH = 6;
 
   // The random-tag figure varies by about 15 from one part of 10,000 cycles
   // to the next, so its window is long enough to hold it within 1%.
@@ -3117,13 +3113,18 @@ module rdma_retire_tb;
   // must retire one a cycle, the last one too, which has no link. Meanwhile
   // a WRITE of QP 151 is appended, so that the link update of QP 151's tail,
   // another row of the last entry's bank, is read around that entry's
-  // retire. The offsets place the read in the cycles before and after it,
-  // in every bank.
+  // retire. A first pass in each bank appends nothing and gives the cycles
+  // from the completion to the last ACK of the chain. The append then steps
+  // through every offset in that span, so that the sweep moves with the
+  // pipeline's timing and always holds the last entry's retire. The ACKs of
+  // one QP keep the order of retirement, and with a limit of one PSN each
+  // leaves as its retire is merged.
   task automatic run_link_neighbour();
     localparam int CHAIN = 8;
     int      chain [$];
     int      tail;
     int      appended;
+    int      span;
     longint  start;
     bit      hung;
 
@@ -3137,8 +3138,9 @@ module rdma_retire_tb;
     watch_qp = 150;
     hung = 0;
 
-    for (int bank = 0; bank < BANKS && !hung; bank++)
-      for (int offset = LINK_OFFSET_LOW; offset <= LINK_OFFSET_HIGH && !hung; offset++) begin
+    for (int bank = 0; bank < BANKS && !hung; bank++) begin
+      span = 0;
+      for (int offset = 0; offset <= span && !hung; offset++) begin
         tail = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank(bank, 40));
         chain.delete();
         for (int k = 0; k < CHAIN; k++)
@@ -3149,22 +3151,32 @@ module rdma_retire_tb;
         watch_edges.delete();
         start = cycle + 1;
         release_cpl(chain[0], 1);
-        wait_cycles_until(start + offset - 1);
-        appended = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
+        appended = -1;
+        if (offset > 0) begin
+          wait_cycles_until(start + offset - 1);
+          appended = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
+        end
         wait_retired(chain[CHAIN - 1], $sformatf("last entry of the chain in bank %0d", bank), hung);
         tick(4);
 
-        if (watch_edges.size() != CHAIN)
+        if (watch_edges.size() != CHAIN) begin
           tb_fail($sformatf("chain ending in bank %0d sent %0d ACKs for %0d WRITEs", bank, watch_edges.size(), CHAIN));
-        else
+        end else begin
+          if (offset == 0)
+            span = int'(watch_edges[CHAIN - 1] - start) + 1;
           for (int k = 1; k < CHAIN; k++)
             if (watch_edges[k] != watch_edges[k - 1] + 1)
               tb_fail($sformatf("chain ending in bank %0d, append %0d cycles after the completion: WRITE %0d retired %0d cycles after the one before",
                                 bank, offset, k, watch_edges[k] - watch_edges[k - 1]));
+        end
         release_cpl(tail, 1);
-        release_cpl(appended, 2);
+        if (appended >= 0)
+          release_cpl(appended, 2);
         wait_idle();
       end
+      if (bank == 0)
+        note($sformatf("appends swept over %0d cycles after the completion", span));
+    end
     watch_qp = -1;
     check_counters();
   endtask
@@ -3179,64 +3191,81 @@ module rdma_retire_tb;
   // its bank nor that of the successor holds a link write-back. A WRITE of
   // QP 162 is appended at one offset after another, so that the write-back
   // of its link update waits in the even bank beside the pick, which the
-  // chain reads last. The retire of QP 161 must follow the last retire of
-  // the chain by as many cycles as without the append.
+  // chain reads last. The pick is seen as the command of a FLUSH behind the
+  // lone WRITE, which the walk reaches next, and must come as many cycles
+  // after the completion that starts the chain as without the append. The
+  // first pass in each bank appends nothing and sets the span that the
+  // offsets sweep, from the completion to that command.
   task automatic run_pick_neighbour();
     localparam int CHAIN = 8;
     int      chain [$];
     int      successor;
     int      lone;
+    int      lone_flush;
     int      tail;
     int      appended;
     int      gap;
     int      quiet_gap;
     longint  start;
+    longint  mark;
     bit      hung;
 
     bring_up();
     traffic_defaults();
     write_latency_min = 2;
     write_latency_max = 2;
-    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    cfg_write(REG_COALESCE, {32'd100, 32'd16});
     for (int q = 160; q < 163; q++)
       setup_qp(q, 1, 24'h00_0000);
     hung = 0;
 
-    for (int bank = 1; bank < BANKS && !hung; bank += 2)
-      for (int offset = PICK_OFFSET_LOW - 1; offset <= PICK_OFFSET_HIGH && !hung; offset++) begin
+    for (int bank = 1; bank < BANKS && !hung; bank += 2) begin
+      quiet_gap = 0;
+      for (int offset = 0; offset <= quiet_gap && !hung; offset++) begin
         tail = issue(OP_WRITE, 162, 0, 1, free_tag_in_bank(bank - 1, 40));
         chain.delete();
         for (int k = 0; k < CHAIN; k++)
           chain.push_back(issue(OP_WRITE, 160, 0, k == 0, free_tag_in_bank((bank + k) % BANKS, 8)));
-        successor = issue(OP_WRITE, 160, 0, 1, free_tag_in_bank((bank + 3) % BANKS, 24));
-        lone      = issue(OP_WRITE, 161, 0, 1, free_tag_in_bank(bank, 60));
+        successor  = issue(OP_WRITE, 160, 0, 1, free_tag_in_bank((bank + 3) % BANKS, 24));
+        lone       = issue(OP_WRITE, 161, 0, 1, free_tag_in_bank(bank, 60));
+        lone_flush = issue(OP_FLUSH, 161, 0, 1, free_tag_in_bank((bank + 2) % BANKS, 70));
         wait_completed(chain[1:$], "chain behind its held head");
         tick(4);
 
-        // the first pass, one offset below the range, appends nothing
         start = cycle + 1;
         release_cpl(chain[0], 1);
         release_cpl(lone, 6);
         appended = -1;
-        if (offset >= PICK_OFFSET_LOW) begin
+        if (offset > 0) begin
           wait_cycles_until(start + offset - 1);
           appended = issue(OP_WRITE, 162, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
         end
-        wait_retired(lone, $sformatf("lone WRITE in bank %0d", bank), hung);
-        wait_retired(chain[CHAIN - 1], $sformatf("chain beside bank %0d", bank), hung);
+        mark = cycle;
+        while (dma_present_edge[lone_flush] < 0 && cycle < mark + 400)
+          tick();
 
-        gap = int'(last_ack_edge[161] - last_ack_edge[160]);
-        if (appended < 0)
-          quiet_gap = gap;
-        else if (gap != quiet_gap)
-          tb_fail($sformatf("lone WRITE in bank %0d retired %0d cycles after the chain with an append %0d cycles after the completion, %0d without",
-                            bank, gap, offset, quiet_gap));
+        if (dma_present_edge[lone_flush] < 0) begin
+          tb_fail($sformatf("no command for the FLUSH behind the lone WRITE in bank %0d", bank));
+          hung = 1;
+        end else begin
+          gap = int'(dma_present_edge[lone_flush] - cpl_xfer_edge[chain[0]]);
+          if (appended < 0)
+            quiet_gap = gap;
+          else if (gap != quiet_gap)
+            tb_fail($sformatf("lone WRITE in bank %0d picked %0d cycles after the chain's completion with an append %0d cycles after it, %0d without",
+                              bank, gap, offset, quiet_gap));
+        end
         release_cpl(successor, 1);
         release_cpl(tail, 2);
         if (appended >= 0)
           release_cpl(appended, 3);
+        if (held[lone_flush])
+          release_cpl(lone_flush, 4);
         wait_idle();
       end
+      if (bank == 1)
+        note($sformatf("appends swept over %0d cycles after the completion", quiet_gap));
+    end
     check_counters();
   endtask
 
