@@ -11,8 +11,12 @@ BENCH_TOP     := rdma_retire_tb
 BENCH_PERIOD  := 1.1428
 BENCH_TESTS   := workload random_even peak dma_latency ordering qp_setup \
                  ecc protocol backpressure reset_clk reset_ts drain \
-                 coalesce_table tail_table buffer_slots walk_append ecc_banks
-BENCH_MODELS  := $(BENCH_BUILD)/models/fakeram_256x64.v \
+                 coalesce_table tail_table buffer_slots walk_append ecc_banks \
+                 pick_order link_neighbour time_steps pick_neighbour
+KIT_MODELS    := $(BENCH_BUILD)/models/fakeram_256x64.v \
+                 $(BENCH_BUILD)/models/fakeram_256x128.v \
+                 $(BENCH_BUILD)/models/ICGx1_ASAP7_75t_L.v
+BENCH_MODELS  := tb/memory_fault_pkg.sv tb/fakeram_256x64.sv \
                  $(BENCH_BUILD)/models/fakeram_256x128.v \
                  $(BENCH_BUILD)/models/ICGx1_ASAP7_75t_L.v
 BENCH_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -27,16 +31,17 @@ SEED          ?= 1
 # Kit models, corrected run-time copies
 # ---------------------------------------------------------------------------
 
-$(BENCH_MODELS): tb/make_kit_models.tcl
+# The bench takes the project's own 256x64 model, which can store faults.
+$(KIT_MODELS): tb/make_kit_models.tcl
 	tclsh tb/make_kit_models.tcl $(BENCH_BUILD)/models
 
-bench-models: $(BENCH_MODELS)
+bench-models: $(KIT_MODELS)
 
 # ---------------------------------------------------------------------------
 # Poppy, four-state
 # ---------------------------------------------------------------------------
 
-bench-sim: $(BENCH_MODELS)
+bench-sim: $(KIT_MODELS)
 	@mkdir -p $(BENCH_BUILD)/poppy
 	poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
 	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
@@ -44,7 +49,7 @@ bench-sim: $(BENCH_MODELS)
 	    2>&1 | tee $(BENCH_BUILD)/poppy/$(TEST).log
 	@grep -qx "BENCH PASS" $(BENCH_BUILD)/poppy/$(TEST).log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/poppy/$(TEST).log
 
-bench-sim-all: $(BENCH_MODELS)
+bench-sim-all: $(KIT_MODELS)
 	@mkdir -p $(BENCH_BUILD)/poppy
 	@failed=0; for test in $(BENCH_TESTS); do \
 	    start=$$(date +%s.%N); \
@@ -65,7 +70,7 @@ bench-sim-all: $(BENCH_MODELS)
 # from the first edge on, and reset_clk adds a second rst_n in mid-traffic.
 XCHECK_TESTS := protocol reset_clk
 
-xcheck: $(BENCH_MODELS)
+xcheck: $(KIT_MODELS)
 	@mkdir -p $(BENCH_BUILD)/xcheck
 	@failed=0; for test in $(XCHECK_TESTS); do \
 	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
@@ -83,7 +88,7 @@ xcheck: $(BENCH_MODELS)
 # Verilator, as the sign-off bench check builds it
 # ---------------------------------------------------------------------------
 
-bench-vl-build: $(BENCH_MODELS)
+bench-vl-build: $(KIT_MODELS)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) -j 8 \
 	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 \
