@@ -1007,7 +1007,7 @@ module rdma_retire_tb;
     wait_idle(8000);
     check_counters();
     check_ecc_counters(0, 0, 0);
-    if (send_psn[qps[3]] > 24'h00_1000 && send_psn[qps[3]] < 24'hFF_0000)
+    if (send_psn[qps[3]] >= 24'hFF_FFD0)
       note("PSN of the wrapping QP did not pass 0xFFFFFF");
 
     if (!even_qps) begin
