@@ -1002,7 +1002,8 @@ Run               What it shows                                                 
 ``workload``      sustained mixed traffic (section 9.1) with sequential tags      DR-3
                   retires at least 800 operations per 1,000 cycles, and gives
                   the activity for power
-``random_even``   the same with random tags and even QP numbers only              DR-3, DR-4
+``random_even``   the same with random tags and even QP numbers only, measured    DR-3, DR-4
+                  over 100,000 cycles
 ``peak``          one QP with done operations back to back retires one a cycle    DR-2
 ``dma_latency``   a completion that frees a FLUSH or ATOMIC WRITE after a QP      DR-9
                   switch gives its command within 9 cycles
@@ -1011,7 +1012,9 @@ Run               What it shows                                                 
                   descriptor waits behind a fence stall
 ``qp_setup``      re-creation of a cached QP, and set-up of a busy QP refused     DR-5
 ``ecc``           1-bit errors corrected, logged and replayed on a link, 2-bit    DR-2, DR-7,
-                  errors in every memory, the log read in the fatal state         R2-4
+                  errors in every memory, errors of 1 and 2 bits in both words    R2-4
+                  of one atomic-buffer slot and in word 1 alone, the log read
+                  in the fatal state
 ``protocol``      every REJECT and CPL_ERROR syndrome and configuration           interface
                   status                                                          rules
 ``backpressure``  held ``dma_ready`` and ``ack_ready`` lose and reorder nothing   interface
@@ -1042,14 +1045,39 @@ Test                After            What it shows
 ``ecc_banks``       ``drain``        a 1-bit error in every bank, corrected during a link update
                                      and during a retire read, with every log record checked
 ``pick_order``      ``peak``         twelve heads tagged in ring order and made ready during a walk
-                                     retire oldest first (section 4.11, rule 13)
+                                     are picked oldest first, as the commands of the FLUSHes behind
+                                     them show, with coalescing at its reset value (section 4.11,
+                                     rule 13)
 ``link_neighbour``  ``backpressure`` a walked chain retires one a cycle to its last entry, while a
-                                     link update of another row of that entry's bank is read
-``time_steps``      ``reset_clk``    ECC timestamps taken a few cycles apart step by at least one
-                                     handshake round trip, three tsclk edges (section 5.2)
+                                     link update of another row of that entry's bank is read, for
+                                     appends at every offset up to the chain's last ACK
+``time_steps``      ``reset_clk``    ECC timestamps taken a few cycles apart step by one handshake
+                                     round trip, three or four tsclk edges (section 5.2)
 ``pick_neighbour``  ``reset_ts``     a pick goes when the walk stops, though the even bank beside
-                                     it holds a link write-back (section 4.11, rule 14)
+                                     it holds a link write-back, for appends at every offset up to
+                                     the pick, seen as the command of a FLUSH behind it (section
+                                     4.11, rule 14)
 ==================  ===============  ==============================================================
+
+The two neighbour tests take the span of their append offsets from a first
+pass in each bank without an append, so that the sweep follows the pipeline's
+timing. ``link_neighbour`` reads the cycles of retirement from the ACKs of one
+QP with a coalescing limit of one PSN, and so relies on each ACK leaving as
+its retire is merged.
+
+The testbench has its own model of the 256x64 macro, which the sign-off
+configuration names as the macro's model for the RTL and the netlists. It
+behaves as the kit's macro with a corrected write, and stores a written word
+with chosen bits inverted when its data bits 56:0 match a pattern that the
+testbench sets. It is used for the two words of one atomic-buffer slot, which
+the INJECT register cannot both reach, and the testbench fails when the model
+stores no such word.
+
+The random-tag figure is taken over 100,000 cycles after a start of 2,000
+cycles. Its rate over 10,000 cycles varies by about 16 operations per 1,000
+cycles from one part of the window to the next. Over seeds 1 to 9 the figure
+spread by 60 with a window of 10,000 cycles and by 8 with the longer one (run
+r20). The run also prints the rate of each part of 10,000 cycles.
 
 Two Murphi models are checked before the ordering RTL. The message model holds
 two QPs with three operations each, any completion order and fences, and treats
