@@ -15,8 +15,8 @@ module rdma_retire_tb;
   localparam int          STALE_CYCLES   = 875;
   localparam longint      TIME_LAG_NS    = 60;
 
-  // The random-tag figure varies by about 15 from one part of 10,000 cycles
-  // to the next, so its window is long enough to hold it within 1%.
+  // The random-tag rate varies by about 16 from one part of 10,000 cycles to
+  // the next, so its figure is taken over ten parts, which holds it to about 1%.
   localparam int          SUSTAINED_WINDOW = 10000;
   localparam int          RANDOM_WINDOW    = 100000;
   localparam int          WINDOW_PART      = 10000;
