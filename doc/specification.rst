@@ -1031,33 +1031,33 @@ The sign-off command takes at most twelve runs, so nine directed tests follow a
 run in the same simulation, after a reset of the block (``+then=NAME``). Each
 also runs alone with ``+test=NAME``. They are listed below.
 
-==================  ===============  ==============================================================
-Test                After            What it shows
-==================  ===============  ==============================================================
-``coalesce_table``  ``protocol``     32 QPs fill the ACK table, and each QP's next WRITE merges
-                                     into its own entry
-``tail_table``      ``qp_setup``     on all 512 QPs, a second WRITE completed first waits for the
-                                     first
-``buffer_slots``    ``dma_latency``  256 FLUSH and ATOMIC WRITE operations hold every buffer slot,
-                                     a WRITE behind them still retires and the next FLUSH waits
-``walk_append``     ``ordering``     a WRITE appended while a chain is walked, in every bank and
-                                     queue position, leaves the ECC counters at 0
-``ecc_banks``       ``drain``        a 1-bit error in every bank, corrected during a link update
-                                     and during a retire read, with every log record checked
-``pick_order``      ``peak``         twelve heads tagged in ring order and made ready during a walk
-                                     are picked oldest first, as the commands of the FLUSHes behind
-                                     them show, with coalescing at its reset value (section 4.11,
-                                     rule 13)
-``link_neighbour``  ``backpressure`` a walked chain retires one a cycle to its last entry, while a
-                                     link update of another row of that entry's bank is read, for
-                                     appends at every offset up to the chain's last ACK
-``time_steps``      ``reset_clk``    ECC timestamps taken a few cycles apart step by one handshake
-                                     round trip, three or four tsclk edges (section 5.2)
-``pick_neighbour``  ``reset_ts``     a pick goes when the walk stops, though the even bank beside
-                                     it holds a link write-back, for appends at every offset up to
-                                     the pick, seen as the command of a FLUSH behind it (section
-                                     4.11, rule 14)
-==================  ===============  ==============================================================
+==================  ================  ==============================================================
+Test                After             What it shows
+==================  ================  ==============================================================
+``coalesce_table``  ``protocol``      32 QPs fill the ACK table, and each QP's next WRITE merges
+                                      into its own entry
+``tail_table``      ``qp_setup``      on all 512 QPs, a second WRITE completed first waits for the
+                                      first
+``buffer_slots``    ``dma_latency``   256 FLUSH and ATOMIC WRITE operations hold every buffer slot,
+                                      a WRITE behind them still retires and the next FLUSH waits
+``walk_append``     ``ordering``      a WRITE appended while a chain is walked, in every bank and
+                                      queue position, leaves the ECC counters at 0
+``ecc_banks``       ``drain``         a 1-bit error in every bank, corrected during a link update
+                                      and during a retire read, with every log record checked
+``pick_order``      ``peak``          twelve heads tagged in ring order and made ready during a walk
+                                      are picked oldest first, as the commands of the FLUSHes behind
+                                      them show, with coalescing at its reset value (section 4.11,
+                                      rule 13)
+``link_neighbour``  ``backpressure``  a walked chain retires one a cycle to its last entry, while a
+                                      link update of another row of that entry's bank is read, for
+                                      appends at every offset up to the chain's last ACK
+``time_steps``      ``reset_clk``     ECC timestamps taken a few cycles apart step by one handshake
+                                      round trip, three or four tsclk edges (section 5.2)
+``pick_neighbour``  ``reset_ts``      a pick goes when the walk stops, though the even bank beside
+                                      it holds a link write-back, for appends at every offset up to
+                                      the pick, seen as the command of a FLUSH behind it (section
+                                      4.11, rule 14)
+==================  ================  ==============================================================
 
 The two neighbour tests take the span of their append offsets from a first
 pass in each bank without an append, so that the sweep follows the pipeline's
