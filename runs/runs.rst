@@ -65,4 +65,7 @@ r17    2128222     bench,      --         --         --        --        --     
 r18    8cf2a2b     audit of    --         --         --        --        --     --             r16_signoff
        (layout     the SDC,
        of r16)     timed out
+r20    1f8134c     bench,      --         --         --        --        --     --             r20_bench
+       (RTL of     coverage,
+       8abad20)    mutants
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
