@@ -68,4 +68,7 @@ r18    8cf2a2b     audit of    --         --         --        --        --     
 r19    0908240     hand-off    --         --         --        --        --     --             r16_views
        (layout     views at a
        of r16)     parent
+r20    1f8134c     bench,      --         --         --        --        --     --             r20_bench
+       (RTL of     coverage,
+       8abad20)    mutants
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================

@@ -14,10 +14,12 @@ module rdma_retire_tb;
   localparam int          INIT_CYCLES    = 256;
   localparam int          STALE_CYCLES   = 875;
   localparam longint      TIME_LAG_NS    = 60;
-  localparam int          LINK_OFFSET_LOW  = 5;
-  localparam int          LINK_OFFSET_HIGH = 8;
-  localparam int          PICK_OFFSET_LOW  = 3;
-  localparam int          PICK_OFFSET_HIGH = 6;
+
+  // The random-tag rate varies by about 16 from one part of 10,000 cycles to
+  // the next, so its figure is taken over ten parts, which holds it to about 1%.
+  localparam int          SUSTAINED_WINDOW = 10000;
+  localparam int          RANDOM_WINDOW    = 100000;
+  localparam int          WINDOW_PART      = 10000;
 
   localparam int          STREAM_OFF     = 0;
   localparam int          STREAM_MIXED   = 1;
@@ -324,6 +326,14 @@ module rdma_retire_tb;
   // packet has been answered.
   function automatic int issue(bit [3:0] opcode, int qp, bit fence = 0, bit hold = 0,
                                int tag = -1, int intent = 0, int psn = -1, int after_config = -1);
+    bit [63:0] address;
+    address = random_address();
+    return issue_payload(opcode, qp, address, random_next(), fence, hold, tag, intent, psn, after_config);
+  endfunction
+
+  function automatic int issue_payload(bit [3:0] opcode, int qp, bit [63:0] address, bit [63:0] operand,
+                                       bit fence = 0, bit hold = 0, int tag = -1, int intent = 0,
+                                       int psn = -1, int after_config = -1);
     bit          pooled;
     bit [23:0]   p;
     bit [255:0]  d;
@@ -348,7 +358,7 @@ module rdma_retire_tb;
     if (psn < 0 && intent == 0)
       send_psn[qp] = p + 1;
 
-    d  = make_op(opcode, fence, tag[11:0], qp[8:0], p, random_address(), random_next());
+    d  = make_op(opcode, fence, tag[11:0], qp[8:0], p, address, operand);
     id = push_request(d, 0, pooled, hold, intent, after_config);
     return tag;
   endfunction
@@ -951,9 +961,11 @@ module rdma_retire_tb;
   // Sustained runs
   // ---------------------------------------------------------------------------
 
-  task automatic run_sustained(bit even_qps, bit random_tags);
+  task automatic run_sustained(bit even_qps, bit random_tags, int window);
     longint  start;
     longint  rate;
+    longint  counted;
+    int      parts [$];
     int      qps [$];
 
     bring_up();
@@ -970,17 +982,32 @@ module rdma_retire_tb;
     stream_kind        = STREAM_MIXED;
     start              = cycle;
     window_from        = start + 2000;
-    window_to          = window_from + 10000;
+    window_to          = window_from + window;
     window_psns        = 0;
 
+    // the rate of each part shows the spread within the window
+    counted = 0;
+    for (longint mark = window_from + WINDOW_PART; mark <= window_to; mark += WINDOW_PART) begin
+      wait_cycles_until(mark);
+      parts.push_back(int'((window_psns - counted) * 1000 / WINDOW_PART));
+      counted = window_psns;
+    end
     wait_cycles_until(window_to);
     stream_kind = STREAM_OFF;
-    rate = window_psns * 1000 / 10000;
+    rate = window_psns * 1000 / window;
+    if (parts.size() > 1) begin
+      string text;
+      text = "";
+      foreach (parts[i])
+        text = {text, $sformatf(" %0d", parts[i])};
+      note($sformatf("%0d operations per 1,000 cycles over %0d cycles, parts of %0d cycles:%s",
+                     rate, window, WINDOW_PART, text));
+    end
 
     wait_idle(8000);
     check_counters();
     check_ecc_counters(0, 0, 0);
-    if (send_psn[qps[3]] > 24'h00_1000 && send_psn[qps[3]] < 24'hFF_0000)
+    if (send_psn[qps[3]] >= 24'hFF_FFD0)
       note("PSN of the wrapping QP did not pass 0xFFFFFF");
 
     if (!even_qps) begin
@@ -1696,6 +1723,114 @@ module rdma_retire_tb;
       tb_fail($sformatf("INJECT still armed (%016h) after QP %0d left the context cache", value, qp));
   endtask
 
+  function automatic bit [63:0] fault_mask(int bits, int first);
+    bit [63:0] mask;
+    mask = '0;
+    for (int i = 0; i < bits; i++)
+      mask[(first + i) % 64] = 1'b1;
+    return mask;
+  endfunction
+
+  // Puts errors of word0_bits and word1_bits bits into the two words of the
+  // buffer slot of one ATOMIC WRITE. INJECT reaches one macro a write and both
+  // words are written together, so the SRAM model stores the errors, or INJECT
+  // stores that of word 1 alone. Each word is a codeword of its own macro and
+  // is logged under its own memory, with the slot as its row.
+  task automatic buffer_words(int qp, int word0_bits, int word1_bits, bit inject_word1,
+                              ref int corrected, ref int uncorrectable);
+    bit [63:0]  address;
+    bit [63:0]  operand;
+    bit [63:0]  record;
+    bit [63:0]  stamp;
+    bit         failing;
+    int         bits [2];
+    int         found [2];
+    int         row;
+    int         word;
+    int         head;
+    int         atom;
+    longint     time_low;
+    longint     mark;
+
+    bits[0] = word0_bits;
+    bits[1] = word1_bits;
+    failing = word0_bits > 1 || word1_bits > 1;
+    setup_qp(qp, 1, 24'h00_0100 * qp);
+    address = random_address();
+    operand = random_next();
+
+    // faults armed until the slot is written
+    memory_fault_pkg::clear();
+    memory_fault_pkg::data[0]  = operand[56:0];
+    memory_fault_pkg::flip[0]  = fault_mask(word0_bits, 11);
+    memory_fault_pkg::armed[0] = word0_bits > 0;
+    memory_fault_pkg::data[1]  = {1'b0, address[51:3], operand[63:57]};
+    memory_fault_pkg::flip[1]  = fault_mask(word1_bits, 37);
+    memory_fault_pkg::armed[1] = word1_bits > 0 && !inject_word1;
+    if (inject_word1)
+      cfg_write(REG_INJECT, make_inject(MEM_ATOMIC + 1, word1_bits, 37, 0));
+
+    time_low = longint'(ts_time[31:0]);
+    head = issue(OP_WRITE, qp, 0, 1);
+    atom = issue_payload(OP_ATOMIC, qp, address, operand);
+    if (failing) begin
+      model.qp_nak_expected[qp] = NAK_ATOMIC;
+      model.atomic_poisoned_tag = atom;
+    end
+    void'(issue(OP_WRITE, qp));
+    mark = cycle;
+    while (req_xfer_edge[atom] < 0 && cycle < mark + 200)
+      tick();
+    tick(20);
+    for (int w = 0; w < 2; w++)
+      if (memory_fault_pkg::armed[w] && memory_fault_pkg::hits[w] != 1)
+        tb_fail($sformatf("QP %0d: the SRAM model stored %0d faulty copies of buffer word %0d, expected 1",
+                          qp, memory_fault_pkg::hits[w], w));
+    memory_fault_pkg::clear();
+
+    release_cpl(head, 1);
+    wait_idle();
+    model.atomic_poisoned_tag = -1;
+    if (failing && model.qp_nak_cycle[qp] < 0)
+      tb_fail($sformatf("QP %0d: no NAK with buffer word errors of %0d and %0d bits", qp, word0_bits, word1_bits));
+    if (!failing && dma_present_edge[atom] < 0)
+      tb_fail($sformatf("QP %0d: no command with corrected errors in both buffer words", qp));
+
+    // one record set for each word in error, both on the slot's row
+    found[0] = 0;
+    found[1] = 0;
+    row      = -1;
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record(i, record, stamp);
+      if (record == 0)
+        continue;
+      word = int'(record[31:24]) - MEM_ATOMIC;
+      if (word < 0 || word > 1 || bits[word] == 0) begin
+        tb_fail($sformatf("QP %0d: record %0d reads %016h, expected only buffer words with errors", qp, i, record));
+      end else begin
+        found[word]++;
+        if (record[31:0] != record_info(bits[word] > 1, MEM_ATOMIC + word))
+          tb_fail($sformatf("QP %0d: record %0d information %08h, expected %08h for a %0d-bit error in word %0d",
+                            qp, i, record[31:0], record_info(bits[word] > 1, MEM_ATOMIC + word), bits[word], word));
+        if (row >= 0 && record[39:32] != row[7:0])
+          tb_fail($sformatf("QP %0d: record %0d row %0d, another record of the slot has row %0d",
+                            qp, i, record[39:32], row));
+        row = int'(record[39:32]);
+        if (stamp[63:32] != 0 || stamp[31:0] > ts_time[31:0] || longint'(stamp[31:0]) < time_low - TIME_LAG_NS)
+          tb_fail($sformatf("QP %0d: record %0d timestamp %0d out of range", qp, i, stamp[31:0]));
+        if (bits[word] > 1)
+          uncorrectable++;
+        else
+          corrected++;
+      end
+      clear_record(i);
+    end
+    for (int w = 0; w < 2; w++)
+      if (bits[w] > 0 && (found[w] < 1 || found[w] > 4))
+        tb_fail($sformatf("QP %0d: %0d records of buffer word %0d with a %0d-bit error, expected 1 to 4",
+                          qp, found[w], w, bits[w]));
+  endtask
+
   task automatic run_ecc();
     int         corrected;
     int         uncorrectable;
@@ -1820,6 +1955,14 @@ module rdma_retire_tb;
       tb_fail("no NAK for the uncorrectable atomic-buffer word");
     expect_records(1, 4, 1, MEM_ATOMIC, -1, -1, time_low, found);
     uncorrectable += found;
+    check_ecc_counters(corrected, uncorrectable, 0);
+
+    // errors in both buffer words, and in word 1 alone
+    buffer_words(61, 1, 2, 0, corrected, uncorrectable);
+    buffer_words(62, 2, 1, 0, corrected, uncorrectable);
+    buffer_words(63, 2, 2, 0, corrected, uncorrectable);
+    buffer_words(64, 1, 1, 0, corrected, uncorrectable);
+    buffer_words(65, 0, 2, 1, corrected, uncorrectable);
     check_ecc_counters(corrected, uncorrectable, 0);
 
     // full record log
@@ -2886,37 +3029,43 @@ module rdma_retire_tb;
   // pick_order
   // ---------------------------------------------------------------------------
 
-  // Twelve WRITEs of their own QPs take tags in ring order, one a group, and
-  // a chain of 32 WRITEs of QP 140 fills the next group. The twelve complete
-  // while the chain is walked, so that all are ready when the walk ends. The
-  // picker must then take them oldest first, which with one PSN an ACK is
-  // the order of their ACKs. The search must wrap round from the chain's
-  // group to the oldest head, and one that started from any group between
-  // the heads would meet a younger head first. The second round starts where
-  // the first left off in the ring, again with the chain's group number
-  // above the heads'.
+  // Twelve WRITEs of their own QPs take tags in ring order, one a group, each
+  // with a FLUSH behind it, and a chain of 32 WRITEs of QP 140 fills the next
+  // group. The twelve complete while the chain is walked, so that all are
+  // ready when the walk ends. The picker must then take them oldest first.
+  // Each pick is seen as the command of the FLUSH behind it, which the walk
+  // reaches straight after the WRITE, because the interface leaves the order
+  // of ACKs of different QPs free and coalescing may merge them. The search
+  // must wrap round from the chain's group to the oldest head, and one that
+  // started from any group between the heads would meet a younger head
+  // first. The second round starts where the first left off in the ring,
+  // again with the chain's group number above the heads'.
   task automatic run_pick_order();
     localparam int HEADS = 12;
     localparam int CHAIN = 32;
     int         heads [$];
+    int         flushes [$];
     int         chain [$];
     int         first_group;
+    longint     mark;
     bit         hung;
 
     bring_up();
     traffic_defaults();
-    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
     setup_qp(140, 1, 24'h00_0000);
     for (int i = 0; i < HEADS; i++)
       setup_qp(141 + i, 1, 24'h00_1000 * i);
     hung = 0;
 
     for (int round = 0; round < 2 && !hung; round++) begin
-      first_group = round == 0 ? 0 : 14;
+      first_group = round == 0 ? 0 : 15;
       heads.delete();
+      flushes.delete();
       chain.delete();
       for (int i = 0; i < HEADS; i++)
         heads.push_back(issue(OP_WRITE, 141 + i, 0, 1, 32 * (first_group + i) + i % BANKS));
+      for (int i = 0; i < HEADS; i++)
+        flushes.push_back(issue(OP_FLUSH, 141 + i, 0, 1, 32 * (first_group + HEADS + 1) + i));
       for (int k = 0; k < CHAIN; k++)
         chain.push_back(issue(OP_WRITE, 140, 0, 1, 32 * (first_group + HEADS) + k));
       while (req_queue.size() != 0 || req_valid)
@@ -2933,16 +3082,24 @@ module rdma_retire_tb;
       foreach (heads[i])
         release_cpl(heads[i], 6 + i);
       wait_retired(chain[CHAIN - 1], "end of the walked chain", hung);
-      foreach (heads[i])
-        wait_retired(heads[i], $sformatf("head in group %0d", first_group + i), hung);
+      mark = cycle;
+      while (dma_present_edge[flushes[HEADS - 1]] < 0 && cycle < mark + 400)
+        tick();
       if (hung)
         break;
 
-      for (int i = 1; i < HEADS; i++)
-        if (last_ack_edge[141 + i] <= last_ack_edge[140 + i])
-          tb_fail($sformatf("round %0d: head in group %0d retired at %0d, not after the older head in group %0d at %0d",
-                            round, first_group + i, last_ack_edge[141 + i], first_group + i - 1,
-                            last_ack_edge[140 + i]));
+      foreach (flushes[i])
+        if (dma_present_edge[flushes[i]] < 0) begin
+          tb_fail($sformatf("round %0d: no command for the FLUSH behind the head in group %0d", round, first_group + i));
+          hung = 1;
+        end else if (i > 0 && dma_present_edge[flushes[i]] <= dma_present_edge[flushes[i - 1]]) begin
+          tb_fail($sformatf("round %0d: head in group %0d picked at %0d, not after the older head in group %0d at %0d",
+                            round, first_group + i, dma_present_edge[flushes[i]], first_group + i - 1,
+                            dma_present_edge[flushes[i - 1]]));
+        end
+      foreach (flushes[i])
+        if (held[flushes[i]])
+          release_cpl(flushes[i], 1 + i);
       wait_idle();
     end
     check_counters();
@@ -2956,13 +3113,18 @@ module rdma_retire_tb;
   // must retire one a cycle, the last one too, which has no link. Meanwhile
   // a WRITE of QP 151 is appended, so that the link update of QP 151's tail,
   // another row of the last entry's bank, is read around that entry's
-  // retire. The offsets place the read in the cycles before and after it,
-  // in every bank.
+  // retire. A first pass in each bank appends nothing and gives the cycles
+  // from the completion to the last ACK of the chain. The append then steps
+  // through every offset in that span, so that the sweep moves with the
+  // pipeline's timing and always holds the last entry's retire. The ACKs of
+  // one QP keep the order of retirement, and with a limit of one PSN each
+  // leaves as its retire is merged.
   task automatic run_link_neighbour();
     localparam int CHAIN = 8;
     int      chain [$];
     int      tail;
     int      appended;
+    int      span;
     longint  start;
     bit      hung;
 
@@ -2976,8 +3138,9 @@ module rdma_retire_tb;
     watch_qp = 150;
     hung = 0;
 
-    for (int bank = 0; bank < BANKS && !hung; bank++)
-      for (int offset = LINK_OFFSET_LOW; offset <= LINK_OFFSET_HIGH && !hung; offset++) begin
+    for (int bank = 0; bank < BANKS && !hung; bank++) begin
+      span = 0;
+      for (int offset = 0; offset <= span && !hung; offset++) begin
         tail = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank(bank, 40));
         chain.delete();
         for (int k = 0; k < CHAIN; k++)
@@ -2988,22 +3151,32 @@ module rdma_retire_tb;
         watch_edges.delete();
         start = cycle + 1;
         release_cpl(chain[0], 1);
-        wait_cycles_until(start + offset - 1);
-        appended = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
+        appended = -1;
+        if (offset > 0) begin
+          wait_cycles_until(start + offset - 1);
+          appended = issue(OP_WRITE, 151, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
+        end
         wait_retired(chain[CHAIN - 1], $sformatf("last entry of the chain in bank %0d", bank), hung);
         tick(4);
 
-        if (watch_edges.size() != CHAIN)
+        if (watch_edges.size() != CHAIN) begin
           tb_fail($sformatf("chain ending in bank %0d sent %0d ACKs for %0d WRITEs", bank, watch_edges.size(), CHAIN));
-        else
+        end else begin
+          if (offset == 0)
+            span = int'(watch_edges[CHAIN - 1] - start) + 1;
           for (int k = 1; k < CHAIN; k++)
             if (watch_edges[k] != watch_edges[k - 1] + 1)
               tb_fail($sformatf("chain ending in bank %0d, append %0d cycles after the completion: WRITE %0d retired %0d cycles after the one before",
                                 bank, offset, k, watch_edges[k] - watch_edges[k - 1]));
+        end
         release_cpl(tail, 1);
-        release_cpl(appended, 2);
+        if (appended >= 0)
+          release_cpl(appended, 2);
         wait_idle();
       end
+      if (bank == 0)
+        note($sformatf("appends swept over %0d cycles after the completion", span));
+    end
     watch_qp = -1;
     check_counters();
   endtask
@@ -3018,64 +3191,81 @@ module rdma_retire_tb;
   // its bank nor that of the successor holds a link write-back. A WRITE of
   // QP 162 is appended at one offset after another, so that the write-back
   // of its link update waits in the even bank beside the pick, which the
-  // chain reads last. The retire of QP 161 must follow the last retire of
-  // the chain by as many cycles as without the append.
+  // chain reads last. The pick is seen as the command of a FLUSH behind the
+  // lone WRITE, which the walk reaches next, and must come as many cycles
+  // after the completion that starts the chain as without the append. The
+  // first pass in each bank appends nothing and sets the span that the
+  // offsets sweep, from the completion to that command.
   task automatic run_pick_neighbour();
     localparam int CHAIN = 8;
     int      chain [$];
     int      successor;
     int      lone;
+    int      lone_flush;
     int      tail;
     int      appended;
     int      gap;
     int      quiet_gap;
     longint  start;
+    longint  mark;
     bit      hung;
 
     bring_up();
     traffic_defaults();
     write_latency_min = 2;
     write_latency_max = 2;
-    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    cfg_write(REG_COALESCE, {32'd100, 32'd16});
     for (int q = 160; q < 163; q++)
       setup_qp(q, 1, 24'h00_0000);
     hung = 0;
 
-    for (int bank = 1; bank < BANKS && !hung; bank += 2)
-      for (int offset = PICK_OFFSET_LOW - 1; offset <= PICK_OFFSET_HIGH && !hung; offset++) begin
+    for (int bank = 1; bank < BANKS && !hung; bank += 2) begin
+      quiet_gap = 0;
+      for (int offset = 0; offset <= quiet_gap && !hung; offset++) begin
         tail = issue(OP_WRITE, 162, 0, 1, free_tag_in_bank(bank - 1, 40));
         chain.delete();
         for (int k = 0; k < CHAIN; k++)
           chain.push_back(issue(OP_WRITE, 160, 0, k == 0, free_tag_in_bank((bank + k) % BANKS, 8)));
-        successor = issue(OP_WRITE, 160, 0, 1, free_tag_in_bank((bank + 3) % BANKS, 24));
-        lone      = issue(OP_WRITE, 161, 0, 1, free_tag_in_bank(bank, 60));
+        successor  = issue(OP_WRITE, 160, 0, 1, free_tag_in_bank((bank + 3) % BANKS, 24));
+        lone       = issue(OP_WRITE, 161, 0, 1, free_tag_in_bank(bank, 60));
+        lone_flush = issue(OP_FLUSH, 161, 0, 1, free_tag_in_bank((bank + 2) % BANKS, 70));
         wait_completed(chain[1:$], "chain behind its held head");
         tick(4);
 
-        // the first pass, one offset below the range, appends nothing
         start = cycle + 1;
         release_cpl(chain[0], 1);
         release_cpl(lone, 6);
         appended = -1;
-        if (offset >= PICK_OFFSET_LOW) begin
+        if (offset > 0) begin
           wait_cycles_until(start + offset - 1);
           appended = issue(OP_WRITE, 162, 0, 1, free_tag_in_bank((bank + 4) % BANKS, 48));
         end
-        wait_retired(lone, $sformatf("lone WRITE in bank %0d", bank), hung);
-        wait_retired(chain[CHAIN - 1], $sformatf("chain beside bank %0d", bank), hung);
+        mark = cycle;
+        while (dma_present_edge[lone_flush] < 0 && cycle < mark + 400)
+          tick();
 
-        gap = int'(last_ack_edge[161] - last_ack_edge[160]);
-        if (appended < 0)
-          quiet_gap = gap;
-        else if (gap != quiet_gap)
-          tb_fail($sformatf("lone WRITE in bank %0d retired %0d cycles after the chain with an append %0d cycles after the completion, %0d without",
-                            bank, gap, offset, quiet_gap));
+        if (dma_present_edge[lone_flush] < 0) begin
+          tb_fail($sformatf("no command for the FLUSH behind the lone WRITE in bank %0d", bank));
+          hung = 1;
+        end else begin
+          gap = int'(dma_present_edge[lone_flush] - cpl_xfer_edge[chain[0]]);
+          if (appended < 0)
+            quiet_gap = gap;
+          else if (gap != quiet_gap)
+            tb_fail($sformatf("lone WRITE in bank %0d picked %0d cycles after the chain's completion with an append %0d cycles after it, %0d without",
+                              bank, gap, offset, quiet_gap));
+        end
         release_cpl(successor, 1);
         release_cpl(tail, 2);
         if (appended >= 0)
           release_cpl(appended, 3);
+        if (held[lone_flush])
+          release_cpl(lone_flush, 4);
         wait_idle();
       end
+      if (bank == 1)
+        note($sformatf("appends swept over %0d cycles after the completion", quiet_gap));
+    end
     check_counters();
   endtask
 
@@ -3086,8 +3276,10 @@ module rdma_retire_tb;
   // Sixteen WRITEs of their own QPs are stored with a one-bit error each and
   // retire three cycles apart, so that their records sample the NIC time
   // more often than it changes. Every timestamp must be a value that ts_time
-  // held, and two different ones must be at least one handshake round trip,
-  // three tsclk edges, apart.
+  // held, and two different ones must be one handshake round trip, three or
+  // four tsclk edges, apart. A snapshot takes at least 16 clk cycles, far
+  // more than the spacing of the retires, so none can pass unsampled between
+  // two neighbouring timestamps.
   task automatic run_time_steps();
     localparam int EVENTS = 16;
     int         tags  [$];
@@ -3136,8 +3328,8 @@ module rdma_retire_tb;
     if (steps.size() == 0)
       tb_fail($sformatf("%0d records all carry one timestamp, so no step of the NIC time was seen", edges.size()));
     foreach (steps[i])
-      if (steps[i] < 3)
-        tb_fail($sformatf("NIC time stepped by %0d tsclk edges, less than one round trip of the handshake",
+      if (steps[i] < 3 || steps[i] > 4)
+        tb_fail($sformatf("NIC time stepped by %0d tsclk edges, not one round trip of the handshake (3 or 4)",
                           steps[i]));
     check_counters();
   endtask
@@ -3149,7 +3341,7 @@ module rdma_retire_tb;
   function automatic longint watchdog_for(string name);
     case (name)
       "workload":     return 40000;
-      "random_even":  return 40000;
+      "random_even":  return 30000 + RANDOM_WINDOW;
       "backpressure": return 30000;
       "ecc":          return 60000;
       "tail_table":   return 12000;
@@ -3159,8 +3351,8 @@ module rdma_retire_tb;
 
   task automatic run_named(string name);
     case (name)
-      "workload":        run_sustained(0, 0);
-      "random_even":     run_sustained(1, 1);
+      "workload":        run_sustained(0, 0, SUSTAINED_WINDOW);
+      "random_even":     run_sustained(1, 1, RANDOM_WINDOW);
       "peak":            run_peak();
       "dma_latency":     run_dma_latency();
       "ordering":        run_ordering();
@@ -3240,6 +3432,7 @@ module rdma_retire_tb;
     window_misses        = 0;
     pool_reset();
     traffic_defaults();
+    memory_fault_pkg::clear();
     held_count            = 0;
     last_any_xfer         = -1;
     first_cpl_after_reset = -1;
