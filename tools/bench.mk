@@ -57,6 +57,34 @@ bench-sim-all: $(BENCH_MODELS)
 	done; exit $$failed
 
 # ---------------------------------------------------------------------------
+# Lost retire cycles, probe build
+# ---------------------------------------------------------------------------
+
+# The probe is bound into the bench only here, so the sign-off bench never
+# sees it. Every seed runs as its own simulation, one thread each, and the
+# table gives one column a seed.
+STALL_TEST  ?= random_even
+STALL_SEEDS ?= 1 2 3 4 5 6 7 8 9
+STALL_BUILD ?= $(BENCH_BUILD)/stalls
+
+.PHONY: stalls
+
+stalls: $(BENCH_MODELS)
+	@mkdir -p $(STALL_BUILD)
+	@rm -f $(STALL_BUILD)/$(STALL_TEST)_*.log
+	@for seed in $(STALL_SEEDS); do \
+	    poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed $$seed \
+	        $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) tb/stall_probe.sv \
+	        +test=$(STALL_TEST) +seed=$$seed +period_ns=$(BENCH_PERIOD) \
+	        > $(STALL_BUILD)/$(STALL_TEST)_$$seed.log 2>&1 & \
+	done; wait
+	@failed=0; for seed in $(STALL_SEEDS); do \
+	    grep -qx "BENCH PASS" $(STALL_BUILD)/$(STALL_TEST)_$$seed.log \
+	        || { echo "stalls: $(STALL_TEST) seed $$seed did not pass"; failed=1; }; \
+	done; \
+	tclsh tb/stall_table.tcl $(STALL_BUILD)/$(STALL_TEST)_*.log; exit $$failed
+
+# ---------------------------------------------------------------------------
 # Outputs after reset, four-state
 # ---------------------------------------------------------------------------
 
