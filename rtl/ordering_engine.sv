@@ -26,12 +26,14 @@ module ordering_engine
   output logic [TAG_WIDTH-1:0]  walk_tag,
   output logic                  walk_taken,
   output logic                  pick_read,
+  output logic [TAG_WIDTH-1:0]  read_pick_tag,
   input  logic [BANKS-1:0]      write_back_pending,
   input  logic [1:0]            forward_valid,
   input  logic [1:0][CODE_BITS-1:0] forward_codeword,
   input  logic [1:0]            override_valid,
   input  logic [1:0][TAG_WIDTH-1:0] override_link,
   input  logic [CODE_BITS-1:0]  read_codeword,
+  input  logic [CODE_BITS-1:0]  pick_codeword,
   output logic [TAG_WIDTH-1:0]  query_tag,
   input  logic                  query_queued,
   input  logic                  query_in_flight,
@@ -232,6 +234,11 @@ module ordering_engine
   // and dropped if the walk goes. It waits a cycle when it needs the walk's
   // bank, or a bank with a link write-back, which a run of dropped picks
   // would otherwise hold off.
+  //
+  // An offer that P1 does not take is kept in the held pick rather than
+  // given back, and is read before the picker's next offer. Its QP, seen at
+  // the first read beside a walk, lets the context macro be read while the
+  // walk goes on, so the held pick seldom misses the context cache.
   rob_word_t            p1_word;
   logic [CODE_BITS-1:0] p1_codeword;
   logic                 p1_port;
@@ -241,6 +248,10 @@ module ordering_engine
   logic                 p1_stall;
   logic                 walk_send;
   logic                 walk_go;
+  logic                 held_valid_q;
+  logic [TAG_WIDTH-1:0] held_tag_q;
+  logic                 source_valid;
+  logic [TAG_WIDTH-1:0] source_tag;
   logic [BANK_BITS-1:0] pick_bank;
   logic                 pick_blocked;
   logic                 pick_go;
@@ -270,11 +281,30 @@ module ordering_engine
 
   assign walk_send    = p1_valid_q & p1_has_link & p1_context_hit & ~p1_stop & p0_allow;
   assign walk_go      = walk_send & ready_query;
-  assign pick_bank    = bank_of(TAG_WIDTH'(pick_tag));
+  assign source_valid = held_valid_q | pick_valid;
+  assign source_tag   = held_valid_q ? held_tag_q : TAG_WIDTH'(pick_tag);
+  assign pick_bank    = bank_of(source_tag);
   assign pick_blocked = walk_send & ((bank_of(p1_word.link) == pick_bank) | write_back_pending[pick_bank]);
-  assign pick_read    = pick_valid & p0_allow & ~p1_stall & ~pick_blocked;
+  assign pick_read    = source_valid & p0_allow & ~p1_stall & ~pick_blocked;
   assign pick_go      = pick_read & ~walk_go;
-  assign pick_take    = pick_go;
+  assign pick_take    = pick_valid & ~held_valid_q & ~fatal_q;
+
+  assign read_pick_tag = source_tag;
+
+  // held pick
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      held_valid_q <= 1'b0;
+    end else begin
+      held_valid_q <= (pick_take | held_valid_q) & ~pick_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_take) begin
+      held_tag_q <= TAG_WIDTH'(pick_tag);
+    end
+  end
 
   assign walk_read  = walk_send;
   assign walk_tag   = p1_word.link;
@@ -300,7 +330,7 @@ module ordering_engine
   always_ff @(posedge clk) begin
     if (!p1_stall) begin
       p1_walk_q          <= walk_go;
-      p1_tag_q           <= walk_go ? p1_word.link : TAG_WIDTH'(pick_tag);
+      p1_tag_q           <= walk_go ? p1_word.link : source_tag;
       p1_override_q      <= override_valid & ~forward_valid;
       p1_override_link_q <= override_link;
     end
@@ -849,15 +879,78 @@ module ordering_engine
   assign setup_install = setup_go & ~setup_hit_any;
   assign setup_done    = setup_go;
 
-  // install of a fill or a set-up, with write-back of a dirty victim
-  assign install         = p1_fill | setup_install;
-  assign install_qp      = p1_fill ? p1_word.qp : setup_qp;
-  assign install_context = p1_fill ? fill_context : setup_context;
+  // ---------------------------------------------------------------------------
+  // Context prefetch of the held pick
+  // ---------------------------------------------------------------------------
+
+  // The QP is taken from the raw word of the held pick's read beside a walk,
+  // so an error in it costs a useless prefetch and nothing else. The context
+  // is read in a cycle in which the macro is idle and installed in the next
+  // cycle, unless P1 holds a picked entry, whose cache entry and macro access
+  // must not move under it. A prefetch that could not be installed is tried
+  // again.
+  logic                held_seen_q;
+  logic                held_qp_valid_q;
+  logic [QP_WIDTH-1:0] held_qp_q;
+  logic                held_cached;
+  logic                prefetch_done_q;
+  logic                prefetch_sent_q;
+  logic                prefetch_read;
+  logic                prefetch_install;
+  logic                p1_picked;
+  rob_word_t           seen_word;
+
+  assign p1_picked = p1_valid_q & ~p1_walk_q;
+  assign seen_word = rob_word_t'(p1_forward_q[READ_PICK] ? p1_forward_codeword_q[READ_PICK][DATA_BITS-1:0]
+                                                         : pick_codeword[DATA_BITS-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      held_seen_q     <= 1'b0;
+      held_qp_valid_q <= 1'b0;
+      prefetch_done_q <= 1'b0;
+      prefetch_sent_q <= 1'b0;
+    end else begin
+      held_seen_q     <= pick_read & walk_go & ~held_qp_valid_q;
+      held_qp_valid_q <= held_valid_q & ~pick_go & (held_qp_valid_q | held_seen_q);
+      prefetch_sent_q <= prefetch_read;
+      if (~held_qp_valid_q | (prefetch_sent_q & ~prefetch_install)) begin
+        prefetch_done_q <= 1'b0;
+      end else if (prefetch_read) begin
+        prefetch_done_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_seen_q) begin
+      held_qp_q <= seen_word.qp;
+    end
+  end
+
+  always_comb begin
+    held_cached = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (cache_valid_q[i] & (cache_qp[i] == held_qp_q)) begin
+        held_cached = 1'b1;
+      end
+    end
+  end
+
+  assign prefetch_read    = held_qp_valid_q & ~prefetch_done_q & ~held_cached & ~p1_read & ~install;
+  assign prefetch_install = prefetch_sent_q & held_valid_q & ~p1_picked & ~setup_go
+                          & ~context_corrected & ~context_uncorrectable;
+
+  // install of a fill, a set-up or a prefetch, with write-back of a dirty
+  // victim
+  assign install         = p1_fill | setup_install | prefetch_install;
+  assign install_qp      = p1_fill ? p1_word.qp : (setup_install ? setup_qp : held_qp_q);
+  assign install_context = p1_fill ? fill_context : (setup_install ? setup_context : context_read_data);
   assign install_dirty   = setup_install | context_corrected | context_uncorrectable;
 
-  assign context_valid      = p1_read | (install & cache_valid_q[victim] & cache_dirty_q[victim]);
-  assign context_write      = ~p1_read;
-  assign context_qp         = p1_read ? p1_word.qp : cache_qp[victim];
+  assign context_valid      = p1_read | prefetch_read | (install & cache_valid_q[victim] & cache_dirty_q[victim]);
+  assign context_write      = ~p1_read & ~prefetch_read;
+  assign context_qp         = p1_read ? p1_word.qp : (prefetch_read ? held_qp_q : cache_qp[victim]);
   assign context_write_data = cache_context[victim];
 
   assign context_taken    = p1_fill;

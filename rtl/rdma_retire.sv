@@ -133,6 +133,8 @@ module rdma_retire
   logic [TAG_WIDTH-1:0]       walk_tag;
   logic                       walk_taken;
   logic                       pick_read;
+  logic [TAG_WIDTH-1:0]       read_pick_tag;
+  logic [CODE_BITS-1:0]       pick_codeword;
   logic [BANKS-1:0]           write_back_pending;
   logic [1:0]                 forward_valid;
   logic [1:0][CODE_BITS-1:0]  forward_codeword;
@@ -396,13 +398,14 @@ module rdma_retire
     .walk_tag            (walk_tag),
     .walk_taken          (walk_taken),
     .pick_read           (pick_read),
-    .pick_tag            (TAG_WIDTH'(pick_tag)),
+    .pick_tag            (read_pick_tag),
     .write_back_pending  (write_back_pending),
     .forward_valid       (forward_valid),
     .forward_codeword    (forward_codeword),
     .override_valid      (override_valid),
     .override_link       (override_link),
     .read_codeword       (read_codeword),
+    .pick_codeword       (pick_codeword),
     .query_tag           (query_tag),
     .query_queued        (query_queued),
     .query_in_flight     (query_in_flight),
@@ -440,12 +443,14 @@ module rdma_retire
     .walk_tag              (walk_tag),
     .walk_taken            (walk_taken),
     .pick_read             (pick_read),
+    .read_pick_tag         (read_pick_tag),
     .write_back_pending    (write_back_pending),
     .forward_valid         (forward_valid),
     .forward_codeword      (forward_codeword),
     .override_valid        (override_valid),
     .override_link         (override_link),
     .read_codeword         (read_codeword),
+    .pick_codeword         (pick_codeword),
     .query_tag             (query_tag),
     .query_queued          (query_queued),
     .query_in_flight       (query_in_flight),

@@ -37,6 +37,7 @@ module rob_banks
   output logic [1:0]                      override_valid,
   output logic [1:0][TAG_WIDTH-1:0]       override_link,
   output logic [CODE_BITS-1:0]            read_codeword,
+  output logic [CODE_BITS-1:0]            pick_codeword,
 
   // link state of a slot
   input  logic [TAG_WIDTH-1:0]            query_tag,
@@ -416,14 +417,18 @@ module rob_banks
   // ---------------------------------------------------------------------------
 
   // Read data is used only in the cycle after the read, so the bank is
-  // taken every cycle.
+  // taken every cycle. The pick's word is also given on its own, for the
+  // QP of a pick read beside a walk.
   logic [BANK_BITS-1:0] read_bank_q;
+  logic [BANK_BITS-1:0] pick_bank_q;
 
   always_ff @(posedge clk) begin
     read_bank_q <= walk_taken ? read_bank[READ_WALK] : read_bank[READ_PICK];
+    pick_bank_q <= read_bank[READ_PICK];
   end
 
   assign read_codeword = sram_read[read_bank_q];
+  assign pick_codeword = sram_read[pick_bank_q];
 
   // ---------------------------------------------------------------------------
   // Forwarding of pending words
