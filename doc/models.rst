@@ -285,6 +285,13 @@ The model leaves out the following.
 * Back-pressure on the DMA command and ACK outputs.
 * Queues of four entries, eight banks of 256 rows, and the picker's summary
   register. The picker uses the ready bits of the start of the cycle.
+* The held pick and the prefetch of its context (Design Specification,
+  section 4.6). A held slot is a picked slot whose retire read comes in a
+  later cycle, and the model's free choice of the cycle in which a ready slot
+  is picked covers it, because nothing but the picker reads or sets the head
+  bit of a held slot. The prefetch moves only contexts between the cache and
+  its macro, whose capacity the model leaves out, so the model was not
+  changed with them.
 
 4 Testbench cases
 =================

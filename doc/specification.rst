@@ -56,8 +56,8 @@ Unit                   Function                                                 
 ``rob_status``         busy, done, head and young bit of each slot, ready picker      4 x 256 x BANKS
 ``rob_banks``          per-bank queue and arbitration, link read-modify-write,       BANKS x ``sram_256x64``
                        forwarding of pending writes, SEC-DED
-``ordering_engine``    retire pipeline, raw-link walk, context register and cache,   8 contexts, 4 epochs
-                       fences, drain, DMA command requests
+``ordering_engine``    retire pipeline, raw-link walk, held pick, context register,  8 contexts, 4 epochs
+                       cache and prefetch, fences, drain, DMA command requests
 ``qp_context``         context macros, initialization sweep, SEC-DED                  2 x ``sram_256x128``
 ``atomic_buffer``      payload and address of FLUSH and ATOMIC WRITE, SEC-DED         2 x ``sram_256x64``
 ``dma_command``        command format, output register
@@ -177,6 +177,10 @@ the queue it needs is full. Because initial writes and link updates of a slot
 pass through one queue in order, a link update never reads a slot before its
 initial write.
 
+Each bank gives its read word to the engine on two paths, one for the read that
+P1 takes and one for the pick's read, so that the QP of a pick read beside a
+walk is seen (section 4.5).
+
 A retire read of a slot whose initial write or link write-back is still pending
 takes the newest pending word instead of the SRAM word (forwarding). Pending
 words are those in the intake's hold register, in the bank queue and in the
@@ -190,8 +194,11 @@ it.
 The engine retires up to one operation a cycle in three stages.
 
 * P0, issue. The slot S comes from the walk (the raw link of the word in P1) or,
-  when the walk has ended, from the picker. The retire read of S is sent to its
-  bank, and ``head`` of S is cleared, so that the engine owns S.
+  when the walk has ended, from the held pick or else the picker. The retire
+  read of S is sent to its bank, and ``head`` of S is cleared, so that the
+  engine owns S. A picker's offer that P1 does not take in its cycle (the walk
+  went on, or P1 or the event queue held P0) is kept in the held pick, owned
+  by the engine, and the picker offers nothing new while it is occupied.
 * P1, word. The raw word of S arrives from the SRAM or from forwarding. Its raw
   link L selects the next slot. The read of L is sent in this cycle, and if L is
   busy and done it is taken, which continues the walk at one retire a cycle.
@@ -241,7 +248,15 @@ its own PSN plus one.
 
 The cache holds the contexts of the last 8 QPs retired. A hit costs nothing. A
 miss stalls P1 while the context is read from its macro, and the least recently
-used entry is written back if it changed. An uncorrectable context word disables
+used entry is written back if it changed.
+
+The held pick is read beside the walk in every cycle that its bank allows. The
+QP in the raw word of its first such read is registered, and in a later cycle
+in which the macros are idle its context is read and, in the cycle after,
+installed in the least recently used entry that P2 and P3 do not use, so that
+the held pick hits when the walk ends. The install waits while P1 holds a
+picked entry, and a context word with an error is not installed, so that the
+miss of the held pick reads and logs it as before. An uncorrectable context word disables
 the QP (NAK syndrome 1) and is rewritten clean with enable 0 and error 1.
 
 QP set-up (interface section 7.1) enters the engine as a pseudo-operation when
@@ -315,7 +330,9 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
    events to the coalescer and the DMA command with its buffer data. The tail
    compare and clear and the context update stay in P2.
 2. A context miss holds P1 for one cycle. A picked entry reads its context
-   macro in its first P1 cycle, whether or not the cache hits. A walked entry
+   macro in its first P1 cycle, whether or not the cache hits. The prefetch of
+   the held pick's context uses the macros only in cycles without such a read
+   or an install, and is tried again when its install could not be made. A walked entry
    never misses, because it has the QP of the entry before it. The context is
    installed in the least recently used entry that P2 and P3 do not use, and a
    changed victim is written back in the same cycle.
@@ -350,7 +367,9 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
 12. The atomic buffer has a 2-entry write queue. Reads of the issue pass go
     first and take pending data from the queue.
 13. The picker searches 64 groups of 32 slots, starting after the group of the
-    newest accepted tag, and takes the lowest ready slot within a group. While
+    newest accepted tag, and takes the lowest ready slot within a group. Its
+    offer is taken whenever the held pick is empty, and given back (restored)
+    only while the held pick is occupied. While
     a ready slot that is not young existed in the cycle before, only groups
     holding such a slot are searched. A slot restored after a refused offer
     counts as not young. With tags handed out in ring order the picker takes
@@ -361,10 +380,11 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
 14. The read of L is sent before the busy and done look-up of L completes,
     whenever the word in P1 has a link, its context is at hand and it does not
     stop the walk. The look-up only decides whether P1 takes that read. The
-    pick is read in another bank in the same cycle and dropped if the walk
-    goes. It waits a cycle when it needs the bank of L, or a bank holding a link
-    write-back, because a run of dropped picks would otherwise hold the
-    write-back off. A read of L that is not taken costs its bank one cycle.
+    pick (the held pick first) is read in another bank in the same cycle, and
+    if the walk goes its word is used only for the QP of the prefetch. It waits
+    a cycle when it needs the bank of L, or a bank holding a link write-back,
+    because a run of such reads would otherwise hold the write-back off. A read
+    of L that is not taken costs its bank one cycle.
 
 5 Clocks, resets and test
 =========================
