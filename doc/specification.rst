@@ -926,15 +926,16 @@ cycle, over the banks.
 =====  ======  ===========  =========  =========  ==========  ===========
 BANKS  Macros  Macro area   Row width  Occupancy  Cells       Sustained
 =====  ======  ===========  =========  =========  ==========  ===========
-6      10      8,426.88     233.20     53%        93,896      837
-8      12      9,831.36     277.64     40%        104,459     836
-10     14      11,235.84    322.08     32%        not run     836
+6      10      8,426.88     233.20     53%        93,896      874
+8      12      9,831.36     277.64     40%        104,459     877
+10     14      11,235.84    322.08     32%        not run     865
 =====  ======  ===========  =========  =========  ==========  ===========
 
 Macro area is in um2, and row width is the narrowest macro row in um (step 6 of
 section 7.1). The cells come from the trial syntheses (runs r02 and r03), and
 the sustained figure (operations retired per 1,000 cycles, at least 800) from
-the throughput model (section 9.1).
+the throughput model (section 9.1), the lower of its sequential and random-tag
+workloads.
 
 The block is about twice the planned size at every bank count, and each bank
 adds about 5,300 cells. Most of the cells are the three status bits of each
@@ -962,7 +963,9 @@ of its queue of four. A full queue stalls the intake. The engine reads one entry
 a cycle, along the raw link or from the oldest ready head. A FLUSH or ATOMIC
 WRITE is read once for its issue pass and once more to retire. A context miss in
 the 8-entry cache stalls the engine for one cycle and writes the evicted context
-back. Each figure is the lowest over seeds 1 to 5, counted from the PSNs covered
+back. The oldest ready head at the first cycle of a walk is held, and when it
+is read three or more cycles later its context is taken as prefetched, with no
+stall (section 4.6). Each figure is the lowest over seeds 1 to 5, counted from the PSNs covered
 by ACKs in the measurement window, as the testbench counts them.
 
 The sustained workload is 16 QPs with 90% WRITE, 5% FLUSH and 5% ATOMIC WRITE,
@@ -973,13 +976,13 @@ operations retired per 1,000 cycles.
 =============  ============================================  =======  =======  ========
 Run            Traffic                                       6 banks  8 banks  10 banks
 =============  ============================================  =======  =======  ========
-workload       16 QPs, 90/5/5 mix, sequential tags           837      836      836
-random_even    16 even QPs, 90/5/5 mix, random tags          839      844      849
-few_qps        8 QPs, 80/10/10 mix, sequential tags          560      562      562
+workload       16 QPs, 90/5/5 mix, sequential tags           874      877      880
+random_even    16 even QPs, 90/5/5 mix, random tags          879      886      865
+few_qps        8 QPs, 80/10/10 mix, sequential tags          552      552      552
 peak           1 QP, WRITE, completions after 32 cycles      1000     1000     1000
-context_worst  16 QPs on one context macro, round robin,     724      717      724
+context_worst  16 QPs on one context macro, round robin,     764      770      764
                80/10/10 mix
-context_write  as context_worst, WRITE only, completions     976      942      976
+context_write  as context_worst, WRITE only, completions     998      998      998
                after 32 cycles
 =============  ============================================  =======  =======  ========
 
@@ -987,7 +990,7 @@ The bank count hardly moves the sustained figure. The order within a QP limits
 it: a FLUSH or ATOMIC WRITE issues its command only at the head of its QP, and
 nothing behind it retires until the completion returns. With few QPs and many
 FLUSH and ATOMIC WRITE operations the figure is therefore bounded by the round
-trips of the DMA engine, and 8 QPs with a 80/10/10 mix reach only about 560. This
+trips of the DMA engine, and 8 QPs with a 80/10/10 mix reach only about 550. This
 is a limit of the ordering rules, not of the banks, and the sustained figure of
 at least 800 is stated for the workload above. A first workload definition of 8
 QPs with the 80/10/10 mix was replaced by it after the model showed that limit.
@@ -995,11 +998,18 @@ QPs with the 80/10/10 mix was replaced by it after the model showed that limit.
 Retirement that switches QP on every operation, with more active QPs than the
 cache, costs one context read, one write-back and one stall cycle per operation,
 so it is limited to 500 operations per 1,000 cycles. Under load the walk retires
-several operations of a QP per switch, and the model gives 717 with the mix and
-942 with WRITEs only. Placing all active QPs on one context macro does not lower
-these figures. With 8 banks, sequential tags and 16 QPs in strict rotation,
-every entry of a QP falls in one bank, which is why ``context_write`` is lower at
-8 banks.
+several operations of a QP per switch, and the prefetch of the held pick hides
+the miss whenever the walk before it lasts three cycles, so the model gives 764
+to 770 with the mix and 998 with WRITEs only. Placing all active QPs on one
+context macro does not lower these figures.
+
+The model's picker takes the oldest ready head, and the RTL's picker takes an
+old head in an order that the tags set (section 4.11, rule 13). With random
+tags the RTL therefore stays below the model: the testbench's random-tag run
+gives 823 to 862 over seeds 1 to 9 (run r19). Before the held pick it gave 777
+to 837, and the lost cycles of that run were mostly context misses of picks
+(about 800 in 10,000 cycles, two of every three picks), while bank conflicts
+cost about 40.
 
 The figures are produced by this command.
 

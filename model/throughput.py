@@ -25,6 +25,7 @@ READ_TO_COMMAND    = 4      # entry word, atomic-buffer word, command register
 ROWS               = 256
 BANK_QUEUE         = 4
 CONTEXT_CACHE      = 8
+PREFETCH_CYCLES    = 3      # held pick seen, its context read, then installed
 WRITEBACK_BUFFER   = 1
 ACK_TABLE          = 32
 BUFFER_SLOTS       = 256
@@ -129,6 +130,7 @@ class Block:
         self.cache        = OrderedDict()
         self.writebacks   = [deque(), deque()]
         self.walk         = None
+        self.held_pick    = None
         self.engine_stall = False
         self.link_waiting = None
         self.buffer_free  = BUFFER_SLOTS
@@ -149,6 +151,7 @@ class Block:
         self.link_waits       = 0
         self.context_misses   = 0
         self.context_stalls   = 0
+        self.prefetches       = 0
         self.retired_total    = 0
 
         for qp in workload.qps:
@@ -238,6 +241,16 @@ class Block:
             return False
         return operation.link_ready_at is None or operation.link_ready_at > now
 
+    def oldest_head(self, now, other=None):
+        best = None
+        for queue in self.lists.values():
+            if queue and queue[0] is not other and (best is None or queue[0].serial < best.serial):
+                if self.eligible(queue[0], now):
+                    best = queue[0]
+        return best
+
+    # The picker's offer beside a walk is held, and its context is installed
+    # PREFETCH_CYCLES after the offer, so that it is read without a miss.
     def choose_read(self, now):
         walk = self.walk
         self.walk = None
@@ -247,17 +260,22 @@ class Block:
             successor = walk.successor
             if (successor is not None and walk.link_ready_at is not None
                     and walk.link_ready_at <= now and self.eligible(successor, now)):
-                return successor
+                if self.held_pick is None:
+                    offer = self.oldest_head(now, successor)
+                    if offer is not None:
+                        self.held_pick = (offer, now)
+                return successor, False
 
-        # oldest eligible head
-        best = None
-        for queue in self.lists.values():
-            if queue and (best is None or queue[0].serial < best.serial):
-                if self.eligible(queue[0], now):
-                    best = queue[0]
-        return best
+        # held pick, else the oldest eligible head
+        if self.held_pick is not None:
+            operation, since = self.held_pick
+            self.held_pick = None
+            if self.lists[operation.qp] and self.lists[operation.qp][0] is operation \
+                    and self.eligible(operation, now):
+                return operation, now - since >= PREFETCH_CYCLES
+        return self.oldest_head(now), False
 
-    def context_lookup(self, qp):
+    def context_lookup(self, qp, prefetched=False):
         if qp in self.cache:
             self.cache.move_to_end(qp)
             return True, None
@@ -270,6 +288,9 @@ class Block:
             del self.cache[victim]
             self.writebacks[macro].append(victim)
         self.cache[qp] = True
+        if prefetched:
+            self.prefetches += 1
+            return True, None
         self.context_misses += 1
         return True, formats.context_macro(qp)
 
@@ -277,14 +298,14 @@ class Block:
         if self.engine_stall:
             self.engine_stall = False
             return None, None
-        operation = self.choose_read(now)
+        operation, prefetched = self.choose_read(now)
         if operation is None:
             return None, None
         waits_for_link = (operation.opcode == formats.WRITE or operation.commanded) \
             and self.link_pending(operation, now)
         if waits_for_link and self.link_waiting is not None:
             return None, None
-        granted, macro = self.context_lookup(operation.qp)
+        granted, macro = self.context_lookup(operation.qp, prefetched)
         if not granted:
             return None, None
         if macro is not None:
@@ -561,6 +582,7 @@ def main():
                           f" buffer stalls {block.buffer_stalls},"
                           f" link waits {block.link_waits},"
                           f" context misses {block.context_misses},"
+                          f" prefetches {block.prefetches},"
                           f" context stalls {block.context_stalls}")
             cells.append(f"{min(figures)} / {sum(figures) / len(figures):.0f}")
         print(f"{name:<16}" + "".join(f"{cell:>16}" for cell in cells))
