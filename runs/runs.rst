@@ -65,4 +65,7 @@ r17    2128222     bench,      --         --         --        --        --     
 r18    8cf2a2b     audit of    --         --         --        --        --     --             r16_signoff
        (layout     the SDC,
        of r16)     timed out
+r19    ceec6c8     bench,      --         --         --        --        --     --             r19_bank_conflicts
+       (RTL)       lost-cycle
+                   probe
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
