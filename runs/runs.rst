@@ -71,4 +71,7 @@ r19    0908240     hand-off    --         --         --        --        --     
 r20    1f8134c     bench,      --         --         --        --        --     --             r20_bench
        (RTL of     coverage,
        8abad20)    mutants
+r25    ceec6c8     bench,      --         --         --        --        --     --             r25_bank_conflicts
+       (RTL)       lost-cycle
+                   probe
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
