@@ -49,3 +49,17 @@ BENCH_SEED ?= 1
 bench_top   = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_BENCH   = $(SIM) sim $(RTL_FILES) $(bench_files) $(KIT_MACRO_MODELS) --top $(bench_top) --seed $(BENCH_SEED)
+
+# ---------------------------------------------------------------------------
+# Derate case
+# ---------------------------------------------------------------------------
+
+# A small placed case timed by the router and by openroad, row by row, with
+# and without derates of every kind. It fails where the two timers differ by
+# more than 0.5 ps. A router late derate other than 1.05 (with the early one
+# mirrored) makes the router's rows wrong on purpose, to see the check fail.
+DERATE_ROUTER_LATE ?= 1.05
+
+.PHONY: derate-case
+derate-case: | build/flow/kit/kit.tcl
+	tools/derate_case.sh build/derate_case $(THREADS) $(DERATE_ROUTER_LATE)
