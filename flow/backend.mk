@@ -9,7 +9,7 @@ FINAL_STAGE  := 15_eco_hold
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/settings_route.tcl flow/layer_rc.tcl constraints/shift.sdc
 
 .PHONY: cts route finish eco gds final handoff check-clocks check-margins check-final \
-        rc-correlation rc-fit route-picture
+        rc-correlation rc-fit route-picture stage-derate
 
 # ---------------------------------------------------------------------------
 # Stages after placement
@@ -84,6 +84,20 @@ check-final: $(FINAL)/$(TOP).gds
 	FLOW_DEF=$(FINAL)/$(TOP).def $(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log)
 	@grep '^check_floorplan:' $(LOGS)/check_floorplan_final.log | grep -v chain
 	tclsh flow/check_cells.tcl $(FINAL)/$(TOP).def
+
+# Setup and hold of one stage's DEF in the open timer, at SS and FF, with
+# the derates of the constraints and without the 5% on cells and nets. A
+# stage with a SPEF of its own is timed on it.
+stage-derate: | $(KIT)/kit.tcl
+	$(if $(STAGE),,$(error STAGE names a stage, such as STAGE=12_detail_route))
+	@test -f $(BUILD)/$(STAGE).def || { echo "stage-derate: no $(BUILD)/$(STAGE).def"; exit 1; }
+	@mkdir -p $(LOGS)
+	for corner in SS FF; do \
+	    FLOW_STAGE=$(STAGE) FLOW_CORNER=$$corner $(OPENROAD) -threads $(THREADS) -no_init -exit \
+	        flow/stage_derate.tcl > $(LOGS)/stage_derate_$(STAGE)_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/stage_derate_$(STAGE)_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^stage_derate:' $(LOGS)/stage_derate_$(STAGE)_SS.log $(LOGS)/stage_derate_$(STAGE)_FF.log
 
 # The reference parasitics come from OpenRCX in OpenROAD, as at sign-off,
 # from the final DEF.
