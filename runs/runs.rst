@@ -65,4 +65,8 @@ r17    2128222     bench,      --         --         --        --        --     
 r18    8cf2a2b     audit of    --         --         --        --        --     --             r16_signoff
        (layout     the SDC,
        of r16)     timed out
+r22    26cdc2b     derate      +25.5      0.0        +11.9     --        --     --             r22_derate
+       (layout     case, open  (open                 (open
+       of r16)     timer on    timer)                timer)
+                   each stage
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
