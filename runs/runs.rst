@@ -71,6 +71,10 @@ r19    0908240     hand-off    --         --         --        --        --     
 r20    1f8134c     bench,      --         --         --        --        --     --             r20_bench
        (RTL of     coverage,
        8abad20)    mutants
+r22    26cdc2b     derate      +25.5      0.0        +11.9     --        --     --             r22_derate
+       (layout     case, open  (open                 (open
+       of r16)     timer on    timer)                timer)
+                   each stage
 r25    ceec6c8     bench,      --         --         --        --        --     --             r25_bank_conflicts
        (RTL)       lost-cycle
                    probe
