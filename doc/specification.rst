@@ -654,11 +654,15 @@ The rules below follow from the table.
 * Hold is repaired from the clock tree on with 10 ps of margin at SS and FF,
   because flat timing at the NIC top reads hold a few ps worse than the block
   alone.
-* The last stage, a hold ECO on the routed block, mends every end under 12 ps
-  of hold, timed on an extraction that gives the vias their resistance, as
-  sign-off's does. The 2 ps over the margin are for sign-off's 5% derate, which
-  the router's timer leaves out. A delay cell goes only where the end's setup
-  slack covers its slow-corner delay.
+* A setup ECO on the routed block repairs to 10 ps over the detailed-route
+  margin, timed on an extraction that gives the vias their resistance, as
+  sign-off's does. On that extraction the router read the final layout of run
+  r16 17.5 ps below sign-off (+21.2 against +38.7 ps).
+* The last stage, a hold ECO on the same extraction, mends every end under
+  14 ps of hold. Sign-off read the worst end of run r16 2.8 ps below the hold
+  ECO's own session (+9.1 against +11.9 ps), which the 4 ps over the margin
+  cover. Both apply the 5% derate. A delay cell goes only where the end's
+  setup slack covers its slow-corner delay.
 
 A path that misses the margin of its stage by more than the next stage can
 recover is fixed in the RTL, by pipelining or restructuring, and not by relaxing

@@ -12,9 +12,13 @@ set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
 # The port budgets are read again once the parasitics are extracted, so
-# that their reference pins are chosen on them.
+# that the mean clock arrival is taken on them. The technology LEF gives the
+# cuts no resistance, which sign-off's extraction adds.
 proc read_extraction {stage} {
-    global build_dir kit_rc_rules
+    global build_dir kit_rc_rules via_resistance
+    foreach {via resistance} $via_resistance {
+        [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
+    }
     extract_parasitics -ext_model_file $kit_rc_rules
     write_spef $build_dir/$stage.spef
     foreach scene [scene_names] {

@@ -22,11 +22,14 @@ set hold_margin(cts)            10
 # ECOs on the routed block
 # ---------------------------------------------------------------------------
 
-# The setup ECO repairs this far above the detailed-route margin, because a
-# path that read +29.6 ps in its session on run r08 read -8.3 ps at sign-off.
-set setup_margin(eco)           45
+# The setup ECO repairs this far above the detailed-route margin. Timed on
+# the extraction with the cuts' resistance, the router read the final layout
+# of run r16 17.5 ps below sign-off (+21.2 against +38.7 ps), so 10 ps keeps
+# sign-off clear of the detailed-route margin with room for a layout where
+# the two agree.
+set setup_margin(eco)           10
 
 # The hold ECO mends every end under this margin: the 10 ps kept for flat
-# timing at the parent, and 2 ps for sign-off's derate, which took 1.6 ps
-# from the worst end of run r10.
-set hold_margin(eco)            12
+# timing at the parent, 2.8 ps by which sign-off read the worst end of run
+# r16 below the hold ECO's own session (+9.1 against +11.9 ps), and 1 ps over.
+set hold_margin(eco)            14
