@@ -36,8 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/margins.tcl constraints/func.sdc \
-                 constraints/clock_reference.tcl tools/tools.mk
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/margins.tcl constraints/func.sdc tools/tools.mk
 
 # ---------------------------------------------------------------------------
 # Kit
@@ -71,7 +70,7 @@ $(SYNTH_DIR)/cells.txt: $(STAMPS)/cells.sum | $(NETLIST)
 # change to the bench's runs does not start the layout again.
 $(STAMPS)/synth.sum: STAMP_TEXT = $(RTL_FILES)
 $(STAMPS)/synth.sum: $(STAMPS)/kit.sum tools/synthesis.tcl flow/kit/synthesis_dont_use.txt \
-                     constraints/func.sdc constraints/clock_reference.tcl $(RTL_FILES) FORCE
+                     constraints/func.sdc $(RTL_FILES) FORCE
 	$(stamp)
 
 $(NETLIST): $(STAMPS)/synth.sum | $(KIT)/kit.tcl

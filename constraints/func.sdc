@@ -50,55 +50,55 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # Budgets count from the mean clock arrival at the registers once the clock
 # tree is built; before that they count from the clock edge.
-source constraints/clock_reference.tcl
-lassign [port_reference clk] clk_edge clk_mean
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
 
 # request
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 400}] [get_ports {req_valid req_data[*]}]
-set_input_delay  {*}$clk_edge -min $clk_mean   [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$clk_edge -max [expr {400 - $clk_mean}] [get_ports req_ready]
-set_output_delay {*}$clk_edge -min [expr {-$clk_mean}]   [get_ports req_ready]
+set_input_delay  {*}$clk_edge -max 400 [get_ports {req_valid req_data[*]}]
+set_input_delay  {*}$clk_edge -min 0   [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$clk_edge -max 400 [get_ports req_ready]
+set_output_delay {*}$clk_edge -min 0   [get_ports req_ready]
 
 # DMA command
-set_output_delay {*}$clk_edge -max [expr {515 - $clk_mean}] [get_ports {dma_valid dma_data[*]}]
-set_output_delay {*}$clk_edge -min [expr {-$clk_mean}]   [get_ports {dma_valid dma_data[*]}]
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 515}] [get_ports dma_ready]
-set_input_delay  {*}$clk_edge -min $clk_mean   [get_ports dma_ready]
+set_output_delay {*}$clk_edge -max 515 [get_ports {dma_valid dma_data[*]}]
+set_output_delay {*}$clk_edge -min 0   [get_ports {dma_valid dma_data[*]}]
+set_input_delay  {*}$clk_edge -max 515 [get_ports dma_ready]
+set_input_delay  {*}$clk_edge -min 0   [get_ports dma_ready]
 
 # completion
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 460}] [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay  {*}$clk_edge -min $clk_mean   [get_ports {cpl_valid cpl_data[*]}]
-set_output_delay {*}$clk_edge -max [expr {460 - $clk_mean}] [get_ports cpl_ready]
-set_output_delay {*}$clk_edge -min [expr {-$clk_mean}]   [get_ports cpl_ready]
+set_input_delay  {*}$clk_edge -max 460 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay  {*}$clk_edge -min 0   [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$clk_edge -max 460 [get_ports cpl_ready]
+set_output_delay {*}$clk_edge -min 0   [get_ports cpl_ready]
 
 # ACK
-set_output_delay {*}$clk_edge -max [expr {460 - $clk_mean}] [get_ports {ack_valid ack_data[*]}]
-set_output_delay {*}$clk_edge -min [expr {-$clk_mean}]   [get_ports {ack_valid ack_data[*]}]
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 460}] [get_ports ack_ready]
-set_input_delay  {*}$clk_edge -min $clk_mean   [get_ports ack_ready]
+set_output_delay {*}$clk_edge -max 460 [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$clk_edge -min 0   [get_ports {ack_valid ack_data[*]}]
+set_input_delay  {*}$clk_edge -max 460 [get_ports ack_ready]
+set_input_delay  {*}$clk_edge -min 0   [get_ports ack_ready]
 
 # reset and scan chains 0 to 14, half the period
 set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set clk_scan_in  [get_ports [lmap chain $clk_chains {format {scan_in[%d]} $chain}]]
 set clk_scan_out [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chain}]]
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 571.4}] [get_ports {rst_n scan_en}]
-set_input_delay  {*}$clk_edge -min $clk_mean     [get_ports {rst_n scan_en}]
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 571.4}] $clk_scan_in
-set_input_delay  {*}$clk_edge -min $clk_mean     $clk_scan_in
-set_output_delay {*}$clk_edge -max [expr {571.4 - $clk_mean}] $clk_scan_out
-set_output_delay {*}$clk_edge -min [expr {-$clk_mean}]     $clk_scan_out
+set_input_delay  {*}$clk_edge -max 571.4 [get_ports {rst_n scan_en}]
+set_input_delay  {*}$clk_edge -min 0     [get_ports {rst_n scan_en}]
+set_input_delay  {*}$clk_edge -max 571.4 $clk_scan_in
+set_input_delay  {*}$clk_edge -min 0     $clk_scan_in
+set_output_delay {*}$clk_edge -max 571.4 $clk_scan_out
+set_output_delay {*}$clk_edge -min 0     $clk_scan_out
 
 # ---------------------------------------------------------------------------
 # Ports on tsclk
 # ---------------------------------------------------------------------------
 
-lassign [port_reference tsclk] tsclk_edge tsclk_mean
+set tsclk_edge [at_mean_arrival tsclk]
 
 # time, reset and scan chain 15, half the period
-set_input_delay  {*}$tsclk_edge -max [expr {$tsclk_mean + 3200}] [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
-set_input_delay  {*}$tsclk_edge -min $tsclk_mean    [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
-set_output_delay {*}$tsclk_edge -max [expr {3200 - $tsclk_mean}] [get_ports {scan_out[15]}]
-set_output_delay {*}$tsclk_edge -min [expr {-$tsclk_mean}]    [get_ports {scan_out[15]}]
+set_input_delay  {*}$tsclk_edge -max 3200 [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
+set_input_delay  {*}$tsclk_edge -min 0    [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
+set_output_delay {*}$tsclk_edge -max 3200 [get_ports {scan_out[15]}]
+set_output_delay {*}$tsclk_edge -min 0    [get_ports {scan_out[15]}]
 
 # ---------------------------------------------------------------------------
 # Crossing from tsclk to clk

@@ -42,8 +42,8 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # Budgets count from the mean clock arrival at the registers once the clock
 # tree is built; before that they count from the clock edge.
-source constraints/clock_reference.tcl
-lassign [port_reference clk] clk_edge clk_mean
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
 
 # every clk port, half the period
 set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
@@ -51,30 +51,30 @@ set clk_scan_in  [get_ports [lmap chain $clk_chains {format {scan_in[%d]} $chain
 set clk_scan_out [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chain}]]
 set clk_inputs   [get_ports {req_valid req_data[*] dma_ready cpl_valid cpl_data[*] ack_ready rst_n scan_en}]
 set clk_outputs  [get_ports {req_ready dma_valid dma_data[*] cpl_ready ack_valid ack_data[*]}]
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 5000}] $clk_inputs
-set_input_delay  {*}$clk_edge -min $clk_mean    $clk_inputs
-set_input_delay  {*}$clk_edge -max [expr {$clk_mean + 5000}] $clk_scan_in
-set_input_delay  {*}$clk_edge -min $clk_mean    $clk_scan_in
-set_output_delay {*}$clk_edge -max [expr {5000 - $clk_mean}] $clk_outputs
-set_output_delay {*}$clk_edge -min [expr {-$clk_mean}]    $clk_outputs
-set_output_delay {*}$clk_edge -max [expr {5000 - $clk_mean}] $clk_scan_out
-set_output_delay {*}$clk_edge -min [expr {-$clk_mean}]    $clk_scan_out
+set_input_delay  {*}$clk_edge -max 5000 $clk_inputs
+set_input_delay  {*}$clk_edge -min 0    $clk_inputs
+set_input_delay  {*}$clk_edge -max 5000 $clk_scan_in
+set_input_delay  {*}$clk_edge -min 0    $clk_scan_in
+set_output_delay {*}$clk_edge -max 5000 $clk_outputs
+set_output_delay {*}$clk_edge -min 0    $clk_outputs
+set_output_delay {*}$clk_edge -max 5000 $clk_scan_out
+set_output_delay {*}$clk_edge -min 0    $clk_scan_out
 
 # ---------------------------------------------------------------------------
 # Ports on tsclk
 # ---------------------------------------------------------------------------
 
-lassign [port_reference tsclk] tsclk_edge tsclk_mean
+set tsclk_edge [at_mean_arrival tsclk]
 
 # every tsclk port, half the period
-set_input_delay  {*}$tsclk_edge -max [expr {$tsclk_mean + 5000}] [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
-set_input_delay  {*}$tsclk_edge -min $tsclk_mean    [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
-set_output_delay {*}$tsclk_edge -max [expr {5000 - $tsclk_mean}] [get_ports {scan_out[15]}]
-set_output_delay {*}$tsclk_edge -min [expr {-$tsclk_mean}]    [get_ports {scan_out[15]}]
+set_input_delay  {*}$tsclk_edge -max 5000 [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
+set_input_delay  {*}$tsclk_edge -min 0    [get_ports {ts_time[*] ts_rst_n scan_in[15]}]
+set_output_delay {*}$tsclk_edge -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$tsclk_edge -min 0    [get_ports {scan_out[15]}]
 
 # scan_en also reaches the scan flops of chain 15 and the tsclk clock gates.
-set_input_delay  {*}$tsclk_edge -max [expr {$tsclk_mean + 5000}] -add_delay [get_ports scan_en]
-set_input_delay  {*}$tsclk_edge -min $tsclk_mean    -add_delay [get_ports scan_en]
+set_input_delay  {*}$tsclk_edge -max 5000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$tsclk_edge -min 0    -add_delay [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Crossing from tsclk to clk

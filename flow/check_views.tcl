@@ -41,21 +41,27 @@ if {$side eq "block"} {
 
     set channel [open $ports_file w]
 
-    # The port budgets count from the mean clock arrival at the registers,
-    # which the constraints add as a number with one corner loaded. The parent
-    # adds the same number to its port delays.
+    # The port budgets count from the clock's arrival at one register near
+    # the mean, early and late, which the parent adds to its port delays.
     foreach clock {clk tsclk} {
-        set mean [mean_clock_arrival $clock]
-        if {$mean <= 0.0} {
-            puts stderr "check_views: $clock has no clock arrival at its registers"
+        set edge [at_mean_arrival $clock]
+        if {![dict exists $edge -reference_pin]} {
+            puts stderr "check_views: $clock has no reference register"
             exit 1
         }
-        puts $channel [format "latency %s %.3f %.3f mean" $clock $mean $mean]
+        set pin [dict get $edge -reference_pin]
+        with_output_to_variable text { report_arrival -digits 3 $pin }
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            puts stderr "check_views: no arrival of $clock at [get_full_name $pin]"
+            exit 1
+        }
+        puts $channel [format "latency %s %.3f %.3f %s" $clock $early $late [get_full_name $pin]]
     }
 
-    # Slacks with and without clock reconvergence credit. The budgets have no
-    # reference register, so the two agree unless a port path shares the clock
-    # path of its launch and capture inside the block.
+    # Each output's clock path shares the top of the tree with the reference
+    # register, which the flat timing credits back (16.5 ps at SS on most of
+    # them). A parent cannot see that register, so the slacks are read again
+    # without the credit, and the parent is held to those.
     set ports {}
     foreach port [get_ports *] {
         if {[get_full_name $port] ni [list clk tsclk $power_net $ground_net]} {
