@@ -5,6 +5,13 @@
 include = "signoff/rdma_retire.limits.toml"
 design  = "design.json"
 
+# The constraint audit traces the paths of each of the block's 565 ports
+# alone, once before and once after the exceptions, at about 2.8 s a port
+# on the 135,000 instances and parasitics of the final layout (runs r18 and
+# r23). With its census that takes about 70 minutes, over the one-hour
+# time-out, so every time-out is doubled.
+patience = 2
+
 # The placement check gives the outline's areas from this DEF. CI, which
 # places but does not route, names the placed one (-D layout=...).
 [vars]
