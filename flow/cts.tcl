@@ -43,6 +43,37 @@ clock_tree_synthesis \
     -max_skew   $clock_max_skew \
     -max_slew   $clock_max_slew
 set_propagated_clock [all_clocks]
+
+# Inner buffers in SLVT
+set nets [list [$block findNet clk]]
+set inner 0
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        set registers 0
+        foreach load [$output getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers == 0} {
+            replace_cell [get_cells [$inst getName]] [regsub {_L$} $master $clock_inner_suffix]
+            incr inner
+        }
+    }
+}
+puts "cts: $inner inner clock buffers in SLVT"
+
+# Trunk on the upper layers
+set trunk [clock_trunk_nets $clock_trunk_levels]
+set_net_routing -layers $clock_trunk_layers $trunk
+puts "cts: [llength $trunk] trunk nets on $clock_trunk_layers"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

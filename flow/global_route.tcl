@@ -11,6 +11,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $global_route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set_net_routing -layers $clock_trunk_layers [clock_trunk_nets $clock_trunk_levels]
 file mkdir $build_dir/reports
 
 global_route -congestion_report_file $build_dir/reports/11_congestion.rpt -verbose

@@ -79,15 +79,51 @@ proc load_route_stage {stage} {
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The tree is built of LVT buffers and kept within 40 ps of skew, which
-# leaves 10 ps of the 50 ps budget for routing. 60 ps is the clock slew
-# limit at the registers at the typical corner.
-set clock_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_root_buffer   BUFx24_ASAP7_75t_L
+# The tree is kept within 40 ps of skew, which leaves 10 ps of the 50 ps
+# budget for routing. 60 ps is the clock slew limit at the registers at the
+# typical corner.
 set clock_max_skew      40
 set clock_max_slew      60
-set macro_clock_buffer  BUFx12_ASAP7_75t_L
-set clock_gate_cell     ICGx5_ASAP7_75t_L
+
+# Only the fast buffers build the tree: at SS and 23 fF a BUFx12f takes
+# 27 ps, where a BUFx12 takes 34 and a BUFx8 39, for twice their input
+# capacitance. The ICGx8DC takes 24 ps at 11.5 fF against 36 ps for the
+# ICGx5, so a gate drives its registers without a buffer behind it.
+set clock_buffers       {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set macro_clock_buffer  BUFx12f_ASAP7_75t_L
+set clock_gate_cell     ICGx8DC_ASAP7_75t_L
+
+# Inner buffers, which drive no register, are swapped for their SLVT twins
+# after the tree is built; leaves and gates stay LVT.
+set clock_inner_suffix  _SL
+
+# The nets of the first levels below the clk port cross half the core and
+# are routed on M6 and M7, which have two thirds of the resistance of M4
+# and M5.
+set clock_trunk_levels  3
+set clock_trunk_layers  M6-M7
+
+# Nets driven by the buffers of the clk tree down to the given level.
+proc clock_trunk_nets {levels} {
+    set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    set found {}
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+        set nets $next
+        lappend found {*}$next
+    }
+    return [lmap net $found { get_nets [$net getName] }]
+}
+
 # The kit's delay cells, shortest first, serve hold repair alone.
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
