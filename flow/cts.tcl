@@ -233,9 +233,7 @@ foreach macro $macros {
     lappend sinks $macro
 }
 
-# The gates of clk stay where the tree builder put them, and are measured
-# by up to 16 registers of their branch. Moving them to other tree nets was
-# tried, and the added load on the upper nets delayed whole subtrees.
+# The gates of clk are measured by up to 16 registers of their branch.
 set clk_tree_nets [lmap entry $register_tree { [lindex $entry 0] getName }]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -250,35 +248,49 @@ set offsets [sink_offsets]
 puts "cts: SRAMs hung, [offset_summary $offsets]"
 
 # The estimates miss how the sinks load one another's nets, so each SRAM
-# more than 10 ps off is tried on its next five nets. A move stands where
-# it brings the SRAM closer to its aim without more sinks over 10 ps off
-# or a worse worst offset.
+# more than 10 ps off is tried on its next five nets. The tree builder
+# hangs a gate whose registers are spread wide on a net that is too late
+# for its branch, so each gate more than 15 ps late is tried on the first
+# three nets ranked for it. A move stands where it brings the sink closer
+# to its aim without more sinks over 10 ps off or a worse worst offset.
 proc off_count {offsets} {
     llength [lmap offset [dict values $offsets] { if {abs($offset) > 10} { set offset } else continue }]
 }
 
+set late_gates {}
+dict for {sink offset} $offsets {
+    if {$sink in $macros || $offset <= 15} continue
+    set input($sink) [$sink findITerm CLK]
+    lassign [$input($sink) getAvgXY] found x y
+    set target [expr {[late_arrival [get_pins [$sink getName]/CLK]] - $offset}]
+    set candidates($sink) [list [$input($sink) getNet] {*}[lrange [rank_nets $x $y $target $hung] 0 2]]
+    unset_dont_touch [get_cells [$sink getName]]
+    lappend late_gates $sink
+}
+
 set moves 0
-foreach macro $macros {
-    if {abs([dict get $offsets $macro]) <= 10} continue
-    set home [$input($macro) getNet]
-    foreach net [lrange $candidates($macro) 1 5] {
+foreach sink [concat $macros $late_gates] {
+    if {abs([dict get $offsets $sink]) <= 10} continue
+    set home [$input($sink) getNet]
+    foreach net [lrange $candidates($sink) 1 5] {
         if {$net eq $home} continue
-        $input($macro) disconnect
-        $input($macro) connect $net
+        $input($sink) disconnect
+        $input($sink) connect $net
         set trial [sink_offsets]
-        if {abs([dict get $trial $macro]) < abs([dict get $offsets $macro])
+        if {abs([dict get $trial $sink]) < abs([dict get $offsets $sink])
             && [off_count $trial] <= [off_count $offsets]
             && [worst_offset $trial] <= [worst_offset $offsets]} {
             set offsets $trial
             set home $net
             incr moves
         } else {
-            $input($macro) disconnect
-            $input($macro) connect $home
+            $input($sink) disconnect
+            $input($sink) connect $home
         }
     }
 }
-puts "cts: $moves SRAM clock buffers moved to other tree nets"
+set_dont_touch [lmap gate $late_gates { get_cells [$gate getName] }]
+puts "cts: $moves SRAM clock buffers and gates moved to other tree nets"
 detailed_placement
 set offsets [sink_offsets]
 puts "cts: placed, [offset_summary $offsets]"
