@@ -155,7 +155,7 @@ puts [format "cts: registers of clk at %.1f ps on average, leaf stage %.1f ps" $
 # The tree nets ranked for a sink whose input is at the given place and
 # wants the given arrival; each sink already hung on a net counts 15 ps
 # against it, for the load that it adds. The loads' arrivals are taken
-# once, before any sink moves.
+# once a round, before any sink moves.
 proc rank_nets {x y target hung} {
     global register_tree
     set ranked {}
@@ -250,46 +250,55 @@ puts "cts: SRAMs hung, [offset_summary $offsets]"
 # The estimates miss how the sinks load one another's nets, so each SRAM
 # more than 10 ps off is tried on its next five nets. The tree builder
 # hangs a gate whose registers are spread wide on a net that is too late
-# for its branch, so each gate more than 15 ps late is tried on the first
+# for its branch, so each gate more than 15 ps off is tried on the first
 # three nets ranked for it. A move stands where it brings the sink closer
 # to its aim without more sinks over 10 ps off or a worse worst offset.
+# The moves load other nets, so the gates get a second round.
 proc off_count {offsets} {
     llength [lmap offset [dict values $offsets] { if {abs($offset) > 10} { set offset } else continue }]
 }
 
-set late_gates {}
-dict for {sink offset} $offsets {
-    if {$sink in $macros || $offset <= 15} continue
-    set input($sink) [$sink findITerm CLK]
-    lassign [$input($sink) getAvgXY] found x y
-    set target [expr {[late_arrival [get_pins [$sink getName]/CLK]] - $offset}]
-    set candidates($sink) [list [$input($sink) getNet] {*}[lrange [rank_nets $x $y $target $hung] 0 2]]
-    unset_dont_touch [get_cells [$sink getName]]
-    lappend late_gates $sink
-}
-
 set moves 0
-foreach sink [concat $macros $late_gates] {
-    if {abs([dict get $offsets $sink]) <= 10} continue
-    set home [$input($sink) getNet]
-    foreach net [lrange $candidates($sink) 1 5] {
-        if {$net eq $home} continue
-        $input($sink) disconnect
-        $input($sink) connect $net
-        set trial [sink_offsets]
-        if {abs([dict get $trial $sink]) < abs([dict get $offsets $sink])
-            && [off_count $trial] <= [off_count $offsets]
-            && [worst_offset $trial] <= [worst_offset $offsets]} {
-            set offsets $trial
-            set home $net
-            incr moves
-        } else {
+set moved_gates {}
+for {set round 1} {$round <= 2} {incr round} {
+    set trials {}
+    if {$round == 1} {
+        set trials $macros
+    }
+    array unset ::load_arrival
+    dict for {sink offset} $offsets {
+        if {$sink in $macros || abs($offset) <= 15} continue
+        set input($sink) [$sink findITerm CLK]
+        lassign [$input($sink) getAvgXY] found x y
+        set target [expr {[late_arrival [get_pins [$sink getName]/CLK]] - $offset}]
+        set candidates($sink) [list [$input($sink) getNet] {*}[lrange [rank_nets $x $y $target $hung] 0 2]]
+        unset_dont_touch [get_cells [$sink getName]]
+        lappend trials $sink
+        lappend moved_gates $sink
+    }
+
+    foreach sink $trials {
+        if {abs([dict get $offsets $sink]) <= 10} continue
+        set home [$input($sink) getNet]
+        foreach net [lrange $candidates($sink) 1 5] {
+            if {$net eq $home} continue
             $input($sink) disconnect
-            $input($sink) connect $home
+            $input($sink) connect $net
+            set trial [sink_offsets]
+            if {abs([dict get $trial $sink]) < abs([dict get $offsets $sink])
+                && [off_count $trial] <= [off_count $offsets]
+                && [worst_offset $trial] <= [worst_offset $offsets]} {
+                set offsets $trial
+                set home $net
+                incr moves
+            } else {
+                $input($sink) disconnect
+                $input($sink) connect $home
+            }
         }
     }
 }
-set_dont_touch [lmap gate $late_gates { get_cells [$gate getName] }]
+set_dont_touch [lmap gate [lsort -unique $moved_gates] { get_cells [$gate getName] }]
 puts "cts: $moves SRAM clock buffers and gates moved to other tree nets"
 detailed_placement
 set offsets [sink_offsets]
