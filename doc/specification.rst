@@ -392,6 +392,16 @@ walk and the SEC-DED paths of section 6.3 run between SRAMs and registers. Clock
 gates are the kit's integrated clock gate behind ``clock_gate``, with its test
 enable (SE) on ``scan_en``, so that gated registers shift in scan mode.
 
+The clk tree is built of the kit's fast buffers (BUFx24, BUFx16f and BUFx12f).
+Its root buffer stands at the port, and the nets of its first three levels,
+which cross to the middle of the core, are routed on M6 and M7. Ahead of the
+clock gates, every buffer that drives no register is an SLVT cell. The leaf
+buffers, the clock gates and the buffers behind them are LVT. Every clock gate
+is an ICGx8DC, which drives 11.5 fF in 24 ps at SS where the ICGx5 takes 36 ps.
+A gate whose registers are spread wide is hung on an earlier net of the tree
+where its branch would otherwise come more than 15 ps off the mean of the
+registers.
+
 5.2 Time snapshot
 -----------------
 

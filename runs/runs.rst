@@ -65,4 +65,6 @@ r17    2128222     bench,      --         --         --        --        --     
 r18    8cf2a2b     audit of    --         --         --        --        --     --             r16_signoff
        (layout     the SDC,
        of r16)     timed out
+r21    fc109f0     hold ECO    -41.9      -0.05      +11.9     124       0      32,436         r21_clock_tree
+       (branch)                (router)              (router)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
