@@ -43,6 +43,37 @@ clock_tree_synthesis \
     -max_skew   $clock_max_skew \
     -max_slew   $clock_max_slew
 set_propagated_clock [all_clocks]
+
+# Inner buffers in SLVT
+set nets [list [$block findNet clk]]
+set inner 0
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        set registers 0
+        foreach load [$output getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers == 0} {
+            replace_cell [get_cells [$inst getName]] [regsub {_L$} $master $clock_inner_suffix]
+            incr inner
+        }
+    }
+}
+puts "cts: $inner inner clock buffers in SLVT"
+
+# Trunk on the upper layers
+set trunk [clock_trunk_nets $clock_trunk_levels]
+set_net_routing -layers $clock_trunk_layers $trunk
+puts "cts: [llength $trunk] trunk nets on $clock_trunk_layers"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -124,7 +155,7 @@ puts [format "cts: registers of clk at %.1f ps on average, leaf stage %.1f ps" $
 # The tree nets ranked for a sink whose input is at the given place and
 # wants the given arrival; each sink already hung on a net counts 15 ps
 # against it, for the load that it adds. The loads' arrivals are taken
-# once, before any sink moves.
+# once a round, before any sink moves.
 proc rank_nets {x y target hung} {
     global register_tree
     set ranked {}
@@ -202,9 +233,7 @@ foreach macro $macros {
     lappend sinks $macro
 }
 
-# The gates of clk stay where the tree builder put them, and are measured
-# by up to 16 registers of their branch. Moving them to other tree nets was
-# tried, and the added load on the upper nets delayed whole subtrees.
+# The gates of clk are measured by up to 16 registers of their branch.
 set clk_tree_nets [lmap entry $register_tree { [lindex $entry 0] getName }]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -219,35 +248,58 @@ set offsets [sink_offsets]
 puts "cts: SRAMs hung, [offset_summary $offsets]"
 
 # The estimates miss how the sinks load one another's nets, so each SRAM
-# more than 10 ps off is tried on its next five nets. A move stands where
-# it brings the SRAM closer to its aim without more sinks over 10 ps off
-# or a worse worst offset.
+# more than 10 ps off is tried on its next five nets. The tree builder
+# hangs a gate whose registers are spread wide on a net that is too late
+# for its branch, so each gate more than 15 ps off is tried on the first
+# three nets ranked for it. A move stands where it brings the sink closer
+# to its aim without more sinks over 10 ps off or a worse worst offset.
+# The moves load other nets, so the gates get a second round.
 proc off_count {offsets} {
     llength [lmap offset [dict values $offsets] { if {abs($offset) > 10} { set offset } else continue }]
 }
 
 set moves 0
-foreach macro $macros {
-    if {abs([dict get $offsets $macro]) <= 10} continue
-    set home [$input($macro) getNet]
-    foreach net [lrange $candidates($macro) 1 5] {
-        if {$net eq $home} continue
-        $input($macro) disconnect
-        $input($macro) connect $net
-        set trial [sink_offsets]
-        if {abs([dict get $trial $macro]) < abs([dict get $offsets $macro])
-            && [off_count $trial] <= [off_count $offsets]
-            && [worst_offset $trial] <= [worst_offset $offsets]} {
-            set offsets $trial
-            set home $net
-            incr moves
-        } else {
-            $input($macro) disconnect
-            $input($macro) connect $home
+set moved_gates {}
+for {set round 1} {$round <= 2} {incr round} {
+    set trials {}
+    if {$round == 1} {
+        set trials $macros
+    }
+    array unset ::load_arrival
+    dict for {sink offset} $offsets {
+        if {$sink in $macros || abs($offset) <= 15} continue
+        set input($sink) [$sink findITerm CLK]
+        lassign [$input($sink) getAvgXY] found x y
+        set target [expr {[late_arrival [get_pins [$sink getName]/CLK]] - $offset}]
+        set candidates($sink) [list [$input($sink) getNet] {*}[lrange [rank_nets $x $y $target $hung] 0 2]]
+        unset_dont_touch [get_cells [$sink getName]]
+        lappend trials $sink
+        lappend moved_gates $sink
+    }
+
+    foreach sink $trials {
+        if {abs([dict get $offsets $sink]) <= 10} continue
+        set home [$input($sink) getNet]
+        foreach net [lrange $candidates($sink) 1 5] {
+            if {$net eq $home} continue
+            $input($sink) disconnect
+            $input($sink) connect $net
+            set trial [sink_offsets]
+            if {abs([dict get $trial $sink]) < abs([dict get $offsets $sink])
+                && [off_count $trial] <= [off_count $offsets]
+                && [worst_offset $trial] <= [worst_offset $offsets]} {
+                set offsets $trial
+                set home $net
+                incr moves
+            } else {
+                $input($sink) disconnect
+                $input($sink) connect $home
+            }
         }
     }
 }
-puts "cts: $moves SRAM clock buffers moved to other tree nets"
+set_dont_touch [lmap gate [lsort -unique $moved_gates] { get_cells [$gate getName] }]
+puts "cts: $moves SRAM clock buffers and gates moved to other tree nets"
 detailed_placement
 set offsets [sink_offsets]
 puts "cts: placed, [offset_summary $offsets]"

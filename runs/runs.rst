@@ -71,6 +71,8 @@ r19    0908240     hand-off    --         --         --        --        --     
 r20    1f8134c     bench,      --         --         --        --        --     --             r20_bench
        (RTL of     coverage,
        8abad20)    mutants
+r21    fc109f0     hold ECO    -41.9      -0.05      +11.9     124       0      32,436         r21_clock_tree
+       (branch)                (router)              (router)
 r22    26cdc2b     derate      +25.5      0.0        +11.9     --        --     --             r22_derate
        (layout     case, open  (open                 (open
        of r16)     timer on    timer)                timer)
