@@ -25,7 +25,7 @@ READ_TO_COMMAND    = 4      # entry word, atomic-buffer word, command register
 ROWS               = 256
 BANK_QUEUE         = 4
 CONTEXT_CACHE      = 8
-PREFETCH_CYCLES    = 3      # held pick seen, its context read, then installed
+PREFETCH_CYCLES    = 3      # held pick's QP seen, its context read, then installed
 WRITEBACK_BUFFER   = 1
 ACK_TABLE          = 32
 BUFFER_SLOTS       = 256
@@ -152,6 +152,8 @@ class Block:
         self.context_misses   = 0
         self.context_stalls   = 0
         self.prefetches       = 0
+        self.held_reads       = 0
+        self.untaken_reads    = 0
         self.retired_total    = 0
 
         for qp in workload.qps:
@@ -249,31 +251,60 @@ class Block:
                     best = queue[0]
         return best
 
-    # The picker's offer beside a walk is held, and its context is installed
-    # PREFETCH_CYCLES after the offer, so that it is read without a miss.
+    # The picker's offer beside a walk is held and read in every cycle in
+    # which the walk sends its next read, unless it needs that bank or a bank
+    # with a link write-back due. Its first such read gives its QP, and its
+    # context is installed PREFETCH_CYCLES later, so that it is read without
+    # a miss. Where the walk ends at a successor that is not ready, the read of
+    # that successor is still made, and a pick in the same bank or in a bank
+    # with a write-back due waits a cycle.
+    def write_back_due(self, bank, now):
+        return bool(self.link_writes[bank]) and self.link_writes[bank][0] <= now
+
     def choose_read(self, now):
         walk = self.walk
         self.walk = None
+        reads = []
 
         # walk along the list
         if walk is not None:
             successor = walk.successor
-            if (successor is not None and walk.link_ready_at is not None
-                    and walk.link_ready_at <= now and self.eligible(successor, now)):
-                if self.held_pick is None:
-                    offer = self.oldest_head(now, successor)
-                    if offer is not None:
-                        self.held_pick = (offer, now)
-                return successor, False
+            if successor is not None and walk.link_ready_at is not None and walk.link_ready_at <= now:
+                link_bank = successor.tag % self.banks
+                reads.append(link_bank)
+                if self.eligible(successor, now):
+                    if self.held_pick is None:
+                        offer = self.oldest_head(now, successor)
+                        if offer is not None:
+                            self.held_pick = [offer, None]
+                    if self.held_pick is not None:
+                        bank = self.held_pick[0].tag % self.banks
+                        if bank != link_bank and not self.write_back_due(bank, now):
+                            reads.append(bank)
+                            self.held_reads += 1
+                            if self.held_pick[1] is None:
+                                self.held_pick[1] = now
+                    return successor, False, reads
+                self.untaken_reads += 1
 
         # held pick, else the oldest eligible head
+        operation, seen = None, None
         if self.held_pick is not None:
-            operation, since = self.held_pick
+            held, seen = self.held_pick
+            if self.lists[held.qp] and self.lists[held.qp][0] is held and self.eligible(held, now):
+                operation = held
+        if operation is None:
+            operation, seen = self.oldest_head(now), None
+        if operation is None:
             self.held_pick = None
-            if self.lists[operation.qp] and self.lists[operation.qp][0] is operation \
-                    and self.eligible(operation, now):
-                return operation, now - since >= PREFETCH_CYCLES
-        return self.oldest_head(now), False
+            return None, False, reads
+        bank = operation.tag % self.banks
+        if reads and (bank == reads[0] or self.write_back_due(bank, now)):
+            self.held_pick = [operation, seen]
+            return None, False, reads
+        self.held_pick = None
+        reads.append(bank)
+        return operation, seen is not None and now - seen >= PREFETCH_CYCLES, reads
 
     def context_lookup(self, qp, prefetched=False):
         if qp in self.cache:
@@ -297,30 +328,31 @@ class Block:
     def read(self, now):
         if self.engine_stall:
             self.engine_stall = False
-            return None, None
-        operation, prefetched = self.choose_read(now)
+            return [], None
+        operation, prefetched, reads = self.choose_read(now)
         if operation is None:
-            return None, None
+            return reads, None
+        bank = operation.tag % self.banks
+        others = [other for other in reads if other != bank]
         waits_for_link = (operation.opcode == formats.WRITE or operation.commanded) \
             and self.link_pending(operation, now)
         if waits_for_link and self.link_waiting is not None:
-            return None, None
+            return others, None
         granted, macro = self.context_lookup(operation.qp, prefetched)
         if not granted:
-            return None, None
+            return others, None
         if macro is not None:
             self.engine_stall = True
-        bank = operation.tag % self.banks
 
         # park and link wait spend the read without retiring
         if operation.fence and self.oldest_unretired() != operation.serial:
             operation.parked = True
-            return bank, macro
+            return reads, macro
         if waits_for_link:
             operation.waiting_link = True
             self.link_waiting = operation
             self.link_waits += 1
-            return bank, macro
+            return reads, macro
         if operation is self.link_waiting:
             self.link_waiting = None
         operation.waiting_link = False
@@ -339,7 +371,7 @@ class Block:
                 self.buffer_free += 1
             self.retire_due.append((now + READ_TO_RETIRE, operation))
             self.walk = operation
-        return bank, macro
+        return reads, macro
 
     # -----------------------------------------------------------------------
     # Intake
@@ -423,9 +455,9 @@ class Block:
     # Banks and context macros
     # -----------------------------------------------------------------------
 
-    def arbitrate(self, now, read_bank, read_macro):
+    def arbitrate(self, now, read_banks, read_macro):
         for bank in range(self.banks):
-            if bank == read_bank:
+            if bank in read_banks:
                 self.bank_accesses += 1
                 continue
             if self.link_writes[bank] and self.link_writes[bank][0] <= now:
@@ -512,8 +544,8 @@ class Block:
             if now == end:
                 self.window_accesses = self.bank_accesses - accesses_before
             self.complete(now)
-            read_bank, read_macro = self.read(now)
-            self.arbitrate(now, read_bank, read_macro)
+            read_banks, read_macro = self.read(now)
+            self.arbitrate(now, read_banks, read_macro)
             self.intake(now, offering=now < end)
             self.coalesce(now)
             self.acknowledge(now, start <= now < end)
@@ -583,6 +615,8 @@ def main():
                           f" link waits {block.link_waits},"
                           f" context misses {block.context_misses},"
                           f" prefetches {block.prefetches},"
+                          f" held pick reads {block.held_reads},"
+                          f" untaken reads {block.untaken_reads},"
                           f" context stalls {block.context_stalls}")
             cells.append(f"{min(figures)} / {sum(figures) / len(figures):.0f}")
         print(f"{name:<16}" + "".join(f"{cell:>16}" for cell in cells))

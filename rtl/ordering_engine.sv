@@ -889,6 +889,11 @@ module ordering_engine
   // cycle, unless P1 holds a picked entry, whose cache entry and macro access
   // must not move under it. A prefetch that could not be installed is tried
   // again.
+  //
+  // A walked entry that misses (a QP bit in error) reads the macro in its
+  // stalled cycle, so the install waits then too. Otherwise the victim's
+  // write-back would be dropped for the read, and the fill that follows could
+  // give the QP a second entry.
   logic                held_seen_q;
   logic                held_qp_valid_q;
   logic [QP_WIDTH-1:0] held_qp_q;
@@ -938,7 +943,7 @@ module ordering_engine
   end
 
   assign prefetch_read    = held_qp_valid_q & ~prefetch_done_q & ~held_cached & ~p1_read & ~install;
-  assign prefetch_install = prefetch_sent_q & held_valid_q & ~p1_picked & ~setup_go
+  assign prefetch_install = prefetch_sent_q & held_valid_q & ~p1_picked & ~p1_stalled_q & ~setup_go
                           & ~context_corrected & ~context_uncorrectable;
 
   // install of a fill, a set-up or a prefetch, with write-back of a dirty
