@@ -171,15 +171,26 @@ is fatal.
 
 Each bank has a queue of four entries, in order, holding initial writes and link
 update reads, and a write-back register for the link update in progress. Each
-cycle a bank makes one access, with this priority: the retire read of the
-ordering engine, the link write-back, then the queue head. The intake stalls when
-the queue it needs is full. Because initial writes and link updates of a slot
-pass through one queue in order, a link update never reads a slot before its
-initial write.
+cycle a bank makes one access, with the priority listed below.
+
+1. A retire read of the ordering engine. This is the read of the slot that P0
+   issues, the read of L that P1 may not take, or the held pick's read beside
+   the walk (section 4.5). The engine never sends two of them to one bank.
+2. The link write-back.
+3. The rewrite of a corrected word (section 4.11, rule 4).
+4. The queue head, an initial write or a link update read.
+
+The engine sends the held pick's read beside the walk only to a bank without a
+pending link write-back, so in such a bank the write-back goes first. The
+intake stalls when the queue it needs is full. Because initial writes and link
+updates of a slot pass through one queue in order, a link update never reads a
+slot before its initial write.
 
 Each bank gives its read word to the engine on two paths, one for the read that
 P1 takes and one for the pick's read, so that the QP of a pick read beside a
-walk is seen (section 4.5).
+walk is seen (section 4.5). The pick's path is forwarded from pending words as
+the retire read is (below). Only its QP field is used, and its word is neither
+decoded, logged nor counted.
 
 A retire read of a slot whose initial write or link write-back is still pending
 takes the newest pending word instead of the SRAM word (forwarding). Pending
@@ -194,11 +205,19 @@ it.
 The engine retires up to one operation a cycle in three stages.
 
 * P0, issue. The slot S comes from the walk (the raw link of the word in P1) or,
-  when the walk has ended, from the held pick or else the picker. The retire
-  read of S is sent to its bank, and ``head`` of S is cleared, so that the
-  engine owns S. A picker's offer that P1 does not take in its cycle (the walk
-  went on, or P1 or the event queue held P0) is kept in the held pick, owned
-  by the engine, and the picker offers nothing new while it is occupied.
+  when the walk has ended, from the held pick or else the picker's offer. The
+  retire read of S is sent to its bank. The picker clears ``head`` of the slot
+  that it offers, so that the engine owns a picked slot. A slot that the walk
+  reaches has ``head`` clear already, because its predecessor was still in the
+  engine when the slot would have been made head.
+* Held pick. The picker offers a ready slot in every cycle. The engine takes
+  the offer whenever the held pick is empty and the block is not in the fatal
+  state. An offer that P1 does not take in its cycle (the walk went on, or P1
+  or the event queue held P0) stays in the held pick, owned by the engine, and
+  is issued ahead of any later offer. Every offer made while the held pick is
+  occupied, including the cycle in which the held pick is issued, is refused,
+  and the offered slot's ``head`` is restored in the next cycle, so that the
+  slot stays ready (section 4.11, rule 13). ``rst_n`` empties the held pick.
 * P1, word. The raw word of S arrives from the SRAM or from forwarding. Its raw
   link L selects the next slot. The read of L is sent in this cycle, and if L is
   busy and done it is taken, which continues the walk at one retire a cycle.
@@ -207,7 +226,10 @@ The engine retires up to one operation a cycle in three stages.
   in the same cycle. The word is decoded.
 * P2, retire. The corrected word is used. If its link differs from the raw link
   that P1 used, the read of L is cancelled and the walk restarts from the
-  corrected link (replay). An uncorrectable word is fatal.
+  corrected link (replay). An uncorrectable word is fatal. The cancel changes
+  no status bit. Because the walk neither reads nor changes ``head``, a slot
+  reached through a link in error keeps the ``head`` bit that it had, and a
+  held slot reached that way stays in the held pick.
 
 At P2 one of the following happens to S, in this order of precedence.
 
@@ -233,7 +255,15 @@ At P2 one of the following happens to S, in this order of precedence.
 A single link-wait register is provided. While it is occupied, a second link wait
 stalls the engine until the first is released. A link update completes within a
 few cycles of its request, because the write-back has priority over queued
-entries and retire reads cannot repeat on one slot while it waits.
+entries and no other retire read repeats on one slot while it waits. The held
+pick's read is the exception. It is repeated in every cycle in which the walk
+sends the read of L (section 4.11, rule 14), so the queue head of its bank,
+with any link update behind it, waits until the walk ends and the held pick
+is issued one cycle later at most. The walk lasts only while its QP has done
+operations in turn, and the in-order intake stops accepting when that queue is
+full, so the wait is bounded by the operations already in the block. A held
+pick whose own link update waits this way reaches P2 without its link and
+waits in the link-wait register, or is made head again (section 4.11, rule 5).
 
 4.6 Context register and cache
 ------------------------------
@@ -250,18 +280,40 @@ The cache holds the contexts of the last 8 QPs retired. A hit costs nothing. A
 miss stalls P1 while the context is read from its macro, and the least recently
 used entry is written back if it changed.
 
-The held pick is read beside the walk in every cycle that its bank allows. The
-QP in the raw word of its first such read is registered, and in a later cycle
-in which the macros are idle its context is read and, in the cycle after,
-installed in the least recently used entry that P2 and P3 do not use, so that
-the held pick hits when the walk ends. The install waits while P1 holds a
-picked entry, and a context word with an error is not installed, so that the
-miss of the held pick reads and logs it as before. An uncorrectable context word disables
-the QP (NAK syndrome 1) and is rewritten clean with enable 0 and error 1.
+An uncorrectable context word disables the QP (NAK syndrome 1) and is rewritten
+clean with enable 0 and error 1.
+
+A context leaves the cache only as the victim of an install, and a changed
+victim is written back in the install cycle. The entries of P2 and P3, and so
+the QP of the retire register, are never victims. A QP that is in no entry
+therefore has its newest context in its macro.
+
+The held pick's context is prefetched so that it hits when the walk ends. The
+QP in the raw word of its first read beside the walk is registered, and from
+the cycle after, while the pick is held, the prefetch works in two steps.
+
+1. Read. The macro is read in a cycle in which the registered QP is in no
+   cache entry, P1 makes no context read and nothing is installed.
+2. Install. In the next cycle the context is installed in the least recently
+   used entry that P2 and P3 do not use, and that entry becomes the most
+   recent. Nothing was installed in the read cycle, so the QP is still in no
+   entry. The install waits while P1 holds a picked entry or an entry stalled
+   on a miss, and in a cycle with a QP set-up, because each of these reads the
+   macro or may install a QP of its own. A read with a corrected or
+   uncorrectable codeword in either half is not installed. A prefetch that was
+   not installed is made again from step 1 in a later cycle.
+
+A fill, a set-up and a prefetch never install in one cycle. The prefetch's read
+is never taken as a fill, so it logs and counts nothing, and a held pick whose
+context has an error misses and logs it once with its own read. Issuing the
+held pick ends its prefetch: an install still due is dropped and the QP is
+forgotten. ``rst_n`` clears the prefetch with the held pick, and the fatal state
+is covered in section 4.8.
 
 QP set-up (interface section 7.1) enters the engine as a pseudo-operation when
 the intake has found the QP idle. It writes the cached entry if there is one, and
-the macro otherwise.
+otherwise installs one (section 4.11, rule 3). A set-up has the cycle over a
+prefetch install, which then waits.
 
 4.7 Fences
 ----------
@@ -285,9 +337,14 @@ descriptor. A FLUSH or ATOMIC WRITE whose command was not issued drains at its
 issue pass. An uncorrectable atomic-buffer word at the issue pass gives NAK
 syndrome 2, disables the QP and drains the operation.
 
-The fatal state stops the picker and the walk. The intake refuses operations and
-the completion intake discards completions, and configuration packets are still
-answered.
+The fatal state stops P0: no retire read is issued, every offer of the picker
+is refused, and a held pick stays held until ``rst_n``. An entry that is in P1
+in the cycle of the fatal word, or that P0 issues in that cycle, never reaches
+P2, so nothing behind the fatal word retires, issues a command or changes a
+status bit. A prefetch under way may still read and install, which moves a
+context between the cache and its macro and changes nothing else. The intake
+refuses operations and the completion intake discards completions, and
+configuration packets are still answered.
 
 4.9 Completion intake
 ---------------------
@@ -330,15 +387,15 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
    events to the coalescer and the DMA command with its buffer data. The tail
    compare and clear and the context update stay in P2.
 2. A context miss holds P1 for one cycle. A picked entry reads its context
-   macro in its first P1 cycle, whether or not the cache hits. The prefetch of
-   the held pick's context uses the macros only in cycles without such a read
-   or an install, and is tried again when its install could not be made. A walked entry
-   never misses, because it has the QP of the entry before it. The context is
+   macro in its first P1 cycle, whether or not the cache hits. A walked entry
+   has the QP of the entry before it and so misses only with an error in its
+   QP field, and then reads the macro in its second P1 cycle. The context is
    installed in the least recently used entry that P2 and P3 do not use, and a
-   changed victim is written back in the same cycle.
+   changed victim is written back in the same cycle. The prefetch of the held
+   pick's context follows section 4.6.
 3. QP set-up writes the cached entry, or allocates one and evicts the least
-   recent, rather than writing the macro. It takes a cycle in which P1 holds no
-   freshly picked entry.
+   recent, rather than writing the macro. It takes a cycle in which P1 makes no
+   context read and holds no stalled entry.
 4. A corrected ROB word is not retired from the corrected data. The slot is
    rewritten through its bank while the entry waits in the link-wait register,
    and the entry is then read again. The error is logged once.
@@ -367,9 +424,11 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
 12. The atomic buffer has a 2-entry write queue. Reads of the issue pass go
     first and take pending data from the queue.
 13. The picker searches 64 groups of 32 slots, starting after the group of the
-    newest accepted tag, and takes the lowest ready slot within a group. Its
-    offer is taken whenever the held pick is empty, and given back (restored)
-    only while the held pick is occupied. While
+    newest accepted tag, and takes the lowest ready slot within a group. It
+    offers a slot in every cycle and clears its ``head`` in that cycle. The
+    offer is taken whenever the held pick is empty and the block is not in the
+    fatal state. Otherwise it is refused, and ``head`` is restored in the next
+    cycle, so that the slot stays ready and may be offered again. While
     a ready slot that is not young existed in the cycle before, only groups
     holding such a slot are searched. A slot restored after a refused offer
     counts as not young. With tags handed out in ring order the picker takes
@@ -384,7 +443,10 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
     if the walk goes its word is used only for the QP of the prefetch. It waits
     a cycle when it needs the bank of L, or a bank holding a link write-back,
     because a run of such reads would otherwise hold the write-back off. A read
-    of L that is not taken costs its bank one cycle.
+    of L that is not taken costs its bank one cycle. The held pick is therefore
+    read in every cycle in which the read of L is sent and its bank allows,
+    and in no other cycle of the walk. No read is made while P1 is stalled on
+    a miss or the event queue holds P0.
 
 5 Clocks, resets and test
 =========================
@@ -924,15 +986,16 @@ If the design is still off the estimate, the planned size is corrected here with
 the reason. Nothing is padded or cut to reach a size.
 
 The fixed quantities and the figures of the trial syntheses and the model are
-listed below. Bank occupancy is four accesses per operation at 0.8 operations a
-cycle, over the banks.
+listed below. Occupancy is the highest share of bank cycles used in the
+throughput model's two sustained workloads (section 9.1), with the reads that
+the engine makes beside the walk.
 
 =====  ======  ===========  =========  =========  ==========  ===========
 BANKS  Macros  Macro area   Row width  Occupancy  Cells       Sustained
 =====  ======  ===========  =========  =========  ==========  ===========
-6      10      8,426.88     233.20     53%        93,896      874
-8      12      9,831.36     277.64     40%        104,459     877
-10     14      11,235.84    322.08     32%        not run     865
+6      10      8,426.88     233.20     69%        93,896      827
+8      12      9,831.36     277.64     54%        104,459     866
+10     14      11,235.84    322.08     44%        not run     871
 =====  ======  ===========  =========  =========  ==========  ===========
 
 Macro area is in um2, and row width is the narrowest macro row in um (step 6 of
@@ -962,15 +1025,23 @@ field of the ROB word. At 10 banks the macro row also sets the width, at
 
 The throughput model runs the intake, the ROB banks and the ordering engine
 cycle by cycle under the bench workloads. Every bank is single-port and makes one
-access a cycle, to the retire read first, then the link write-back, then the head
-of its queue of four. A full queue stalls the intake. The engine reads one entry
-a cycle, along the raw link or from the oldest ready head. A FLUSH or ATOMIC
-WRITE is read once for its issue pass and once more to retire. A context miss in
-the 8-entry cache stalls the engine for one cycle and writes the evicted context
-back. The oldest ready head at the first cycle of a walk is held, and when it
-is read three or more cycles later its context is taken as prefetched, with no
-stall (section 4.6). Each figure is the lowest over seeds 1 to 5, counted from the PSNs covered
-by ACKs in the measurement window, as the testbench counts them.
+access a cycle, to the retire reads first, then the link write-back, then the
+head of its queue of four. A full queue stalls the intake. The engine issues one
+entry a cycle, along the raw link or from the oldest ready head. A FLUSH or
+ATOMIC WRITE is read once for its issue pass and once more to retire. A context
+miss in the 8-entry cache stalls the engine for one cycle and writes the evicted
+context back. Each figure is the lowest over seeds 1 to 5, counted from the PSNs
+covered by ACKs in the measurement window, as the testbench counts them.
+
+The model charges the banks for the reads that the engine makes without
+issuing, as section 4.11, rule 14 gives them. The oldest ready head at the
+first cycle of a walk is held, and it is read in every cycle in which the walk
+goes on, unless it needs the walk's bank or a bank with a link write-back due.
+Its first such read gives its QP, and when it is issued three or more cycles
+later its context is taken as prefetched, with no stall (section 4.6). Where a
+walk ends at a successor that is not ready, the read of that successor is still
+charged, and a pick that needs the same bank or a bank with a write-back due
+waits a cycle.
 
 The sustained workload is 16 QPs with 90% WRITE, 5% FLUSH and 5% ATOMIC WRITE,
 one operation in 256 fenced, a request offered every cycle, and completions 16 to
@@ -980,18 +1051,21 @@ operations retired per 1,000 cycles.
 =============  ============================================  =======  =======  ========
 Run            Traffic                                       6 banks  8 banks  10 banks
 =============  ============================================  =======  =======  ========
-workload       16 QPs, 90/5/5 mix, sequential tags           874      877      880
-random_even    16 even QPs, 90/5/5 mix, random tags          879      886      865
-few_qps        8 QPs, 80/10/10 mix, sequential tags          552      552      552
+workload       16 QPs, 90/5/5 mix, sequential tags           850      872      875
+random_even    16 even QPs, 90/5/5 mix, random tags          827      866      871
+few_qps        8 QPs, 80/10/10 mix, sequential tags          551      546      550
 peak           1 QP, WRITE, completions after 32 cycles      1000     1000     1000
-context_worst  16 QPs on one context macro, round robin,     764      770      764
+context_worst  16 QPs on one context macro, round robin,     766      766      760
                80/10/10 mix
 context_write  as context_worst, WRITE only, completions     998      998      998
                after 32 cycles
 =============  ============================================  =======  =======  ========
 
-The bank count hardly moves the sustained figure. The order within a QP limits
-it: a FLUSH or ATOMIC WRITE issues its command only at the head of its QP, and
+From 8 banks up, the bank count hardly moves the sustained figure. At 6 banks
+the held pick's reads take the bank of its queue head for most of each walk,
+occupancy reaches about two thirds, and the intake waits on a full bank queue in
+about one cycle in six, so the random-tag figure falls to 827. It still passes
+800. The order within a QP limits the figure otherwise: a FLUSH or ATOMIC WRITE issues its command only at the head of its QP, and
 nothing behind it retires until the completion returns. With few QPs and many
 FLUSH and ATOMIC WRITE operations the figure is therefore bounded by the round
 trips of the DMA engine, and 8 QPs with a 80/10/10 mix reach only about 550. This
@@ -1003,17 +1077,21 @@ Retirement that switches QP on every operation, with more active QPs than the
 cache, costs one context read, one write-back and one stall cycle per operation,
 so it is limited to 500 operations per 1,000 cycles. Under load the walk retires
 several operations of a QP per switch, and the prefetch of the held pick hides
-the miss whenever the walk before it lasts three cycles, so the model gives 764
-to 770 with the mix and 998 with WRITEs only. Placing all active QPs on one
+the miss whenever the walk before it lasts three cycles, so the model gives 760
+to 766 with the mix and 998 with WRITEs only. Placing all active QPs on one
 context macro does not lower these figures.
 
-The model's picker takes the oldest ready head, and the RTL's picker takes an
-old head in an order that the tags set (section 4.11, rule 13). With random
-tags the RTL therefore stays below the model: the testbench's random-tag run
-gives 823 to 862 over seeds 1 to 9 (run r25). Before the held pick it gave 777
-to 837, and the lost cycles of that run were mostly context misses of picks
-(about 800 in 10,000 cycles, two of every three picks), while bank conflicts
-cost about 40.
+With random tags the RTL stays below the model at 8 banks. The testbench's
+random-tag run gives 836 to 841 over its window of 100,000 cycles for seeds 1
+to 9 (run r27), against 866 to 882 from the model. About 20 of that gap is the
+picker's order: the model's picker takes the oldest ready head, and the RTL's
+takes an old head in an order that the tags set (section 4.11, rule 13). The
+model also leaves out the prefetch's wait for an idle context macro, the
+picker's summary register and its bubbles, the event queue, and the rewrite of
+corrected words. Run r25 measured rates over 10,000 cycles with its probe
+build, 823 to 862 with the held pick and 777 to 837 before it. The lost cycles
+before it were mostly context misses of picks (about 800 in 10,000 cycles, two
+of every three picks), while bank conflicts cost about 40.
 
 The figures are produced by this command.
 
