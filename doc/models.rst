@@ -285,13 +285,38 @@ The model leaves out the following.
 * Back-pressure on the DMA command and ACK outputs.
 * Queues of four entries, eight banks of 256 rows, and the picker's summary
   register. The picker uses the ready bits of the start of the cycle.
+* Every read that the engine makes beside the walk: the held pick's read, the
+  read of L that P1 does not take, and the picker's offer. The model's picker
+  takes a slot only in a cycle in which the walk does not go on.
 * The held pick and the prefetch of its context (Design Specification,
-  section 4.6). A held slot is a picked slot whose retire read comes in a
-  later cycle, and the model's free choice of the cycle in which a ready slot
-  is picked covers it, because nothing but the picker reads or sets the head
-  bit of a held slot. The prefetch moves only contexts between the cache and
-  its macro, whose capacity the model leaves out, so the model was not
-  changed with them.
+  sections 4.5 and 4.6). Section 3.6 gives what this leaves unchecked.
+
+3.6 Held pick and prefetch
+--------------------------
+
+The model was not extended with the held pick, because its omission does not
+hide a deadlock. A held slot is a picked slot whose retire read comes in a
+later cycle, and nothing but the picker and the held pick reads or sets its
+head bit, so the model's free choice of the cycle in which a ready slot is
+picked covers its ownership. The held pick's read takes its bank only in cycles
+in which the walk sends the read of L, and the walk never waits for a bank
+queue: the successor's word is forwarded from the queue, and a link that is
+not yet written ends the walk. The queue head of that bank therefore waits only
+while the walk goes on, and the held pick is issued at most one cycle after
+the walk ends. Its reads add delay, which the throughput model charges
+(Design Specification, section 9.1), but close no cycle of waits.
+
+The prefetch is not covered, and its omission is not safe in the same way. It
+reads a context from its macro and installs it a cycle later, which is the
+pattern of counterexample P1, and it depends on the capacity of the cache, its
+misses and the write-back of its victims, all of which the model leaves out
+(every look-up hits). Its correctness rests on the rules of the Design
+Specification, section 4.6, on directed testbench cases and on the bench's
+reference model, not on this model. The RTL had a fault of this kind (run
+r27): an install in the cycle in which a walked entry reads its context
+dropped the victim's write-back. A pipeline model with a cache of one
+entry shared by two QPs, with misses, fills and write-backs, the held pick and
+its prefetch would check it, and is left open.
 
 4 Testbench cases
 =================
@@ -348,3 +373,24 @@ pipeline_no_context_forwarding        P2 ignores the retire register            
 
 The last run of all 16 variants took 11 minutes, most of it compiling the
 pipeline variants.
+
+6 Throughput model
+==================
+
+The throughput model (``model/throughput.py``) is a cycle model in Python of
+the intake, the ROB banks and the ordering engine, described in the Design
+Specification, section 9.1. It charges the held pick's read beside the walk and
+the read of a successor that the walk does not take, as the RTL issues them.
+Its figures for the two sustained workloads, the lowest over seeds 1 to 5, are
+listed below with the testbench's figure of the RTL at 8 banks, in operations
+retired per 1,000 cycles.
+
+=============  =======  =======  ========  ==================================
+Run            6 banks  8 banks  10 banks  RTL, 8 banks, seeds 1 to 9
+=============  =======  =======  ========  ==================================
+workload       850      872      875       866 to 883 over 10,000 cycles
+random_even    827      866      871       836 to 841 over 100,000 cycles
+=============  =======  =======  ========  ==================================
+
+The RTL stays about 30 below the model with random tags. The Design
+Specification, section 9.1, lists what the model leaves out.
