@@ -485,3 +485,155 @@ that R3-1, R3-2 and R3-9 ask for. Run r25 lists eight 9-bit compares among the
 added logic, which may be the cache check of R3-1. Whether the pick's read is
 made in cycles without a read of L (R3-4) also decides how far the figures of
 R3-5 apply.
+
+2.3 Resolutions
+---------------
+
+Each finding was checked against the RTL of ``ceec6c8`` (``ordering_engine``,
+``rob_banks``, ``rob_status``, ``qp_context`` and the top). The resolutions are
+listed below. Commit ``44ec18a`` changes the RTL, ``5506462`` the Design
+Specification, and ``9e5147d`` the throughput model and the Protocol Models.
+The figures are those of run r27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 41 36 18
+
+   * - ID
+     - Found in the RTL
+     - Change
+     - Commit
+   * - R3-1
+     - The case as worked does not arise. The prefetch reads only while its
+       QP is in no cache entry (the eight compares), and never in a cycle with
+       a context read of P1 or an install. Contexts leave the cache only as
+       victims, with the write-back in the same cycle, and the entries of P2
+       and P3 are never victims, so the macro holds the newest context of a
+       QP that is not cached. The install was held off only for a picked entry
+       in P1, though. A walked entry whose QP field is in error misses and
+       reads the macro in its stalled cycle, and an install in that cycle
+       dropped the changed victim's write-back, and the fill after it could
+       give the QP a second entry.
+     - The install also waits while P1 is stalled. Section 4.6 states the
+       read and install rules and why no check at the install is needed.
+       Open: a walked miss is filled without a second look-up, so a second
+       entry still results when its wrong QP is installed by a set-up or a
+       prefetch in its first P1 cycle. Set-up had this before the change.
+     - ``44ec18a``, ``5506462``
+   * - R3-2
+     - The registered QP is dropped in the cycle after the held pick is
+       issued, and the install needs the held pick, so a prefetch ends at the
+       issue and is never retried after it. ``rst_n`` clears all of its state.
+       In the fatal state a prefetch may still read and install, which only
+       moves a context between the cache and its macro.
+     - None in the RTL. Sections 4.6 and 4.8 state it.
+     - ``5506462``
+   * - R3-3
+     - The picker offers in every cycle and clears the offered slot's head.
+       The engine takes an offer only while the held pick is empty and the
+       block is not fatal. Every other offer, also in the cycle in which the
+       held pick is issued, is refused, and its head is restored from the
+       restore register in the next cycle, where it counts as not young.
+     - None in the RTL. Section 4.5 and rule 13 state it.
+     - ``5506462``
+   * - R3-4
+     - The held pick is read in every cycle in which the walk sends the read
+       of L and its bank is neither that of L nor holds a pending write-back,
+       which is rule 14's reading. No read is made while P1 is stalled or the
+       event queue holds P0. The read has priority over the scrub and the
+       queue head.
+     - None in the RTL, which keeps the held pick issued in the cycle the walk
+       ends. Section 4.4 lists the bank priority with the pick's read,
+       rule 14 the cycles, and section 4.5 bounds a link update in that bank
+       by the walk.
+     - ``5506462``
+   * - R3-5
+     - As found.
+     - The model charges the held pick's read as the RTL issues it and the
+       read of a successor that the walk does not take. The random-tag figure
+       at 6, 8 and 10 banks is 827, 866 and 871 (879, 886 and 865 before),
+       the sequential one 850, 872 and 875, and the occupancy 69%, 54% and
+       44%. Section 9.1 lists what the model leaves out.
+     - ``9e5147d``, ``5506462``
+   * - R3-6
+     - ``random_even`` over its 100,000-cycle window gives 836 to 841 for
+       seeds 1 to 9, on ``ceec6c8`` and on ``44ec18a`` alike.
+     - Section 9.1 quotes it and labels the figures of run r25 as rates over
+       10,000 cycles.
+     - ``5506462``
+   * - R3-7
+     - As found. The pipeline model has no read beside the walk and no cache
+       capacity.
+     - Not extended. The Protocol Models, sections 3.5 and 3.6, give why the
+       held pick's reads cannot hide a deadlock and state that the prefetch is
+       not covered, with the fault of R3-1 as an example. A model with a
+       one-entry cache is open.
+     - ``9e5147d``
+   * - R3-8
+     - Set-up has the cycle. The prefetch install is dropped in a set-up
+       cycle and tried again, and the prefetch read is made only in a cycle
+       without an install, so the two never choose one entry or use the macro
+       in one cycle. A fill and a set-up never share a cycle either. The fault
+       of R3-1 is of this kind, an install beside a context read of P1.
+     - As R3-1. Section 4.6 and rule 3 state the order.
+     - ``44ec18a``, ``5506462``
+   * - R3-9
+     - The fatal state clears the issue enable of P0, so neither the walk, the
+       held pick nor an offer is issued, and offers are refused. An entry in
+       P1 in the cycle of the fatal word, or issued in it, never reaches P2,
+       so a held FLUSH makes no issue pass. Open, and older than the change: a
+       context fill that completes in the cycle after the fatal word still
+       logs its error and can send NAK 1 after FATAL.
+     - None in the RTL. Section 4.8 states it.
+     - ``5506462``
+   * - R3-10
+     - The walk takes L on busy and done alone and neither reads nor clears
+       head, which only the picker clears. A cancelled L is dropped from P1
+       and changes no status bit, so a held slot stays held and a ready head
+       keeps its head bit.
+     - None in the RTL. Section 4.5 states it.
+     - ``5506462``
+   * - R3-11
+     - The prefetch's read is not taken, so it logs and counts nothing, and a
+       corrected or uncorrectable codeword in either half keeps it from the
+       cache. It is read again in later idle cycles while the pick is held.
+     - None in the RTL. Section 4.6 states it.
+     - ``5506462``
+   * - R3-12
+     - The pick's word takes the pick port's forwarding result, as the retire
+       read does, and is neither decoded nor logged.
+     - None in the RTL. Section 4.4 states it.
+     - ``5506462``
+   * - R3-13
+     - Holds. ``rst_n`` clears the held pick and the prefetch state.
+     - Sections 4.5 and 4.6 name them.
+     - ``5506462``
+   * - R3-14
+     - Holds. An install makes its entry the most recent.
+     - Section 4.6 states it.
+     - ``5506462``
+   * - R3-15
+     - Holds.
+     - None
+     - none
+   * - R3-16
+     - Holds.
+     - None
+     - none
+   * - R3-17
+     - Holds. ``dma_latency`` gives 8 for seeds 1 to 9.
+     - None
+     - none
+   * - R3-18
+     - Holds for a picked entry. A walked entry that misses was not covered
+       (R3-1).
+     - As R3-1.
+     - ``44ec18a``
+   * - R3-19
+     - Holds.
+     - None
+     - none
+   * - R3-20
+     - Holds.
+     - None
+     - none
