@@ -303,7 +303,7 @@ the cycle after, while the pick is held, the prefetch works in two steps.
    uncorrectable codeword in either half is not installed. A prefetch that was
    not installed is made again from step 1 in a later cycle.
 
-A fill, a set-up and a prefetch never install in one cycle. The prefetch's read
+No two of a fill, a set-up and a prefetch install in one cycle. The prefetch's read
 is never taken as a fill, so it logs and counts nothing, and a held pick whose
 context has an error misses and logs it once with its own read. Issuing the
 held pick ends its prefetch: an install still due is dropped and the QP is
@@ -389,7 +389,8 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
 2. A context miss holds P1 for one cycle. A picked entry reads its context
    macro in its first P1 cycle, whether or not the cache hits. A walked entry
    has the QP of the entry before it and so misses only with an error in its
-   QP field, and then reads the macro in its second P1 cycle. The context is
+   QP field, and then reads the macro in its second P1 cycle and is filled
+   without a second look-up. The context is
    installed in the least recently used entry that P2 and P3 do not use, and a
    changed victim is written back in the same cycle. The prefetch of the held
    pick's context follows section 4.6.
@@ -1065,7 +1066,8 @@ From 8 banks up, the bank count hardly moves the sustained figure. At 6 banks
 the held pick's reads take the bank of its queue head for most of each walk,
 occupancy reaches about two thirds, and the intake waits on a full bank queue in
 about one cycle in six, so the random-tag figure falls to 827. It still passes
-800. The order within a QP limits the figure otherwise: a FLUSH or ATOMIC WRITE issues its command only at the head of its QP, and
+800. The order within a QP limits the figure otherwise: a FLUSH or ATOMIC WRITE
+issues its command only at the head of its QP, and
 nothing behind it retires until the completion returns. With few QPs and many
 FLUSH and ATOMIC WRITE operations the figure is therefore bounded by the round
 trips of the DMA engine, and 8 QPs with a 80/10/10 mix reach only about 550. This
