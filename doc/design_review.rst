@@ -51,9 +51,11 @@ twelve bench runs pass.
      - high
      - bank = tag mod BANKS, row = tag div BANKS.
      - Bench runs ``workload`` (sequential tags) and ``random_even`` (random
-       tags); throughput model at 6, 8 and 10 banks. The workload gives 830 to
-       849 at seeds 1 to 5. random_even gives 803 at the bench's seed 1 but 777
-       at seed 3, so it is open.
+       tags, now over 100,000 cycles); throughput model at 6, 8 and 10 banks.
+       Covered by runs r25 and r27: with the held pick and its context
+       prefetch, random_even gives 836 to 841 at seeds 1 to 9 (777 to 837 over
+       10,000 cycles before it), the workload 866 to 883, and the model 827,
+       866 and 871 at 6, 8 and 10 banks.
    * - DR-4
      - Three even QPs retire round robin. With the context macro chosen by QP
        bit 0, each switch reads and writes one single-port macro.
