@@ -30,8 +30,9 @@ reference = $(SYNTH) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(
 # Layout
 # ---------------------------------------------------------------------------
 
-# $(call layout,SCRIPT,LOG)
-layout = $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 \
+# $(call layout,SCRIPT,LOG); every stage reads the router's own settings
+ROUTER_SETTINGS := tools/router_settings.tcl
+layout = FLOW_ROUTER_SETTINGS=$(ROUTER_SETTINGS) $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 \
 	|| { grep -v '^read ' $(2) | tail -20; exit 1; }
 
 # ---------------------------------------------------------------------------
