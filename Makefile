@@ -36,7 +36,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/margins.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl flow/margins.tcl constraints/func.sdc tools/tools.mk \
+                 $(ROUTER_SETTINGS)
 
 # ---------------------------------------------------------------------------
 # Kit

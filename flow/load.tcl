@@ -5,6 +5,11 @@
 source flow/settings.tcl
 source $build_dir/kit/kit.tcl
 
+# The router's own settings, in the file that the make include names
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)]} {
+    source $::env(FLOW_ROUTER_SETTINGS)
+}
+
 # ---------------------------------------------------------------------------
 # Views and constraints
 # ---------------------------------------------------------------------------
