@@ -5,11 +5,6 @@
 source flow/settings.tcl
 source $build_dir/kit/kit.tcl
 
-# The router's own settings, in the file that the make include names
-if {[info exists ::env(FLOW_ROUTER_SETTINGS)]} {
-    source $::env(FLOW_ROUTER_SETTINGS)
-}
-
 # ---------------------------------------------------------------------------
 # Views and constraints
 # ---------------------------------------------------------------------------
@@ -49,9 +44,18 @@ proc read_constraints {{sdc ""}} {
 # Databases
 # ---------------------------------------------------------------------------
 
+# The router's own settings, in the file that the make include names. They
+# need a loaded design.
+proc router_settings {} {
+    if {[info exists ::env(FLOW_ROUTER_SETTINGS)]} {
+        uplevel #0 [list source $::env(FLOW_ROUTER_SETTINGS)]
+    }
+}
+
 proc load_stage {stage {constraints 1}} {
     global build_dir
     read_db $build_dir/$stage.odb
+    router_settings
     read_libraries
     if {$constraints} {
         read_constraints

@@ -70,6 +70,7 @@ proc scene_names {} {
 proc load_route_stage {stage} {
     global build_dir
     read_db $build_dir/$stage.odb
+    router_settings
     read_scene_libraries
     read_modes
     define_scenes
