@@ -9,3 +9,9 @@
 #   cells): further steps gained less than they cost (rows marked x). At this
 #   slack 1 % of the period is worth 2.5 % of area.
 set_opt_config -area_per_period 10
+
+# Every port keeps its own buffer. Setup repair removed the input buffer of
+# req_data[19] in run r26, and sign-off's electrical check then failed:
+#   fail port_buffers: 1 ports meet logic with no buffer or pad between:
+#   req_data[19]
+set_opt_config -keep_port_buffers 1
