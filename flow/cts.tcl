@@ -324,8 +324,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin(cts)
 
+# Hold repair keeps the tree's setup margin. Without it, the 9,914 hold
+# buffers of run r31 took the stage from +97.3 to +43.9 ps. Ends that it
+# leaves short are mended on the global routes and by the hold ECO.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin(cts)
+repair_timing -hold -hold_margin $hold_margin(cts) -setup_margin $setup_margin(cts)
 set_dont_use $hold_cells
 
 detailed_placement
