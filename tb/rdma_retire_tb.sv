@@ -123,7 +123,8 @@ module rdma_retire_tb;
   retire_model     model = new();
 
   string           test_name;
-  string           then_name;
+  string           then_list;
+  string           then_names [$];
   bit              transcript;
   int              seed;
   longint          watchdog_cycles;
@@ -3335,6 +3336,443 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Held pick
+  // ---------------------------------------------------------------------------
+
+  // A pick made ready while a chain of another QP is walked waits for the
+  // walk to end (section 4.11, rule 13). Each test below builds such a hold
+  // from a chain of the walk QP whose entries are done but for the head.
+  localparam int HELD_CHAIN   = 12;
+  localparam int HELD_WALK_QP = 170;
+  localparam int HELD_FILL    = 180;
+
+  int walk_chain [$];
+
+  function automatic void held_defaults();
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 2;
+    dma_latency_min   = 4;
+    dma_latency_max   = 4;
+  endfunction
+
+  // The last entry is written with a 2-bit error in its PSN field when
+  // poison is set. INJECT is written in both cases, so that a clean pass
+  // and a poisoned one send the same requests in the same cycles.
+  task automatic queue_walk(bit poison = 0);
+    int last;
+
+    walk_chain.delete();
+    for (int k = 0; k < HELD_CHAIN - 1; k++)
+      walk_chain.push_back(issue(OP_WRITE, HELD_WALK_QP, 0, k == 0));
+    while (req_queue.size() != 0 || req_valid)
+      tick();
+    tick(16);
+
+    last = pool_sequential();
+    cfg_write(REG_INJECT, make_inject(rob_bank(last), poison ? 2 : 0, 8, 0));
+    walk_chain.push_back(issue(OP_WRITE, HELD_WALK_QP, 0, 0, last));
+  endtask
+
+  task automatic walk_ready();
+    wait_completed(walk_chain[1:$], "chain of the walk QP behind its held head");
+    while (req_queue.size() != 0 || req_valid)
+      tick();
+    tick(4);
+  endtask
+
+  // Cycles from the completion of the chain's head to the chain's last ACK,
+  // with one PSN an ACK.
+  task automatic walk_span(output int span);
+    bit hung;
+
+    queue_walk();
+    walk_ready();
+    watch_qp = HELD_WALK_QP;
+    watch_edges.delete();
+    release_cpl(walk_chain[0], 1);
+    wait_retired(walk_chain[HELD_CHAIN - 1], "end of the walked chain", hung);
+    tick(4);
+    span = 3 * HELD_CHAIN;
+    if (watch_edges.size() != HELD_CHAIN)
+      tb_fail($sformatf("chain of %0d WRITEs sent %0d ACKs", HELD_CHAIN, watch_edges.size()));
+    else
+      span = int'(watch_edges[HELD_CHAIN - 1] - cpl_xfer_edge[walk_chain[0]]) + 1;
+    watch_qp = -1;
+    note($sformatf("chain of %0d walked within %0d cycles of its head's completion", HELD_CHAIN, span));
+  endtask
+
+  // One WRITE of each of eight QPs in turn leaves no other QP in the context
+  // cache, which holds the last eight retired (section 4.6).
+  task automatic evict_all();
+    int t;
+    for (int q = HELD_FILL; q < HELD_FILL + 8; q++) begin
+      t = issue(OP_WRITE, q);
+      wait_tag_done(t);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // held_context
+  // ---------------------------------------------------------------------------
+
+  // WRITE A of QP qp completes six cycles before WRITE B behind it, and B
+  // completes offset cycles after the head of the walk chain. B is made head
+  // when A retires and is held while the chain is walked. The QP's context
+  // in the cache is then newer than its macro word, and a copy of that word
+  // taken for the held pick would give B a NAK 3, a wrong ACK PSN or a
+  // DRAINED.
+  task automatic held_behind_retire(int qp, int offset, output bit hung);
+    int a;
+    int b;
+    bit chain_hung;
+
+    queue_walk();
+    a = issue(OP_WRITE, qp, 0, 1);
+    b = issue(OP_WRITE, qp, 0, 1);
+    walk_ready();
+    release_cpl(walk_chain[0], 8);
+    release_cpl(a, offset + 2);
+    release_cpl(b, offset + 8);
+    wait_retired(b, $sformatf("WRITE of QP %0d completed %0d cycles after the chain's head", qp, offset), hung);
+    wait_retired(walk_chain[HELD_CHAIN - 1], "end of the walked chain", chain_hung);
+    hung |= chain_hung;
+  endtask
+
+  // QP 171's macro word is left three PSNs behind from the start and QP 172's
+  // keeps the disabled word of the initialization. Their PSNs cross bit 22
+  // during the sweep, which the ROB word does not hold.
+  task automatic run_held_context();
+    int qps [2] = '{171, 172};
+    int span;
+    bit hung;
+
+    bring_up();
+    held_defaults();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(HELD_WALK_QP, 1, 24'h00_0000);
+    for (int q = HELD_FILL; q < HELD_FILL + 8; q++)
+      setup_qp(q, 1, 24'h00_0100 * (q - HELD_FILL));
+
+    setup_qp(qps[0], 1, 24'h3F_FFF0);
+    for (int i = 0; i < 3; i++)
+      void'(issue(OP_WRITE, qps[0]));
+    wait_idle();
+    evict_all();
+    setup_qp(qps[1], 1, 24'h7F_FFF8);
+    walk_span(span);
+
+    hung = 0;
+    foreach (qps[i])
+      for (int offset = 0; offset <= span && !hung; offset++)
+        held_behind_retire(qps[i], offset, hung);
+
+    // later operations from the cache, from the macro and after a set-up
+    foreach (qps[i]) begin
+      void'(issue(OP_WRITE, qps[i]));
+      void'(issue(OP_WRITE, qps[i]));
+      wait_idle();
+      evict_all();
+      void'(issue(OP_WRITE, qps[i]));
+      void'(issue(OP_FLUSH, qps[i]));
+      wait_idle();
+      setup_qp(qps[i], 1, 24'h12_0000 * (i + 1));
+      void'(issue(OP_WRITE, qps[i]));
+      void'(issue(OP_WRITE, qps[i]));
+      wait_idle();
+      evict_all();
+      void'(issue(OP_WRITE, qps[i]));
+      wait_idle();
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // held_setup
+  // ---------------------------------------------------------------------------
+
+  // WRITE B of a QP that is not in the context cache completes two cycles
+  // after the chain's head and is held while the chain is walked, so that
+  // its context can be read ahead from the macro. The set-ups of three QPs
+  // that were never set up transfer back to back from offset cycles after
+  // the chain's head completes, and a WRITE of each QP follows the
+  // responses. A lost set-up leaves the disabled word of the
+  // initialization, and that QP's WRITE drains.
+  localparam int SETUP_BURST = 3;
+
+  task automatic setup_beside_hold(int held_qp, int first_idle, int offset, output bit hung);
+    int         b;
+    int         id;
+    int         writes [$];
+    bit [23:0]  psn;
+    bit         other_hung;
+    longint     start;
+
+    queue_walk();
+    b = issue(OP_WRITE, held_qp, 0, 1);
+    walk_ready();
+    start = cycle + 8;
+    release_cpl(walk_chain[0], 8);
+    release_cpl(b, 10);
+    wait_cycles_until(start + offset - 1);
+
+    for (int q = first_idle; q < first_idle + SETUP_BURST; q++) begin
+      psn = 24'h40_0000 + 24'(q);
+      id  = push_request(make_cfg(OP_CFG_WRITE, REG_QP_SETUP, make_setup(q[8:0], 1, psn)), 1, 0, 0, 0);
+      send_psn[q] = psn;
+    end
+    for (int q = first_idle; q < first_idle + SETUP_BURST; q++)
+      writes.push_back(issue(OP_WRITE, q, 0, 0, -1, 0, -1, id));
+
+    foreach (writes[i]) begin
+      wait_retired(writes[i], $sformatf("WRITE of QP %0d, set up in a burst %0d cycles after the chain's head",
+                                        first_idle + i, offset), other_hung);
+      hung |= other_hung;
+    end
+    wait_retired(b, $sformatf("held WRITE of QP %0d", held_qp), other_hung);
+    hung |= other_hung;
+    wait_retired(walk_chain[HELD_CHAIN - 1], "end of the walked chain", other_hung);
+    hung |= other_hung;
+  endtask
+
+  // Every QP of the cache has a changed context whose write-back is owed.
+  // The held QPs were set up first and have left the cache. The last pass
+  // gives every QP one more WRITE, each read back from its macro.
+  task automatic run_held_setup();
+    localparam int HELD_FIRST  = 200;
+    localparam int SETUP_FIRST = 240;
+    localparam int EARLY       = 4;
+    int span;
+    int count;
+    bit hung;
+
+    bring_up();
+    held_defaults();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(HELD_WALK_QP, 1, 24'h00_0000);
+    walk_span(span);
+    count = span + EARLY + 1;
+    if (SETUP_FIRST + SETUP_BURST * count > QPS || HELD_FIRST + count > SETUP_FIRST) begin
+      tb_fail($sformatf("a walk of %0d cycles needs more QPs than the sweep has", span));
+      return;
+    end
+    for (int i = 0; i < count; i++)
+      setup_qp(HELD_FIRST + i, 1, 24'h00_1000 * i);
+    for (int q = HELD_FILL; q < HELD_FILL + 8; q++)
+      setup_qp(q, 1, 24'h00_0100 * (q - HELD_FILL));
+    evict_all();
+
+    hung = 0;
+    for (int i = 0; i < count && !hung; i++)
+      setup_beside_hold(HELD_FIRST + i, SETUP_FIRST + SETUP_BURST * i, i - EARLY, hung);
+
+    for (int i = 0; i < count; i++) begin
+      void'(issue(OP_WRITE, HELD_FIRST + i));
+      for (int k = 0; k < SETUP_BURST; k++)
+        void'(issue(OP_WRITE, SETUP_FIRST + SETUP_BURST * i + k));
+    end
+    for (int q = HELD_FILL; q < HELD_FILL + 8; q++)
+      void'(issue(OP_WRITE, q));
+    void'(issue(OP_WRITE, HELD_WALK_QP));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // held_fatal
+  // ---------------------------------------------------------------------------
+
+  // WRITE B of QP 176, with a FLUSH behind it, completes offset cycles after
+  // the chain's head. The chain's last entry W is written with an
+  // uncorrectable error when poison is set. In a clean pass the gap from
+  // W's ACK to B's shows whether B waited for the walk's end. In a poisoned
+  // pass with the same timing the walk ends in the fatal state, so B must
+  // never be acknowledged and the FLUSH must never give its command.
+  localparam int FATAL_QP = 176;
+
+  task automatic fatal_beside_hold(int offset, bit poison, output longint gap, output bit hung);
+    int         b;
+    int         f;
+    int         w;
+    bit         other_hung;
+    longint     mark;
+    bit [63:0]  value;
+
+    gap  = 0;
+    hung = 0;
+    queue_walk(poison);
+    w = walk_chain[HELD_CHAIN - 1];
+    b = issue(OP_WRITE, FATAL_QP, 0, 1);
+    f = issue(OP_FLUSH, FATAL_QP);
+    walk_ready();
+    if (poison)
+      model.fatal_tag_expected = w;
+    release_cpl(walk_chain[0], 8);
+    release_cpl(b, 8 + offset);
+
+    if (!poison) begin
+      wait_retired(w, "end of the walked chain", hung);
+      wait_retired(b, $sformatf("WRITE of QP %0d completed %0d cycles after the chain's head", FATAL_QP, offset),
+                   other_hung);
+      hung |= other_hung;
+      gap = last_ack_edge[FATAL_QP] - last_ack_edge[HELD_WALK_QP];
+      wait_retired(f, "FLUSH behind the held WRITE", other_hung);
+      hung |= other_hung;
+      return;
+    end
+
+    mark = cycle;
+    while (!model.fatal && cycle < mark + 400)
+      tick();
+    if (!model.fatal) begin
+      tb_fail($sformatf("no FATAL for the chain's last entry with a WRITE completed %0d cycles after the head", offset));
+      hung = 1;
+      return;
+    end
+    tick(60);
+    if (!model.op_busy[b] || ack_count[FATAL_QP] != 0)
+      tb_fail($sformatf("WRITE of QP %0d completed %0d cycles after the head was acknowledged after the FATAL",
+                        FATAL_QP, offset));
+    if (dma_present_edge[f] >= 0)
+      tb_fail($sformatf("command of the FLUSH behind the held WRITE (%0d cycles) at %0d, FATAL at %0d",
+                        offset, dma_present_edge[f], fatal_edge));
+    cfg_read(REG_STATUS, value);
+    if (!value[1])
+      tb_fail("STATUS.fatal clear after the FATAL");
+  endtask
+
+  task automatic fatal_start();
+    bring_up();
+    held_defaults();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(HELD_WALK_QP, 1, 24'h00_0000);
+    setup_qp(FATAL_QP, 1, 24'h00_0000);
+  endtask
+
+  // B went straight after the walk where its ACK followed W's by the
+  // smallest gap of the sweep. The poisoned passes take the first and last
+  // such offsets and the one between, each after its own reset.
+  task automatic run_held_fatal();
+    longint gap;
+    longint gaps [$];
+    longint smallest;
+    int     waited [$];
+    int     chosen [$];
+    bit     hung;
+
+    fatal_start();
+    hung = 0;
+    for (int offset = 0; offset <= HELD_CHAIN + 6 && !hung; offset++) begin
+      fatal_beside_hold(offset, 0, gap, hung);
+      gaps.push_back(gap);
+    end
+    smallest = 0;
+    foreach (gaps[i])
+      if (gaps[i] > 0 && (smallest == 0 || gaps[i] < smallest))
+        smallest = gaps[i];
+    foreach (gaps[i])
+      if (gaps[i] == smallest && smallest > 0)
+        waited.push_back(i);
+    note($sformatf("WRITE of QP %0d acknowledged %0d cycles after the chain's last entry for offsets %p",
+                   FATAL_QP, smallest, waited));
+    if (waited.size() == 0) begin
+      tb_fail($sformatf("no offset at which the WRITE of QP %0d waited for the walk", FATAL_QP));
+      return;
+    end
+
+    chosen.push_back(waited[0]);
+    if (waited.size() > 2)
+      chosen.push_back(waited[waited.size() / 2]);
+    if (waited.size() > 1)
+      chosen.push_back(waited[waited.size() - 1]);
+    foreach (chosen[i]) begin
+      restart();
+      fatal_start();
+      fatal_beside_hold(chosen[i], 1, gap, hung);
+    end
+
+    // the poisoned slot is used again
+    restart();
+    fatal_start();
+    void'(issue(OP_WRITE, FATAL_QP, 0, 0, walk_chain[HELD_CHAIN - 1]));
+    void'(issue(OP_FLUSH, FATAL_QP));
+    void'(issue(OP_WRITE, HELD_WALK_QP));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // held_reset
+  // ---------------------------------------------------------------------------
+
+  // WRITE B of QP 177 completes two cycles after the chain's head and is
+  // held while the chain is walked, and rst_n falls at a point of the hold.
+  // By section 4.10 B is picked five edges after the head's completion at
+  // the earliest, and the chain's last entry is issued at edge 2 plus the
+  // chain's length, so the reset steps from the one to the other. Afterwards
+  // B's tag serves a new WRITE of the same QP, held beside the chain again,
+  // and a short mixed stream follows the last reset. An old held pick
+  // surviving the reset would retire a slot that is no longer busy.
+  localparam int RESET_QP = 177;
+
+  // The set-ups of eight more QPs push QP 177 out of the context cache, so
+  // that its context is read ahead while it is held.
+  task automatic reset_start();
+    bring_up();
+    held_defaults();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd1});
+    setup_qp(RESET_QP, 1, 24'h00_0000);
+    for (int q = HELD_FILL; q < HELD_FILL + 8; q++)
+      setup_qp(q, 1, 24'h00_0100 * (q - HELD_FILL));
+    setup_qp(HELD_WALK_QP, 1, 24'h00_0000);
+  endtask
+
+  task automatic run_held_reset();
+    localparam int POINTS = 4;
+    localparam int FIRST  = 5;
+    localparam int LAST   = 2 + HELD_CHAIN;
+    int      b;
+    int      offset;
+    int      qps [$];
+    bit      hung;
+    longint  start;
+
+    reset_start();
+    for (int point = 0; point < POINTS; point++) begin
+      offset = FIRST + (LAST - FIRST) * point / (POINTS - 1);
+      queue_walk();
+      b = issue(OP_WRITE, RESET_QP, 0, 1);
+      walk_ready();
+      start = cycle + 2;
+      release_cpl(walk_chain[0], 2);
+      release_cpl(b, 4);
+      wait_cycles_until(start + offset);
+      restart();
+      reset_start();
+
+      queue_walk();
+      b = issue(OP_WRITE, RESET_QP, 0, 1, b);
+      walk_ready();
+      release_cpl(walk_chain[0], 2);
+      release_cpl(b, 4);
+      wait_retired(b, $sformatf("WRITE on the tag held across a reset %0d cycles after the chain's head", offset),
+                   hung);
+      wait_idle();
+    end
+
+    for (int q = 0; q < 6; q++)
+      qps.push_back(HELD_FILL + q);
+    qps.push_back(HELD_WALK_QP);
+    qps.push_back(RESET_QP);
+    stream_qps  = qps;
+    stream_kind = STREAM_MIXED;
+    tick(600);
+    stream_kind = STREAM_OFF;
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -3372,9 +3810,25 @@ module rdma_retire_tb;
       "time_steps":      run_time_steps();
       "link_neighbour":  run_link_neighbour();
       "pick_neighbour":  run_pick_neighbour();
+      "held_context":    run_held_context();
+      "held_setup":      run_held_setup();
+      "held_fatal":      run_held_fatal();
+      "held_reset":      run_held_reset();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask
+
+  // +then= takes one test or several separated by commas.
+  function automatic void split_names(string text, ref string names [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > from)
+          names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
 
   // A second test of the run starts from rst_n, with the testbench state of
   // a fresh run.
@@ -3460,15 +3914,17 @@ module rdma_retire_tb;
     if (transcript)
       $display("TX 0 TSRST");
 
-    if (!$value$plusargs("then=%s", then_name))
-      then_name = "";
-    watchdog_cycles = watchdog_for(test_name) + (then_name != "" ? watchdog_for(then_name) : 0);
+    if ($value$plusargs("then=%s", then_list))
+      split_names(then_list, then_names);
+    watchdog_cycles = watchdog_for(test_name);
+    foreach (then_names[i])
+      watchdog_cycles += watchdog_for(then_names[i]);
 
     run_named(test_name);
-    if (then_name != "") begin
+    foreach (then_names[i]) begin
       wait_idle(8000);
       restart();
-      test_name = then_name;
+      test_name = then_names[i];
       run_named(test_name);
     end
 
