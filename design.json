@@ -64,13 +64,13 @@
       "+test=peak +then=pick_order",
       "+test=dma_latency +then=buffer_slots",
       "+test=ordering +then=walk_append",
-      "+test=qp_setup +then=tail_table",
-      "+test=ecc",
-      "+test=protocol +then=coalesce_table",
+      "+test=qp_setup +then=tail_table,held_setup",
+      "+test=ecc +then=held_fatal",
+      "+test=protocol +then=coalesce_table,held_context",
       "+test=backpressure +then=link_neighbour",
       "+test=reset_clk +then=time_steps",
       "+test=reset_ts +then=pick_neighbour",
-      "+test=drain +then=ecc_banks"
+      "+test=drain +then=ecc_banks,held_reset"
     ]
   },
   "spec": "doc/specification.rst",
