@@ -1061,37 +1061,65 @@ Run               What it shows                                                 
                   epochs and slots
 ================  ==============================================================  =============
 
-The sign-off command takes at most twelve runs, so nine directed tests follow a
-run in the same simulation, after a reset of the block (``+then=NAME``). Each
-also runs alone with ``+test=NAME``. They are listed below.
+The sign-off command takes at most twelve runs, so thirteen directed tests
+follow a run in the same simulation, each after a reset of the block
+(``+then=NAME``, or several names separated by commas). Each also runs alone
+with ``+test=NAME``. They are listed below.
 
-==================  ================  ==============================================================
-Test                After             What it shows
-==================  ================  ==============================================================
-``coalesce_table``  ``protocol``      32 QPs fill the ACK table, and each QP's next WRITE merges
-                                      into its own entry
-``tail_table``      ``qp_setup``      on all 512 QPs, a second WRITE completed first waits for the
-                                      first
-``buffer_slots``    ``dma_latency``   256 FLUSH and ATOMIC WRITE operations hold every buffer slot,
-                                      a WRITE behind them still retires and the next FLUSH waits
-``walk_append``     ``ordering``      a WRITE appended while a chain is walked, in every bank and
-                                      queue position, leaves the ECC counters at 0
-``ecc_banks``       ``drain``         a 1-bit error in every bank, corrected during a link update
-                                      and during a retire read, with every log record checked
-``pick_order``      ``peak``          twelve heads tagged in ring order and made ready during a walk
-                                      are picked oldest first, as the commands of the FLUSHes behind
-                                      them show, with coalescing at its reset value (section 4.11,
-                                      rule 13)
-``link_neighbour``  ``backpressure``  a walked chain retires one a cycle to its last entry, while a
-                                      link update of another row of that entry's bank is read, for
-                                      appends at every offset up to the chain's last ACK
-``time_steps``      ``reset_clk``     ECC timestamps taken a few cycles apart step by one handshake
-                                      round trip, three or four tsclk edges (section 5.2)
-``pick_neighbour``  ``reset_ts``      a pick goes when the walk stops, though the even bank beside
-                                      it holds a link write-back, for appends at every offset up to
-                                      the pick, seen as the command of a FLUSH behind it (section
-                                      4.11, rule 14)
-==================  ================  ==============================================================
+==================  ==================  ==============================================================
+Test                After               What it shows
+==================  ==================  ==============================================================
+``coalesce_table``  ``protocol``        32 QPs fill the ACK table, and each QP's next WRITE merges
+                                        into its own entry
+``tail_table``      ``qp_setup``        on all 512 QPs, a second WRITE completed first waits for the
+                                        first
+``buffer_slots``    ``dma_latency``     256 FLUSH and ATOMIC WRITE operations hold every buffer slot,
+                                        a WRITE behind them still retires and the next FLUSH waits
+``walk_append``     ``ordering``        a WRITE appended while a chain is walked, in every bank and
+                                        queue position, leaves the ECC counters at 0
+``ecc_banks``       ``drain``           a 1-bit error in every bank, corrected during a link update
+                                        and during a retire read, with every log record checked
+``pick_order``      ``peak``            twelve heads tagged in ring order and made ready during a walk
+                                        are picked oldest first, as the commands of the FLUSHes behind
+                                        them show, with coalescing at its reset value (section 4.11,
+                                        rule 13)
+``link_neighbour``  ``backpressure``    a walked chain retires one a cycle to its last entry, while a
+                                        link update of another row of that entry's bank is read, for
+                                        appends at every offset up to the chain's last ACK
+``time_steps``      ``reset_clk``       ECC timestamps taken a few cycles apart step by one handshake
+                                        round trip, three or four tsclk edges (section 5.2)
+``pick_neighbour``  ``reset_ts``        a pick goes when the walk stops, though the even bank beside
+                                        it holds a link write-back, for appends at every offset up to
+                                        the pick, seen as the command of a FLUSH behind it (section
+                                        4.11, rule 14)
+``held_context``    ``coalesce_table``  a WRITE made head by the retire of the one ahead and held
+                                        beside a walk, while its QP's context in the cache is newer
+                                        than its macro word (three PSNs behind, or the disabled word of
+                                        the initialization), retires in sequence with the right ACK PSN
+                                        across PSN bit 22, for completions at every offset of the walk,
+                                        and so do the QP's later operations from the cache, from the
+                                        macro and after a set-up (R3-1, R3-2)
+``held_setup``      ``tail_table``      set-ups of QPs never set up before, three at every offset of a
+                                        walk beside a held WRITE whose QP is not in the context cache,
+                                        take effect, and every QP evicted meanwhile reads back its own
+                                        next PSN from its macro (R3-8)
+``held_fatal``      ``ecc``             an uncorrectable word that ends a walk gives FATAL, and a WRITE
+                                        held beside the walk is never acknowledged and the FLUSH behind
+                                        it gives no command (R3-9)
+``held_reset``      ``ecc_banks``       ``rst_n`` at four points of a hold, then the held tag reused by
+                                        its QP beside a walk, and a short mixed stream (R3-2, R3-13)
+==================  ==================  ==============================================================
+
+The four held-pick tests hold a WRITE beside a chain of twelve done WRITEs
+of another QP, whose head is completed last, and sweep the WRITE's
+completion or the set-ups over the cycles from the head's completion to the
+chain's last ACK. ``held_fatal`` first runs clean passes at every offset and
+takes as held those at which the WRITE's ACK follows the chain's last ACK by
+the smallest gap of the sweep. Three of them are then repeated with the
+chain's last word uncorrectable, each after a reset, so the test relies on
+the block keeping the same timing in both passes up to that word.
+``held_reset`` steps the reset from the earliest pick of the held WRITE to
+the issue of the chain's last entry, as section 4.10 places them.
 
 The two neighbour tests take the span of their append offsets from a first
 pass in each bank without an append, so that the sweep follows the pipeline's
