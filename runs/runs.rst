@@ -78,4 +78,7 @@ r22    26cdc2b     derate      +25.5      0.0        +11.9     --        --     
 r25    ceec6c8     bench,      --         --         --        --        --     --             r25_bank_conflicts
        (RTL)       lost-cycle
                    probe
+r28    8429324     bench,      --         --         --        --        --     --             r28_held_pick_tests
+       (RTL of     held-pick
+       2ae98c4)    tests
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
