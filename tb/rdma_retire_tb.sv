@@ -3340,8 +3340,9 @@ module rdma_retire_tb;
   // ---------------------------------------------------------------------------
 
   // A pick made ready while a chain of another QP is walked waits for the
-  // walk to end (section 4.11, rule 13). Each test below builds such a hold
-  // from a chain of the walk QP whose entries are done but for the head.
+  // walk to end, because the walk has priority. Each test below builds such
+  // a hold from a chain of the walk QP whose entries are done but for the
+  // head.
   localparam int HELD_CHAIN   = 12;
   localparam int HELD_WALK_QP = 170;
   localparam int HELD_FILL    = 180;
@@ -3403,7 +3404,7 @@ module rdma_retire_tb;
   endtask
 
   // One WRITE of each of eight QPs in turn leaves no other QP in the context
-  // cache, which holds the last eight retired (section 4.6).
+  // cache, which holds the last eight retired.
   task automatic evict_all();
     int t;
     for (int q = HELD_FILL; q < HELD_FILL + 8; q++) begin
@@ -3707,9 +3708,9 @@ module rdma_retire_tb;
 
   // WRITE B of QP 177 completes two cycles after the chain's head and is
   // held while the chain is walked, and rst_n falls at a point of the hold.
-  // By section 4.10 B is picked five edges after the head's completion at
-  // the earliest, and the chain's last entry is issued at edge 2 plus the
-  // chain's length, so the reset steps from the one to the other. Afterwards
+  // B is picked five edges after the head's completion at the earliest, and
+  // the chain's last entry is issued at edge 2 plus the chain's length, so
+  // the reset steps from the one to the other. Afterwards
   // B's tag serves a new WRITE of the same QP, held beside the chain again,
   // and a short mixed stream follows the last reset. An old held pick
   // surviving the reset would retire a slot that is no longer busy.
