@@ -83,4 +83,7 @@ r25    ceec6c8     bench,      --         --         --        --        --     
 r27    44ec18a     bench,      --         --         --        --        --     --             r27_review_fixes
        (RTL)       review
                    fixes
+r28    8429324     bench,      --         --         --        --        --     --             r28_held_pick_tests
+       (RTL of     held-pick
+       2ae98c4)    tests
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
