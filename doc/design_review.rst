@@ -188,8 +188,10 @@ or run that would cover each finding.
        retire register and has no set-up in flight, checked when the macro is
        read and again at the install. State that the cache holds at most one
        entry for each QP.
-     - None. Needs a bench case in which the held pick's QP retired just
-       before the hold, and the pipeline model of R3-7.
+     - Bench test ``held_context`` (run r28), which holds a WRITE of a QP
+       whose cached context is newer than its macro across a swept walk; a
+       copy without the cache check fails it. The pipeline model of R3-7 was
+       not extended.
    * - R3-2
      - The install is refused because the held pick B has just entered P1
        (the install waits while P1 holds a picked entry), and the prefetch is
@@ -202,7 +204,8 @@ or run that would cover each finding.
      - ambiguous, medium
      - Drop the registered QP and any prefetch in progress when the held pick
        is issued, at reset and in the fatal state.
-     - None
+     - Bench test ``held_reset`` (run r28), rst_n at four points of a hold;
+       a retry after the held pick has gone was not built.
    * - R3-3
      - A pick is held in cycle t. Section 4.5 says that the picker offers
        nothing new while the held pick is occupied, and rule 13 says that an
@@ -311,7 +314,9 @@ or run that would cover each finding.
      - Give set-up the cycle, make the install wait and repeat the check of
        R3-1, and keep the prefetch's macro read off a cycle with a set-up
        write-back.
-     - ``qp_setup`` sets up no QP during a hold
+     - Bench test ``held_setup`` (run r28): three set-ups at each of 28
+       offsets of a hold with a prefetch; a copy whose install takes the
+       set-up's entry fails it.
    * - R3-9
      - A walk of QP r meets an uncorrectable ROB word in P2 while a pick of QP
        p is held. The fatal state stops the picker and the walk, and P0 takes
@@ -323,7 +328,9 @@ or run that would cover each finding.
      - defect, medium
      - The fatal state also stops the held pick and the prefetch, and entries
        behind the fatal word in P0 and P1 have no effect.
-     - ``ecc`` reaches the fatal state, not with a pick held
+     - Bench test ``held_fatal`` (run r28): an uncorrectable word ends the
+       walk while a WRITE and a FLUSH are held; a copy that lets the entry
+       behind the fatal word retire fails it.
    * - R3-10
      - A held slot X is never the successor that a correct link names,
        because a slot is made head only after its predecessor has left the
