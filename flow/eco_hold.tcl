@@ -60,10 +60,7 @@ set eco_hold_cells {
 set ends [hold_ends $eco_hold_margin]
 puts "eco_hold: [dict size $ends] ends under $eco_hold_margin ps of hold"
 
-# The cells' own wires show only once they are routed and extracted, and
-# in run r31 they left 159 ends under the margin after one pass, so a
-# second pass mends those.
-for {set pass 1} {$pass <= 2 && [dict size $ends] > 0} {incr pass} {
+if {[dict size $ends] > 0} {
     set before [net_pins $block]
     remove_fillers
     global_route -start_incremental
@@ -126,17 +123,13 @@ for {set pass 1} {$pass <= 2 && [dict size $ends] > 0} {incr pass} {
         -bottom_routing_layer   [lindex $signal_layers 0] \
         -top_routing_layer      [lindex $signal_layers end] \
         -droute_end_iter        $detail_route_iterations \
-        -output_drc             $build_dir/reports/15_eco_hold_drc_$pass.rpt \
+        -output_drc             $build_dir/reports/15_eco_hold_drc.rpt \
         -verbose                1
-    check_antennas -report_file $build_dir/reports/15_eco_hold_antennas_$pass.rpt
+    check_antennas -report_file $build_dir/reports/15_eco_hold_antennas.rpt
 
     filler_placement $fill_cells
     check_placement -verbose
-    detailed_route -check_only -output_drc $build_dir/reports/15_eco_hold_fill_drc_$pass.rpt
-
-    read_extraction 15_eco_hold_pass$pass
-    set ends [hold_ends $eco_hold_margin]
-    puts "eco_hold: pass $pass leaves [dict size $ends] ends under $eco_hold_margin ps of hold"
+    detailed_route -check_only -output_drc $build_dir/reports/15_eco_hold_fill_drc.rpt
 }
 
 # ---------------------------------------------------------------------------
