@@ -109,8 +109,8 @@ $(RCX)/$(TOP).spef: $(FINAL)/$(TOP).gds flow/rc_extract.tcl
 	    flow/rc_extract.tcl > $(LOGS)/rc_extract.log 2>&1 || { tail -20 $(LOGS)/rc_extract.log; exit 1; }
 
 rc-correlation: $(RCX)/$(TOP).spef
-	FLOW_STAGE=$(FINAL_STAGE) FLOW_SPEF=$< FLOW_PATHS=$(RCX)/paths.csv \
-	    $(call layout,flow/rc_correlation.tcl,$(LOGS)/rc_correlation.log)
+	( FLOW_STAGE=$(FINAL_STAGE) FLOW_SPEF=$< FLOW_PATHS=$(RCX)/paths.csv \
+	    $(call layout,flow/rc_correlation.tcl,$(LOGS)/rc_correlation.log) ) || $(call listed,rc_correlation)
 	@grep '^rc_correlation:' $(LOGS)/rc_correlation.log
 
 # Per-layer R and C fitted to the extraction, for the settings of the
