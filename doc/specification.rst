@@ -726,7 +726,8 @@ The rules below follow from the table.
   50 ps below the WNS after clock tree synthesis.
 * Hold is repaired from the clock tree on with 10 ps of margin at SS and FF,
   because flat timing at the NIC top reads hold a few ps worse than the block
-  alone.
+  alone. At the tree, hold repair keeps the stage's 50 ps of setup, and the
+  ends that it leaves are mended on the global routes.
 * A setup ECO on the routed block repairs to 10 ps over the detailed-route
   margin, timed on an extraction that gives the vias their resistance, as
   sign-off's does. On that extraction the router read the final layout of run
