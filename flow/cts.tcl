@@ -308,6 +308,76 @@ dict for {sink offset} $offsets {
 }
 
 # ---------------------------------------------------------------------------
+# Late branches in SLVT
+# ---------------------------------------------------------------------------
+
+# Register clock pins of the clk tree, each with the LVT cells of its path
+# from the port, the nearest first.
+proc register_paths {net path} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+            set below $path
+            if {[string match *_L $master]} {
+                set below [linsert $path 0 $inst]
+            }
+            lappend found {*}[register_paths [[$inst findITerm $output] getNet] $below]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found [list [get_pins [$inst getName]/CLK] $path]
+        }
+    }
+    return $found
+}
+
+# A gate whose registers spread wide stands near its enable logic, so that
+# some of its branch ends late even on the best tree net in reach. Each
+# round takes the nearest LVT cell above every register later than the
+# bound to SLVT, so a branch moves from its leaves up. A cell is left alone
+# when a register behind it already comes before the mean.
+set late_cells 0
+for {set round 1} {$round <= $clock_late_rounds} {incr round} {
+    set arrivals {}
+    set paths [register_paths [$block findNet clk] {}]
+    foreach entry $paths {
+        lappend arrivals [late_arrival [lindex $entry 0]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    array unset earliest
+    array unset chosen
+    foreach entry $paths arrival $arrivals {
+        set path [lindex $entry 1]
+        foreach inst $path {
+            if {![info exists earliest($inst)] || $arrival < $earliest($inst)} {
+                set earliest($inst) $arrival
+            }
+        }
+        if {$arrival > $mean + $clock_late_bound && [llength $path] > 0} {
+            set chosen([lindex $path 0]) 1
+        }
+    }
+    set swapped 0
+    foreach inst [array names chosen] {
+        if {$earliest($inst) < $mean} continue
+        set cell [get_cells [$inst getName]]
+        unset_dont_touch $cell
+        replace_cell $cell [regsub {_L$} [[$inst getMaster] getName] $clock_inner_suffix]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set_dont_touch $cell
+        }
+        incr swapped
+    }
+    puts [format "cts: late round %d, mean %.1f ps, latest %.1f ps, %d cells to SLVT" \
+              $round $mean [tcl::mathfunc::max {*}$arrivals] $swapped]
+    incr late_cells $swapped
+    if {$swapped == 0} break
+}
+puts "cts: $late_cells cells of late branches in SLVT"
+
+# ---------------------------------------------------------------------------
 # Port budgets from the built tree
 # ---------------------------------------------------------------------------
 

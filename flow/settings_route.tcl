@@ -101,6 +101,11 @@ set clock_gate_cell     ICGx8DC_ASAP7_75t_L
 # delay. Leaves and gates stay LVT.
 set clock_inner_suffix  _SL
 
+# Registers more than 10 ps (late arrival at SS) past the mean of the
+# registers have the LVT cells above them taken to SLVT, one level a round.
+set clock_late_bound    10
+set clock_late_rounds   3
+
 # The nets of the first levels below the clk port cross half the core and
 # are routed on M6 and M7, which have two thirds of the resistance of M4
 # and M5.
