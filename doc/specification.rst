@@ -479,11 +479,15 @@ The clk tree is built of the kit's fast buffers (BUFx24, BUFx16f and BUFx12f).
 Its root buffer stands at the port, and the nets of its first three levels,
 which cross to the middle of the core, are routed on M6 and M7. Ahead of the
 clock gates, every buffer that drives no register is an SLVT cell. The leaf
-buffers, the clock gates and the buffers behind them are LVT. Every clock gate
-is an ICGx8DC, which drives 11.5 fF in 24 ps at SS where the ICGx5 takes 36 ps.
+buffers, the clock gates and the buffers behind them are LVT but on late
+branches. Every clock gate is an ICGx8DC, which drives 11.5 fF in 24 ps at SS
+where the ICGx5 takes 36 ps.
 A gate whose registers are spread wide is hung on an earlier net of the tree
 where its branch would otherwise come more than 15 ps off the mean of the
-registers.
+registers. Where a register still comes more than 10 ps (late arrival at SS)
+after that mean, the LVT cells above it are made SLVT, one level at a time
+from its leaf buffer up and for three levels at most. A cell stays LVT when a
+register behind it comes before the mean.
 
 5.2 Time snapshot
 -----------------

@@ -98,7 +98,7 @@ set clock_gate_cell     ICGx8DC_ASAP7_75t_L
 # Buffers ahead of the gates that drive no register are swapped for their
 # SLVT twins after the tree is built. They are about 150 cells shared by
 # many registers each, and the swap took about 37 ps off the mean insertion
-# delay. Leaves and gates stay LVT.
+# delay. Leaves and gates stay LVT but on late branches.
 set clock_inner_suffix  _SL
 
 # Registers more than 10 ps (late arrival at SS) past the mean of the
