@@ -86,4 +86,6 @@ r27    44ec18a     bench,      --         --         --        --        --     
 r28    8429324     bench,      --         --         --        --        --     --             r28_held_pick_tests
        (RTL of     held-pick
        2ae98c4)    tests
+r34    8d6c7cb     hold ECO    +29.2      0.0        +12.3     250       0      32,694         r34_clock_tree
+       (branch)                (router)              (router)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
