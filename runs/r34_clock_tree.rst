@@ -131,18 +131,21 @@ the late rounds. On the extraction its gate output (3 loads over 89 um) takes
    clkbuf_leaf_2__028742_            BUFx12f L   258.5 -> 298.8   22 loads
    payload_q[46]                     SDFHx1      305.3
 
-The earliest sink is still the SRAM of bank 7, at 253.1 ps.
+The router laid that net mostly on M6 and M7 as a staircase, with 185
+segments on M6, 61 on M7 and 121 V6 cuts, which the placement estimates do not
+foresee. The earliest sink is still the SRAM of bank 7, at 253.1 ps.
 
 Open items
 ----------
 
 * The final database of attempt 1 misses the insertion limit by 5.3 ps and
   the skew limit by 2.2 ps. The tree stage and global routing read these
-  branches from placement estimates, which missed the wire of the gate output
-  above by some 20 ps. Which layers the router gave that net was not checked.
-  The next steps are to route the gated nets of the ROB entries on fixed
-  upper layers, as the trunk is, so that the estimate holds, and to hang the
-  SRAM of bank 7 on a later net without the hold cost that attempt 2 showed.
+  branches from placement estimates, which missed the M6 and M7 staircase of
+  the gate output above by some 20 ps. The next steps are to keep the gated
+  nets of the ROB entries off such staircases (one fixed layer pair for each,
+  as the trunk has), and to hang the SRAM of bank 7 on a later net without the
+  hold cost that attempt 2 showed. Other late branches of the extraction were
+  not traced.
 
 * The overflow of attempt 1 is 13 tracks over that of r32. The first routes
   overflowed by 26,357 tracks against 25,716, and the difference lies in the
