@@ -146,14 +146,13 @@ Open items
   as the trunk has), and to hang the SRAM of bank 7 on a later net without the
   hold cost that attempt 2 showed. Other late branches of the extraction were
   not traced.
-
-* The overflow of attempt 1 is 13 tracks over that of r32. The first routes
-  overflowed by 26,357 tracks against 25,716, and the difference lies in the
-  setup repair of the tree stage (1,956 buffers inserted against 1,440), not
-  in clock nets. The strip above the macro row fell from 65 to 55 tracks, and
-  the logic west of x = 100 um rose from 134 to 153. Runs of one placement
-  have differed by some 20 tracks (run r21), but the limit of no more overflow
-  than r32 is not met.
+* The overflow of attempt 1 is 13 tracks over that of r32, so the limit of
+  no more overflow than r32 is not met. The first routes overflowed by 26,357
+  tracks against 25,716, after a setup repair at the tree stage that inserted
+  1,956 buffers against 1,440. In the congestion report the strip above the
+  macro row fell from 65 to 55 tracks and the logic west of x = 100 um rose
+  from 134 to 153. Runs of one placement have differed by some 20 tracks
+  (run r21), and the cause of this difference was not traced further.
 * Why the mean of r32 lies 14 ps above that of r21 was not examined.
 * No third attempt was made, and attempt 2 was not routed further.
 * Sign-off, the RC correlation and the margin check were not run on r34.
