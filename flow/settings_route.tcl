@@ -98,8 +98,13 @@ set clock_gate_cell     ICGx8DC_ASAP7_75t_L
 # Buffers ahead of the gates that drive no register are swapped for their
 # SLVT twins after the tree is built. They are about 150 cells shared by
 # many registers each, and the swap took about 37 ps off the mean insertion
-# delay. Leaves and gates stay LVT.
+# delay. Leaves and gates stay LVT but on late branches.
 set clock_inner_suffix  _SL
+
+# Registers more than 10 ps (late arrival at SS) past the mean of the
+# registers have the LVT cells above them taken to SLVT, one level a round.
+set clock_late_bound    10
+set clock_late_rounds   3
 
 # The nets of the first levels below the clk port cross half the core and
 # are routed on M6 and M7, which have two thirds of the resistance of M4
