@@ -25,7 +25,7 @@ with them. Neither had stalled on one port.
 Mode     Census lines written             Ports, first pass    Ports, second pass
 =======  ===============================  ===================  ====================
 func     55,346 data pins, 51 starts      565 of 565           420 of 565
-shift    83,040 data pins, 28,406 starts  567 of 567          299 of 567
+shift    83,040 data pins, 28,406 starts  567 of 567           299 of 567
 =======  ===============================  ===================  ====================
 
 The 28,406 start lines of the shift session are the paths from ``scan_en``,
