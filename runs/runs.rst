@@ -77,15 +77,33 @@ r22    26cdc2b     derate      +25.5      0.0        +11.9     --        --     
        (layout     case, open  (open                 (open
        of r16)     timer on    timer)                timer)
                    each stage
+r23    a0025fa     audit of    --         --         --        --        --     --             r23_constraint_audit
+       (layout     the SDC,
+       of r16)     patience 2
+r24    09595a2     placement   +70.9      0.0        --        --        --     --             r26_held_pick_layout
+                               (check)
 r25    ceec6c8     bench,      --         --         --        --        --     --             r25_bank_conflicts
        (RTL)       lost-cycle
                    probe
+r26    56ad17c     hold ECO    +22.2      0.0        +13.6     86        0      32,247         r26_held_pick_layout
+       and                     (router)              (router)
+       73e5a38
 r27    44ec18a     bench,      --         --         --        --        --     --             r27_review_fixes
        (RTL)       review
                    fixes
 r28    8429324     bench,      --         --         --        --        --     --             r28_held_pick_tests
        (RTL of     held-pick
        2ae98c4)    tests
+r30    1dc85eb     hold ECO    +23.1      0.0        +12.8     147       0      32,606         r32_closing_candidate
+                               (router)              (router)
+r31    5a7c82a     hold ECO    +61.6      0.0        +8.9      170       0      32,641         r32_closing_candidate
+                               (router)              (router)
+r32    73c7e4b     hold ECO,   +19.9      0.0        +14.0     237       0      32,611         r32_closing_candidate
+                   partial     (router)              (router)
+                   sign-off
+r33    a43ab51     bench,      --         --         --        --        --     --             r32_closing_candidate
+                   coverage,
+                   mutants
 r34    8d6c7cb     hold ECO    +29.2      0.0        +12.3     250       0      32,694         r34_clock_tree
        (branch)                (router)              (router)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
