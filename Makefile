@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include $(KIT)/kit.mk
 
 .PHONY: all kit synth layout place ci check-cells check-design check-floorplan check-power \
-        equivalence early picture figure test model-check bench coverage mutants throughput model signoff clean FORCE
+        equivalence early picture figure test model-check bench coverage mutants throughput model signoff signoff-inputs clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -219,8 +219,14 @@ include flow/backend.mk
 
 # The full run from a clean checkout: the layout to GDS, the project's own
 # checks, the hand-off views and the sign-off command on every check. The
-# sign-off command runs on four cores, within the machine's memory, and writes
-# its figures to runs/signoff.csv.
-signoff: $(FINAL)/$(TOP).gds check-final check-clocks check-margins rc-correlation \
+# sign-off command runs SIGNOFF_JOBS checks side by side (four by default,
+# within the machine's memory; the run record names the count used) and
+# writes its figures to runs/signoff.csv. signoff-inputs builds all that the
+# command reads, so that its memory can be judged before the command starts.
+SIGNOFF_JOBS ?= 4
+
+signoff-inputs: $(FINAL)/$(TOP).gds check-final check-clocks check-margins rc-correlation \
          scan-shift xcheck handoff check-views
-	signoff run signoff/$(TOP).toml -j 4 --record
+
+signoff: signoff-inputs
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record
