@@ -63,7 +63,7 @@ Pin         Edge  Layer  Source
 runs on a divided clock, the block gets that divided clock, or its phase, at the
 boundary.
 
-The trees of the final layout (run r16, commit ``8cf2a2b``) are listed below,
+The trees of the final layout (run r35, commit ``d698f40``) are listed below,
 timed on the extraction with the cuts' resistance. Insertion delay counts to
 the registers and SRAMs from the clock edge at the input of the
 ``BUFx2_ASAP7_75t_L`` that the constraints put on every input pin, clocks
@@ -74,15 +74,15 @@ distance of a port register from the mean arrival.
 Clock    Corner  Sinks  Mean (ps)   Least (ps)  Most (ps)   Skew (ps)  Port spread
                                                                        (ps)
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
-clk      SS      27653  352.9       333.8       382.0       48.2       12.1
-clk      FF      27653  214.9       200.4       234.6       34.2       11.4
-tsclk    SS      53     150.8       149.1       153.2       4.1        2.3
-tsclk    FF      53     87.2        85.8        88.0        2.2        1.4
+clk      SS      27682  275.4       253.1       305.3       52.2       13.8
+clk      FF      27682  183.0       163.6       205.9       42.4       14.0
+tsclk    SS      53     136.4       132.9       138.5       5.6        3.5
+tsclk    FF      53     79.8        76.5        81.9        5.4        3.3
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
 
-The insertion delay of clk exceeds the 300 ps of the Design Specification,
-section 6.4, and the miss is listed as open. The NIC top balances its own
-registers against the mean arrival.
+The insertion delay and skew of clk exceed the 300 ps and 50 ps of the Design
+Specification, section 6.4, by 5.3 ps and 2.2 ps, and the misses are listed as
+open. The NIC top balances its own registers against the mean arrival.
 
 The top must meet the external delays of every port, which are the sign-off
 limits of the block and are listed with what they leave inside in the Design
@@ -90,16 +90,15 @@ Specification, section 6.2. Each input is driven as by a ``BUFx2_ASAP7_75t_L``
 and each output sees 5 fF. The budgets count from the clock's arrival at one
 register of the block near the mean arrival, which the SDC procedures of the
 sign-off command choose. With the 5% derate of the constraints that arrival has an
-early and a late value, listed below for the final layout (run r19, on the
-layout of run r16).
+early and a late value, listed below for the final layout (run r35).
 
 =======  ======  ==========  ==========  ==========================================
 Clock    Corner  Early (ps)  Late (ps)   Register
 =======  ======  ==========  ==========  ==========================================
-clk      SS      328.4       377.3       ``u_ack_coalescer.scan_elapsed_q[12]``
-clk      FF      200.1       229.8       ``u_ack_coalescer.scan_elapsed_q[12]``
-tsclk    SS      140.2       161.4       ``u_time_base.held_time_q[21]``
-tsclk    FF      81.2        93.2        ``u_time_base.held_time_q[21]``
+clk      SS      251.3       299.5       ``u_ack_coalescer.out_q[77]``
+clk      FF      167.6       198.5       ``u_request_intake.g_tail[24].tag_q[1]``
+tsclk    SS      126.1       146.7       ``u_time_base.held_time_q[45]``
+tsclk    FF      73.5        85.3        ``u_time_base.held_time_q[46]``
 =======  ======  ==========  ==========  ==========================================
 
 To time the ports against the budgets at the NIC top, the late arrival is added
@@ -155,7 +154,7 @@ mode ``scan_en`` is held at 0. In shift mode both clocks run at 100 MHz.
 --------
 
 The outline is 339.714 x 172.260 um. Every signal pin is a 0.5 um shape at the
-outline, on the layers and edges listed below for the final layout (run r16).
+outline, on the layers and edges listed below for the final layout (run r35).
 The north buses run west to east in the order of the transport engine's pins,
 each from its valid pin through its data bits from bit 0 upward to its ready
 pin. The positions are pin centres in um from the block's origin.
@@ -209,16 +208,17 @@ on each M9 strap at points no more than 50 um apart along its length, which is
 what the grid of the block was sized for.
 
 The static drop and the power of the final layout at sign-off are listed below
-(run r16, at TT with every M9 pin shape held at the ideal supply). They rest on
+(run r35, at TT with every M9 pin shape held at the ideal supply). They rest on
 the stated power of the SRAM macros and are estimates.
 
 =============================  ====================================================
 Figure                         Value
 =============================  ====================================================
-Power at the workload          99.8 mW, of which the SRAM macros 70.4 mW
-Static drop, VDD               0.168% (1.17 mV, at ROB bank 3's SRAM)
-Static drop, VSS               0.178% (1.25 mV, at the clock root buffer)
-Left to the NIC top            1.83% of VDD and 1.82% of VSS
+Power at the workload          102.6 mW
+Static drop, VDD               0.22% (1.52 mV, at x 114.0 um, y 87.2 um)
+Static drop, VSS               0.23% (1.58 mV, at a clock buffer at x 115.1 um,
+                               y 138.2 um)
+Left to the NIC top            1.78% of VDD and 1.77% of VSS
 =============================  ====================================================
 
 The drops of the levels add, so the chip's 2% on each rail is shared out. The
@@ -273,16 +273,16 @@ one for each NIC port, with each input driven by a ``BUFx2_ASAP7_75t_L``, 5 fF
 on each port and the budgets of the Design Specification, section 6.2. It holds
 every port's setup and hold slack to the block's flat timing on its routed
 database and SPEF within 1% or 0.5 ps. The worst port slacks of the final layout
-are listed below (run r19, on the layout of run r16), in ps. Every one of the
-2,260 port slacks agreed within 0.51 ps at SS and 0.30 ps at FF.
+are listed below (run r35), in ps. Every one of the 2,260 port slacks agreed
+within 0.52 ps at SS and 0.29 ps at FF.
 
 ======  =====  ===================  ==============  ========  ================
 Corner  Check  Block, with credit   Block, without  Parent    Port
 ======  =====  ===================  ==============  ========  ================
-SS      setup  +169.68              +153.19         +152.77   ``cpl_ready``
-SS      hold   +29.65               +29.65          +29.69    ``req_data[77]``
-FF      setup  +346.35              +346.35         +346.36   ``rst_n``
-FF      hold   +11.48               +6.14           +6.07     ``dma_data[97]``
+SS      setup  +174.94              +159.23         +159.02   ``ack_valid``
+SS      hold   +37.77               +37.77          +37.70    ``ts_time[8]``
+FF      setup  +351.38              +351.38         +351.41   ``rst_n``
+FF      hold   +20.36               +10.50          +10.39    ``ack_data[20]``
 ======  =====  ===================  ==============  ========  ================
 
 5.1 Hold at the ports
@@ -290,20 +290,20 @@ FF      hold   +11.48               +6.14           +6.07     ``dma_data[97]``
 
 Hold at the ports is tightest at FF. An input may change no earlier than the
 early arrival of section 3.1 less its hold slack. With an ideal driver, as the
-models are written, the worst input holds with +3.4 ps (run r16), and with the
-``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets with +11.5 ps
-(``req_data[222]``, run r19). The parent's launching register, driver and wire
-must together bring an input's change no earlier than 3.4 ps before that
-arrival, and the driver of the budgets adds about 8 ps to this.
+models are written, the worst input holds with +4.7 ps (run r35), and with the
+``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets with +13.2 ps
+(``scan_in[12]``, and +13.4 ps at ``req_data[176]``, run r35). The parent's
+launching register, driver and wire must together bring an input's change no
+earlier than 4.7 ps before that arrival, and the driver of the budgets adds
+about 8 ps to this.
 
-The worst output holds with +6.1 ps at FF (``dma_data[97]``, run r19) against a
+The worst output holds with +10.5 ps at FF (``ack_data[20]``, run r35) against a
 capturing register with no hold time, clocked at the late arrival of section
 3.1. The parent's wire adds to this, and the hold time of its capturing
 register, and any lateness of its clock beyond that arrival, come out of it.
 
-Between registers inside the block, hold at FF is +11.9 ps in the hand-off
-session (run r16), above the 10 ps that the block keeps for flat timing at the
-top.
+Between registers inside the block, hold at FF is +11.6 ps at sign-off (run
+r35), above the 10 ps that the block keeps for flat timing at the top.
 
 6 Inherited set-up
 ==================
@@ -326,41 +326,42 @@ File                                 Contents
                                      DEF
 ``flow/layer_rc.tcl``                per-layer R and C, cuts included, generated by
                                      ``make rc-fit`` (``flow/rc_fit.py``) from the routed
-                                     block of run r07 and its OpenRCX parasitics
+                                     block of run r16 and its OpenRCX parasitics, with
+                                     the cuts' resistance
 ``flow/margins.tcl``                 setup and hold margins of every stage and of the two
                                      ECOs, read by the stages and by ``make check-margins``
 ===================================  =========================================================
 
 The RC table is judged on the 1,000 worst setup paths of the routed block,
 whose delays with the table's R and C are compared with those on the OpenRCX
-extraction. The figures of run r16 (commit ``8cf2a2b``) are listed below.
+extraction. The figures of run r35 (commit ``d698f40``) are listed below.
 
 ==========================  ========  ========  ======
-RC correlation, 1,000       Limit     Run r16   State
+RC correlation, 1,000       Limit     Run r35   State
 worst setup paths
 ==========================  ========  ========  ======
-Mean error                  5%        4.20%     met
-Worst error                 10%       7.44%     met
+Mean error                  5%        1.90%     met
+Worst error                 10%       9.71%     met
 ==========================  ========  ========  ======
 
 The worst setup slack of each stage, in mode func at SS, is listed below
-against its margin, for run r16 (commit ``8cf2a2b``), in ps. The hold ECO's
+against its margin, for run r35 (commit ``d698f40``), in ps. The hold ECO's
 row gives hold at FF.
 
 ==================================  ======  =========  ======
-Stage                               Margin  Run r16    State
+Stage                               Margin  Run r35    State
 ==================================  ======  =========  ======
-Placement                           80      +65.1      missed
-Clock tree synthesis                50      +53.4      met
-Global route                        30      +30.3      met
-Detailed route, extracted           0       +3.3       met
-Setup ECO, over detailed route      45      +46.4      met
-Hold ECO, hold at FF                12      +11.9      missed
-Final layout, extracted             0       +21.2      met
-Sign-off                            0       +38.7      met
+Placement                           80      +96.6      met
+Clock tree synthesis                50      +68.2      met
+Global route                        30      +46.7      met
+Detailed route, extracted           0       +27.6      met
+Setup ECO                           10      +29.3      met
+Hold ECO, hold at FF                14      +12.3      missed
+Final layout, extracted             0       +29.2      met
+Sign-off                            0       +57.4      met
 ==================================  ======  =========  ======
 
-Routing took 32.2 ps of the 50 ps kept at the clock tree, counted from the
-tree to the final layout. The placement miss is listed as open. The hold ECO
-left 9 ends under its 12 ps, all above the 10 ps that the block keeps (runs r15
-and r16).
+Routing took 39.0 ps of the 50 ps kept at the clock tree, counted from the
+tree to the final layout. The hold ECO left 53 ends under its aim of 14 ps, all
+above the 10 ps that the block keeps, and sign-off reads +11.6 ps of hold at
+FF.
