@@ -107,5 +107,5 @@ r33    a43ab51     bench,      --         --         --        --        --     
 r34    8d6c7cb     hold ECO    +29.2      0.0        +12.3     250       0      32,694         r34_clock_tree
        (branch)                (router)              (router)
 r35    d698f40     full        +57.4      0.0        +11.6     250       0      32,694         r35_closing_run
-                   sign-off    (sign-off)            (sign-off)
+                   sign-off
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
