@@ -3774,6 +3774,108 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // held_evict
+  // ---------------------------------------------------------------------------
+
+  // WRITE B of QP 190, with a FLUSH F behind it, is held beside a walk of 48
+  // entries, and its context is read ahead and installed. Eight set-ups then
+  // transfer while B is still held. In the kept pass they are of QPs in the
+  // cache and install nothing. In the evicted pass they are of QPs never set
+  // up, and their installs push QP 190 out. An installed prefetch is not made
+  // again, so B misses when the walk ends and F's command comes one cycle
+  // later than in the kept pass.
+  localparam int EVICT_QP     = 190;
+  localparam int EVICT_CACHED = 191;
+  localparam int EVICT_FRESH  = 200;
+  localparam int EVICT_CHAIN  = 48;
+  localparam int EVICT_SETUPS = 8;
+  localparam int EVICT_LEAD   = 10;
+
+  // QP 190 is set up first, so the eight set-ups after it leave the walk QP
+  // and QPs 191 to 197 in the cache. The prefetch install then takes the
+  // entry of QP 191.
+  task automatic evict_start();
+    bring_up();
+    held_defaults();
+    cfg_write(REG_COALESCE, {32'd2000, 32'd16});
+    setup_qp(EVICT_QP, 1, 24'h00_0000);
+    setup_qp(HELD_WALK_QP, 1, 24'h00_0000);
+    for (int q = EVICT_CACHED; q < EVICT_CACHED + 7; q++)
+      setup_qp(q, 1, 24'h00_0100 * (q - EVICT_CACHED));
+  endtask
+
+  task automatic evict_pass(bit evict, output longint gap, output bit hung);
+    int         b;
+    int         f;
+    int         q;
+    int         ids [$];
+    bit [23:0]  psn;
+    bit         other_hung;
+    longint     start;
+    string      pass;
+
+    pass = evict ? "evicted" : "kept";
+    gap  = -1;
+    walk_chain.delete();
+    for (int k = 0; k < EVICT_CHAIN; k++)
+      walk_chain.push_back(issue(OP_WRITE, HELD_WALK_QP, 0, k == 0));
+    b = issue(OP_WRITE, EVICT_QP, 0, 1);
+    f = issue(OP_FLUSH, EVICT_QP);
+    walk_ready();
+
+    start = cycle + 8;
+    release_cpl(walk_chain[0], 8);
+    release_cpl(b, 10);
+    wait_cycles_until(start + EVICT_LEAD);
+    for (int i = 0; i < EVICT_SETUPS; i++) begin
+      q   = evict ? EVICT_FRESH + i : EVICT_CACHED + 1 + i % 6;
+      psn = 24'h20_0000 + 24'(q);
+      ids.push_back(push_request(make_cfg(OP_CFG_WRITE, REG_QP_SETUP, make_setup(q[8:0], 1, psn)), 1, 0, 0, 0));
+      send_psn[q] = psn;
+    end
+
+    wait_retired(f, $sformatf("FLUSH behind the held WRITE, %s pass", pass), hung);
+    wait_retired(walk_chain[EVICT_CHAIN - 1], "end of the walked chain", other_hung);
+    hung |= other_hung;
+    foreach (ids[i])
+      if (!model.result_done[ids[i] % RESULTS] || model.result_status[ids[i] % RESULTS] != 0)
+        tb_fail($sformatf("set-up %0d of the %s pass not answered with status 0", i, pass));
+    if (hung)
+      return;
+
+    // The set-ups must fall inside the hold, or the passes compare nothing.
+    if (last_response_edge >= last_ack_edge[HELD_WALK_QP])
+      tb_fail($sformatf("set-ups of the %s pass answered at %0d, after the walk's last ACK at %0d",
+                        pass, last_response_edge, last_ack_edge[HELD_WALK_QP]));
+    gap = dma_present_edge[f] - cpl_xfer_edge[walk_chain[0]];
+    note($sformatf("%s pass: FLUSH command %0d cycles after the chain's head, set-ups answered by %0d, walk's last ACK at %0d",
+                   pass, gap, last_response_edge, last_ack_edge[HELD_WALK_QP]));
+    wait_idle();
+  endtask
+
+  task automatic run_held_evict();
+    longint kept;
+    longint evicted;
+    bit     hung;
+
+    evict_start();
+    evict_pass(0, kept, hung);
+    if (hung)
+      return;
+    restart();
+    evict_start();
+    evict_pass(1, evicted, hung);
+    if (hung)
+      return;
+
+    if (evicted != kept + 1)
+      tb_fail($sformatf({"held FLUSH of QP %0d gave its command %0d cycles after the chain's head with its context ",
+                         "evicted during the hold and %0d with it kept, where a context evicted after its prefetch ",
+                         "was installed must miss once and cost one cycle"}, EVICT_QP, evicted, kept));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -3815,6 +3917,7 @@ module rdma_retire_tb;
       "held_setup":      run_held_setup();
       "held_fatal":      run_held_fatal();
       "held_reset":      run_held_reset();
+      "held_evict":      run_held_evict();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask
