@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random_even",
-      "+test=peak +then=pick_order",
+      "+test=peak +then=pick_order,held_evict",
       "+test=dma_latency +then=buffer_slots",
       "+test=ordering +then=walk_append",
       "+test=qp_setup +then=tail_table,held_setup",
