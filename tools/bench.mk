@@ -13,7 +13,7 @@ BENCH_TESTS   := workload random_even peak dma_latency ordering qp_setup \
                  ecc protocol backpressure reset_clk reset_ts drain \
                  coalesce_table tail_table buffer_slots walk_append ecc_banks \
                  pick_order link_neighbour time_steps pick_neighbour \
-                 held_context held_setup held_fatal held_reset
+                 held_context held_setup held_fatal held_reset held_evict
 KIT_MODELS    := $(BENCH_BUILD)/models/fakeram_256x64.v \
                  $(BENCH_BUILD)/models/fakeram_256x128.v \
                  $(BENCH_BUILD)/models/ICGx1_ASAP7_75t_L.v
