@@ -1156,7 +1156,7 @@ Run               What it shows                                                 
                   epochs and slots
 ================  ==============================================================  =============
 
-The sign-off command takes at most twelve runs, so thirteen directed tests
+The sign-off command takes at most twelve runs, so fourteen directed tests
 follow a run in the same simulation, each after a reset of the block
 (``+then=NAME``, or several names separated by commas). Each also runs alone
 with ``+test=NAME``. They are listed below.
@@ -1203,6 +1203,11 @@ Test                After               What it shows
                                         it gives no command (R3-9)
 ``held_reset``      ``ecc_banks``       ``rst_n`` at four points of a hold, then the held tag reused by
                                         its QP beside a walk, and a short mixed stream (R3-2, R3-13)
+``held_evict``      ``pick_order``      a held WRITE whose context was read ahead and installed, and
+                                        then evicted by the set-ups of eight new QPs during the hold,
+                                        is not read ahead again, so it misses when the walk ends and
+                                        the FLUSH behind it gives its command one cycle later than
+                                        when the set-ups find their QPs cached (section 4.6)
 ==================  ==================  ==============================================================
 
 The four held-pick tests hold a WRITE beside a chain of twelve done WRITEs
@@ -1215,6 +1220,12 @@ chain's last word uncorrectable, each after a reset, so the test relies on
 the block keeping the same timing in both passes up to that word.
 ``held_reset`` steps the reset from the earliest pick of the held WRITE to
 the issue of the chain's last entry, as section 4.10 places them.
+
+``held_evict`` holds its WRITE beside a chain of 48, with coalescing at 16
+PSNs so that the ACK stream stays free, and sends the set-ups from ten
+cycles after the head's completion, once the prefetch has been installed.
+Its two passes each start from a reset and differ only in the QPs of the
+set-ups, so the test relies on the block keeping the same timing in both.
 
 The two neighbour tests take the span of their append offsets from a first
 pass in each bank without an append, so that the sweep follows the pipeline's
