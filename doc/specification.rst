@@ -301,7 +301,9 @@ the cycle after, while the pick is held, the prefetch works in two steps.
    on a miss, and in a cycle with a QP set-up, because each of these reads the
    macro or may install a QP of its own. A read with a corrected or
    uncorrectable codeword in either half is not installed. A prefetch that was
-   not installed is made again from step 1 in a later cycle.
+   not installed is made again from step 1 in a later cycle. One that was
+   installed is not made again while the pick stays held, even where a later
+   install takes its entry, and the held pick then misses when the walk ends.
 
 No two of a fill, a set-up and a prefetch install in one cycle. The prefetch's read
 is never taken as a fill, so it logs and counts nothing, and a held pick whose
