@@ -108,4 +108,7 @@ r34    8d6c7cb     hold ECO    +29.2      0.0        +12.3     250       0      
        (branch)                (router)              (router)
 r35    d698f40     full        +57.4      0.0        +11.6     250       0      32,694         r35_closing_run
                    sign-off
+r36    5bb8ce9     bench,      --         --         --        --        --     --             r36_held_evict
+       (branch)    coverage,
+                   mutants
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
