@@ -111,4 +111,8 @@ r35    d698f40     full        +57.4      0.0        +11.6     250       0      
 r36    5bb8ce9     bench,      --         --         --        --        --     --             r36_held_evict
        (branch)    coverage,
                    mutants
+r37    ca115e3     hold ECO    +25.1      0.0        +13.8     265       0      --             r37_clock_eco
+       (branch)                (router)              (router)
+r38    7d0ea56     clock ECO   +29.0      0.0        +9.2      250       0      --             r37_clock_eco
+       (branch)                (router)              (router)
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
