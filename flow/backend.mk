@@ -31,6 +31,9 @@ endef
 
 $(foreach index,1 2 3 4 5 6,$(eval $(call route_stage_rules,$(word $(index),$(ROUTE_STAGES)),$(word $(index),9_place $(ROUTE_STAGES)))))
 
+# The tree stage takes its clock-path procedures from a file of their own.
+$(STAMPS)/10_cts.sum: flow/clock_paths.tcl
+
 cts: $(BUILD)/10_cts.odb
 route: $(BUILD)/12_detail_route.odb
 finish: $(BUILD)/13_fill.odb
