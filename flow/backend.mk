@@ -5,7 +5,7 @@
 KLAYOUT      ?= klayout
 FINAL        := $(BUILD)/final
 HANDOFF      := build/handoff
-FINAL_STAGE  := 15_eco_hold
+FINAL_STAGE  := 16_eco_hold
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/settings_route.tcl flow/layer_rc.tcl constraints/shift.sdc
 
 .PHONY: cts route finish eco gds final handoff views check-views check-views-fault check-clocks \
@@ -17,7 +17,7 @@ ROUTE_COMMON := $(LAYOUT_COMMON) flow/settings_route.tcl flow/layer_rc.tcl const
 
 # Each stage restarts from the database of the one before, as the stages
 # up to placement do.
-ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_fill 14_eco 15_eco_hold
+ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_fill 14_eco 15_eco_clock 16_eco_hold
 
 define route_stage_rules
 $(STAMPS)/$(1).sum: $(STAMPS)/$(2).sum $(call stage_script,$(1)) $(ROUTE_COMMON) FORCE
@@ -29,15 +29,15 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum | $(BUILD)/$(2).odb
 	@grep -h '^$(1):' $(LOGS)/$(1).log
 endef
 
-$(foreach index,1 2 3 4 5 6,$(eval $(call route_stage_rules,$(word $(index),$(ROUTE_STAGES)),$(word $(index),9_place $(ROUTE_STAGES)))))
+$(foreach index,1 2 3 4 5 6 7,$(eval $(call route_stage_rules,$(word $(index),$(ROUTE_STAGES)),$(word $(index),9_place $(ROUTE_STAGES)))))
 
-# The tree stage takes its clock-path procedures from a file of their own.
-$(STAMPS)/10_cts.sum: flow/clock_paths.tcl
+# The tree stage and the clock ECO share their clock-path procedures.
+$(STAMPS)/10_cts.sum $(STAMPS)/15_eco_clock.sum: flow/clock_paths.tcl
 
 cts: $(BUILD)/10_cts.odb
 route: $(BUILD)/12_detail_route.odb
 finish: $(BUILD)/13_fill.odb
-eco: $(BUILD)/15_eco_hold.odb
+eco: $(BUILD)/16_eco_hold.odb
 
 # ---------------------------------------------------------------------------
 # Final layout and GDS

@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/settings_route.tcl
 set ::clock_tree_built 1
-load_route_stage 14_eco
+load_route_stage 15_eco_clock
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
@@ -40,8 +40,8 @@ proc net_pins {block} {
     return $pins
 }
 
-read_extraction 15_eco_hold_before
-report_stage 15_eco_hold_before
+read_extraction 16_eco_hold_before
+report_stage 16_eco_hold_before
 
 # ---------------------------------------------------------------------------
 # Hold margin
@@ -123,21 +123,21 @@ if {[dict size $ends] > 0} {
         -bottom_routing_layer   [lindex $signal_layers 0] \
         -top_routing_layer      [lindex $signal_layers end] \
         -droute_end_iter        $detail_route_iterations \
-        -output_drc             $build_dir/reports/15_eco_hold_drc.rpt \
+        -output_drc             $build_dir/reports/16_eco_hold_drc.rpt \
         -verbose                1
-    check_antennas -report_file $build_dir/reports/15_eco_hold_antennas.rpt
+    check_antennas -report_file $build_dir/reports/16_eco_hold_antennas.rpt
 
     filler_placement $fill_cells
     check_placement -verbose
-    detailed_route -check_only -output_drc $build_dir/reports/15_eco_hold_fill_drc.rpt
+    detailed_route -check_only -output_drc $build_dir/reports/16_eco_hold_fill_drc.rpt
 }
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
-save_stage 15_eco_hold
-write_verilog -remove_cells $fill_cells $build_dir/15_eco_hold.v
-read_extraction 15_eco_hold
-report_stage 15_eco_hold
+save_stage 16_eco_hold
+write_verilog -remove_cells $fill_cells $build_dir/16_eco_hold.v
+read_extraction 16_eco_hold
+report_stage 16_eco_hold
 puts "eco_hold: [dict size [hold_ends $eco_hold_margin]] ends under $eco_hold_margin ps of hold after the ECO"
