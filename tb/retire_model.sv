@@ -226,27 +226,28 @@ package retire_model_pkg;
       return 1;
     endfunction
 
-    // Whether the block may already have retired or drained the operation,
-    // which it does before the ACK or DRAINED descriptor is sent.
-    function bit may_be_gone(int tag);
-      int t;
-      t = qp_head[op_qp[tag]];
-      while (t >= 0) begin
-        if (!ready(t))
-          return 0;
-        if (t == tag)
-          return 1;
-        t = op_next[t];
-      end
-      return 0;
-    endfunction
-
     // Epochs are counted without wrapping. A fence four epochs ahead of the
-    // oldest one waits at acceptance until that epoch is empty.
+    // oldest one waits at acceptance until that epoch is empty. The block may
+    // already have retired or drained the ready operations at the head of a
+    // QP, before their ACK or DRAINED descriptor is sent, so those don't hold
+    // the fence.
+    //
+    // Epochs never fall along a QP's list, so the first operation that is not
+    // ready decides for its QP. This walks each QP once, where a search by tag
+    // walked a list for every busy tag and took half the bench's run time.
     function bit fence_waits(int tag);
-      for (int t = 0; t < TAGS; t++)
-        if (op_busy[t] && t != tag && op_epoch[t] <= op_epoch[tag] - 4 && !may_be_gone(t))
+      longint  oldest;
+      int      t;
+      oldest = op_epoch[tag] - 4;
+      for (int q = 0; q < QPS; q++) begin
+        t = qp_head[q];
+        if (t < 0 || op_epoch[t] > oldest)
+          continue;
+        while (t >= 0 && ready(t))
+          t = op_next[t];
+        if (t >= 0 && t != tag && op_epoch[t] <= oldest)
           return 1;
+      end
       return 0;
     endfunction
 
