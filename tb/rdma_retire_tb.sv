@@ -16,7 +16,9 @@ module rdma_retire_tb;
   localparam longint      TIME_LAG_NS    = 60;
 
   // The random-tag rate varies by about 16 from one part of 10,000 cycles to
-  // the next, so its figure is taken over ten parts, which holds it to about 1%.
+  // the next, so its figure is taken over ten parts. Over seeds 1 to 9 the
+  // figure then spans 836 to 841 (0.6%). The first five parts alone span
+  // 1.0%, so the window can't be halved.
   localparam int          SUSTAINED_WINDOW = 10000;
   localparam int          RANDOM_WINDOW    = 100000;
   localparam int          WINDOW_PART      = 10000;
