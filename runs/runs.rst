@@ -115,4 +115,15 @@ r37    ca115e3     hold ECO    +25.1      0.0        +13.8     265       0      
        (branch)                (router)              (router)
 r38    7d0ea56     clock ECO   +29.0      0.0        +9.2      250       0      --             r37_clock_eco
        (branch)                (router)              (router)
+r39    none        hold ECO    +25.4      0.0        +11.9     303       0      32,734         r39_clock_repair
+       (trial)                 (router)              (router)
+r40    none        hold ECO    +20.8      0.0        +13.5     8         0      32,869         r39_clock_repair
+       (trial)                 (router)              (router)
+r41    none        clock ECO   --         --         --        303       0      --             r39_clock_repair
+       (trial)
+r42    90cee8f     hold ECO    +28.9      0.0        +13.6     250       0      32,692         r39_clock_repair
+                               (router)              (router)
+r43    0e9994d     bench,      --         --         --        --        --     --             r43_bench_time
+                   coverage,
+                   mutants
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
