@@ -133,6 +133,26 @@ buffer. It is the earliest sink at SS, but with the late branches repaired the
 skew is 38.7 ps, so a change of its buffer, which redraws the placement after
 the tree as r39 showed, is not worth its cost.
 
+The sign-off command's slack and electrical checks passed on the final layout
+of r42, with +55.2 ps of setup at SS and +11.7 ps of hold at FF (+57.4 and
++11.6 ps on r35)::
+
+   signoff run signoff/rdma_retire.toml --only slack,electrical -j 4
+
+   PASS  electrical   13 of 13 items passed, 787 s
+   PASS  slack        36 of 36 items passed, 790 s
+   figures: period_ns=1.1428 setup_slack_ns=0.055164 hold_slack_ns=0.011722
+
+The project's checks of ``make signoff-inputs`` passed on the same layout::
+
+   check_floorplan: utilization 58.0% (start 53%, window 51% to 62%)
+   check_cells: PASS, SLVT share 6.29% within 32.00%
+   check_margins: routing took 39.3 ps of the 50.0 ps kept at the tree
+   rc_correlation: 1000 paths, mean error 1.83% (bias -1.67%), worst 9.68%
+   SCAN PASS
+   check_views: slow ... 2260 port slacks compared, largest difference 0.51 ps
+   check_views: fast ... 2260 port slacks compared, largest difference 0.29 ps
+
 4 The probe of run r38
 ----------------------
 
@@ -150,5 +170,5 @@ hold column was not traced, since its script is not in the repository.
 * The weaker SRAM buffers of r39 and the wide rule of r40 are not in the flow.
 * The gate moves of the clock ECO ran on one layout (r41), where one of two
   gates found a better net. On the layout of r42 no gate needed one.
-* The rows of the sign-off command on this layout stand in the record of the
-  closing run of release 1.1.
+* The other checks of the sign-off command on this layout stand in the
+  record of the closing run of release 1.1.
