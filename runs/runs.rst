@@ -126,4 +126,6 @@ r42    90cee8f     hold ECO    +28.9      0.0        +13.6     250       0      
 r43    0e9994d     bench,      --         --         --        --        --     --             r43_bench_time
                    coverage,
                    mutants
+r44    8689cb1     full        +55.2      0.0        +11.7     250       0      32,692         r44_closing_run
+                   sign-off
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
