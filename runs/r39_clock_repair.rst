@@ -153,8 +153,8 @@ The project's checks of ``make signoff-inputs`` passed on the same layout::
    check_views: slow ... 2260 port slacks compared, largest difference 0.51 ps
    check_views: fast ... 2260 port slacks compared, largest difference 0.29 ps
 
-4 The probe of run r38
-----------------------
+4 The probe of run r38 and the stage's own report
+-------------------------------------------------
 
 The probe of r37 and r38 (``flow/clock_eco_probe.tcl``) stayed on the branch
 ``clock_eco`` and was never part of the main line. The stage
@@ -164,11 +164,29 @@ do, and its opening report equals the closing report of the setup ECO in every
 scene (+29.3 ps of setup and +9.4 ps of hold in r42). The cause of the probe's
 hold column was not traced, since its script is not in the repository.
 
+The clock ECO's own closing report reads +26.2 ps of setup and +6.8 ps of
+hold in its log, while the hold ECO's opening read of
+the saved database gives +28.9 and +7.1 ps. A session of its own on the saved
+database, extracted and read as the ECO stages read it, gave +28.9 and +7.1
+ps, and taking 50 clock buffers to LVT and back in it changed neither figure,
+so the swap itself is not the cause. The likely cause is the port budgets.
+The constraints set each port's delay against the register nearest the mean
+clock arrival when they are read, and the sign-off command's procedures note
+that an input delay with a reference pin cannot be replaced within a session,
+so the stage's second read after its swaps keeps part of the choice made
+before them. This was not proven. The swap and the gate moves go by clock
+arrivals alone, which no port budget touches, and every figure after the stage
+comes from a session of its own. The same mechanism would explain the probe's
+hold column, since the probe read the constraints before the extraction, but
+without its script that could not be confirmed.
+
 5 Open items
 ------------
 
 * The weaker SRAM buffers of r39 and the wide rule of r40 are not in the flow.
 * The gate moves of the clock ECO ran on one layout (r41), where one of two
   gates found a better net. On the layout of r42 no gate needed one.
+* The clock ECO's closing report reads 2.7 ps of setup and 0.3 ps of hold
+  below the next stage's read of its database, for the likely cause above.
 * The other checks of the sign-off command on this layout stand in the
   record of the closing run of release 1.1.
