@@ -63,7 +63,7 @@ Pin         Edge  Layer  Source
 runs on a divided clock, the block gets that divided clock, or its phase, at the
 boundary.
 
-The trees of the final layout (run r35, commit ``d698f40``) are listed below,
+The trees of the final layout (run r44, commit ``8689cb1``) are listed below,
 timed on the extraction with the cuts' resistance. Insertion delay counts to
 the registers and SRAMs from the clock edge at the input of the
 ``BUFx2_ASAP7_75t_L`` that the constraints put on every input pin, clocks
@@ -74,15 +74,15 @@ distance of a port register from the mean arrival.
 Clock    Corner  Sinks  Mean (ps)   Least (ps)  Most (ps)   Skew (ps)  Port spread
                                                                        (ps)
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
-clk      SS      27682  275.4       253.1       305.3       52.2       13.8
-clk      FF      27682  183.0       163.6       205.9       42.4       14.0
+clk      SS      27682  273.9       253.1       291.8       38.7       11.5
+clk      FF      27682  182.5       163.7       203.2       39.5       11.9
 tsclk    SS      53     136.4       132.9       138.5       5.6        3.5
 tsclk    FF      53     79.8        76.5        81.9        5.4        3.3
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
 
-The insertion delay and skew of clk exceed the 300 ps and 50 ps of the Design
-Specification, section 6.4, by 5.3 ps and 2.2 ps, and the misses are listed as
-open. The NIC top balances its own registers against the mean arrival.
+The insertion delay and skew of clk meet the 300 ps and 50 ps of the Design
+Specification, section 6.4, with 8.2 ps and 11.3 ps to spare at SS. The NIC
+top balances its own registers against the mean arrival.
 
 The top must meet the external delays of every port, which are the sign-off
 limits of the block and are listed with what they leave inside in the Design
@@ -90,16 +90,16 @@ Specification, section 6.2. Each input is driven as by a ``BUFx2_ASAP7_75t_L``
 and each output sees 5 fF. The budgets count from the clock's arrival at one
 register of the block near the mean arrival, which the SDC procedures of the
 sign-off command choose. With the 5% derate of the constraints that arrival has an
-early and a late value, listed below for the final layout (run r35).
+early and a late value, listed below for the final layout (run r44).
 
-=======  ======  ==========  ==========  ==========================================
+=======  ======  ==========  ==========  ==================================================
 Clock    Corner  Early (ps)  Late (ps)   Register
-=======  ======  ==========  ==========  ==========================================
-clk      SS      251.3       299.5       ``u_ack_coalescer.out_q[77]``
-clk      FF      167.6       198.5       ``u_request_intake.g_tail[24].tag_q[1]``
+=======  ======  ==========  ==========  ==================================================
+clk      SS      252.8       295.1       ``u_rob_status.g_group[42].g_slot[5].young_bit_q``
+clk      FF      166.5       198.6       ``u_request_intake.g_tail[60].tag_q[11]``
 tsclk    SS      126.1       146.7       ``u_time_base.held_time_q[45]``
 tsclk    FF      73.5        85.3        ``u_time_base.held_time_q[46]``
-=======  ======  ==========  ==========  ==========================================
+=======  ======  ==========  ==========  ==================================================
 
 To time the ports against the budgets at the NIC top, the late arrival is added
 to the maximum input delay and the early one to the minimum, and at an output
@@ -154,7 +154,7 @@ mode ``scan_en`` is held at 0. In shift mode both clocks run at 100 MHz.
 --------
 
 The outline is 339.714 x 172.260 um. Every signal pin is a 0.5 um shape at the
-outline, on the layers and edges listed below for the final layout (run r35).
+outline, on the layers and edges listed below for the final layout (run r44).
 The north buses run west to east in the order of the transport engine's pins,
 each from its valid pin through its data bits from bit 0 upward to its ready
 pin. The positions are pin centres in um from the block's origin.
@@ -208,14 +208,15 @@ on each M9 strap at points no more than 50 um apart along its length, which is
 what the grid of the block was sized for.
 
 The static drop and the power of the final layout at sign-off are listed below
-(run r35, at TT with every M9 pin shape held at the ideal supply). They rest on
+(run r44, at TT with every M9 pin shape held at the ideal supply). They rest on
 the stated power of the SRAM macros and are estimates.
 
 =============================  ====================================================
 Figure                         Value
 =============================  ====================================================
-Power at the workload          102.6 mW
-Static drop, VDD               0.22% (1.52 mV, at x 114.0 um, y 87.2 um)
+Power at the workload          102.7 mW
+Static drop, VDD               0.22% (1.53 mV, at a clock buffer at x 114.0 um,
+                               y 87.2 um)
 Static drop, VSS               0.23% (1.58 mV, at a clock buffer at x 115.1 um,
                                y 138.2 um)
 Left to the NIC top            1.78% of VDD and 1.77% of VSS
@@ -273,37 +274,38 @@ one for each NIC port, with each input driven by a ``BUFx2_ASAP7_75t_L``, 5 fF
 on each port and the budgets of the Design Specification, section 6.2. It holds
 every port's setup and hold slack to the block's flat timing on its routed
 database and SPEF within 1% or 0.5 ps. The worst port slacks of the final layout
-are listed below (run r35), in ps. Every one of the 2,260 port slacks agreed
-within 0.52 ps at SS and 0.29 ps at FF.
+are listed below (run r44), in ps. Every one of the 2,260 port slacks agreed
+within 0.51 ps at SS and 0.29 ps at FF.
 
 ======  =====  ===================  ==============  ========  ================
 Corner  Check  Block, with credit   Block, without  Parent    Port
 ======  =====  ===================  ==============  ========  ================
-SS      setup  +174.94              +159.23         +159.02   ``ack_valid``
+SS      setup  +176.21              +160.50         +160.28   ``ack_valid``
 SS      hold   +37.77               +37.77          +37.70    ``ts_time[8]``
-FF      setup  +351.38              +351.38         +351.41   ``rst_n``
-FF      hold   +20.36               +10.50          +10.39    ``ack_data[20]``
+FF      setup  +351.51              +351.51         +351.54   ``rst_n``
+FF      hold   +20.29               +10.43          +10.31    ``ack_data[20]``
 ======  =====  ===================  ==============  ========  ================
 
 5.1 Hold at the ports
 ---------------------
 
 Hold at the ports is tightest at FF. An input may change no earlier than the
-early arrival of section 3.1 less its hold slack. With an ideal driver, as the
-models are written, the worst input holds with +4.7 ps (run r35), and with the
-``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets with +13.2 ps
-(``scan_in[12]``, and +13.4 ps at ``req_data[176]``, run r35). The parent's
-launching register, driver and wire must together bring an input's change no
-earlier than 4.7 ps before that arrival, and the driver of the budgets adds
-about 8 ps to this.
+early arrival of section 3.1 less its hold slack. With the
+``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets, the worst input holds with
++11.7 ps (``req_data[10]``, and +11.8 ps at ``req_data[144]``, run r44). With an
+ideal driver, as the models are written, the worst input held with +4.7 ps on
+the layout of run r35, and that figure was not measured again on r44. The
+parent's launching register, driver and wire must together bring an input's
+change no earlier than that slack before the early arrival, and the driver of
+the budgets adds about 8 ps to it.
 
-The worst output holds with +10.5 ps at FF (``ack_data[20]``, run r35) against a
+The worst output holds with +10.4 ps at FF (``ack_data[20]``, run r44) against a
 capturing register with no hold time, clocked at the late arrival of section
 3.1. The parent's wire adds to this, and the hold time of its capturing
 register, and any lateness of its clock beyond that arrival, come out of it.
 
-Between registers inside the block, hold at FF is +11.6 ps at sign-off (run
-r35), above the 10 ps that the block keeps for flat timing at the top.
+Between registers inside the block, hold at FF is +11.7 ps at sign-off (run
+r44), above the 10 ps that the block keeps for flat timing at the top.
 
 6 Inherited set-up
 ==================
@@ -334,34 +336,37 @@ File                                 Contents
 
 The RC table is judged on the 1,000 worst setup paths of the routed block,
 whose delays with the table's R and C are compared with those on the OpenRCX
-extraction. The figures of run r35 (commit ``d698f40``) are listed below.
+extraction. The figures of run r44 (commit ``8689cb1``) are listed below.
 
 ==========================  ========  ========  ======
-RC correlation, 1,000       Limit     Run r35   State
+RC correlation, 1,000       Limit     Run r44   State
 worst setup paths
 ==========================  ========  ========  ======
-Mean error                  5%        1.90%     met
-Worst error                 10%       9.71%     met
+Mean error                  5%        1.83%     met
+Worst error                 10%       9.68%     met
 ==========================  ========  ========  ======
 
 The worst setup slack of each stage, in mode func at SS, is listed below
-against its margin, for run r35 (commit ``d698f40``), in ps. The hold ECO's
-row gives hold at FF.
+against its margin, for run r44 (commit ``8689cb1``), in ps. The rows of the
+clock ECO and the hold ECO give hold at FF.
 
 ==================================  ======  =========  ======
-Stage                               Margin  Run r35    State
+Stage                               Margin  Run r44    State
 ==================================  ======  =========  ======
 Placement                           80      +96.6      met
 Clock tree synthesis                50      +68.2      met
 Global route                        30      +46.7      met
 Detailed route, extracted           0       +27.6      met
 Setup ECO                           10      +29.3      met
-Hold ECO, hold at FF                14      +12.3      missed
-Final layout, extracted             0       +29.2      met
-Sign-off                            0       +57.4      met
+Clock ECO, hold at FF               --      +7.1       --
+Hold ECO, hold at FF                14      +13.6      missed
+Final layout, extracted             0       +28.9      met
+Sign-off                            0       +55.2      met
 ==================================  ======  =========  ======
 
-Routing took 39.0 ps of the 50 ps kept at the clock tree, counted from the
-tree to the final layout. The hold ECO left 53 ends under its aim of 14 ps, all
-above the 10 ps that the block keeps, and sign-off reads +11.6 ps of hold at
-FF.
+Routing took 39.3 ps of the 50 ps kept at the clock tree, counted from the
+tree to the final layout. The clock ECO takes the late clk branches to SLVT
+on the extraction, which brings launches earlier and took hold at FF from +9.4
+to +7.1 ps, and the hold ECO after it mends those ends with the rest. It left
+4 ends under its aim of 14 ps, all above the 10 ps that the block keeps, and
+sign-off reads +11.7 ps of hold at FF.
