@@ -154,18 +154,18 @@ each as ``signoff run signoff/rdma_retire.toml --only drc --seed N -j 2`` with
 a folder of its own, beside the closing run. Each window's square was read from
 the shapes of its cut GDS. The draws are listed below.
 
-======  ==========  ==========================  ======================
-Seed    Windows     Result                      Stock rules with
-                                                markers
-======  ==========  ==========================  ======================
-0 (r44) 123         PASS, 3 of 3 items          16 (243,636 markers)
-11      123         PASS, 3 of 3 items          16 (243,190 markers)
-12      123         PASS, 3 of 3 items          15 (243,829 markers)
-13      123         PASS, 3 of 3 items          16 (250,843 markers)
-14      123         PASS, 3 of 3 items          15 (247,697 markers)
-15      123         PASS, 3 of 3 items          16 (250,554 markers)
-16      123         PASS, 3 of 3 items          16 (245,574 markers)
-======  ==========  ==========================  ======================
+========  ==========  ==========================  ======================
+Seed      Windows     Result                      Stock rules with
+                                                  markers
+========  ==========  ==========================  ======================
+0 (r44)   123         PASS, 3 of 3 items          16 (243,636 markers)
+11        123         PASS, 3 of 3 items          16 (243,190 markers)
+12        123         PASS, 3 of 3 items          15 (243,829 markers)
+13        123         PASS, 3 of 3 items          16 (250,843 markers)
+14        123         PASS, 3 of 3 items          15 (247,697 markers)
+15        123         PASS, 3 of 3 items          16 (250,554 markers)
+16        123         PASS, 3 of 3 items          16 (245,574 markers)
+========  ==========  ==========================  ======================
 
 Together the seven draws covered 396 of the 612 windows (64.7%), and seeds
 0 and 11 to 13 alone covered 324. No draw found a marker in a rule beyond those
