@@ -22,9 +22,12 @@ BENCH_MODELS  := tb/memory_fault_pkg.sv tb/fakeram_256x64.sv \
                  $(BENCH_BUILD)/models/ICGx1_ASAP7_75t_L.v
 BENCH_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_SOURCES := tb/retire_tb_pkg.sv tb/retire_model.sv tb/rdma_retire_tb.sv
-BENCH_VL_BIN  := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
+BENCH_VL_DIR  := $(BENCH_BUILD)/verilator$(if $(filter-out 8,$(BANKS)),_$(BANKS))
+BENCH_VL_BIN  := $(BENCH_VL_DIR)/$(BENCH_TOP)
 TEST          ?= workload
 SEED          ?= 1
+BANKS         ?= 8
+BANK_DEFINE   := +define+BENCH_BANKS=$(BANKS)
 
 .PHONY: bench-models bench-sim bench-sim-all bench-vl-build bench-vl bench-vl-all xcheck
 
@@ -46,7 +49,7 @@ bench-sim: $(KIT_MODELS)
 	@mkdir -p $(BENCH_BUILD)/poppy
 	poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
 	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
-	    +test=$(TEST) +seed=$(SEED) $(EXTRA) +period_ns=$(BENCH_PERIOD) \
+	    $(BANK_DEFINE) +test=$(TEST) +seed=$(SEED) $(EXTRA) +period_ns=$(BENCH_PERIOD) \
 	    2>&1 | tee $(BENCH_BUILD)/poppy/$(TEST).log
 	@grep -qx "BENCH PASS" $(BENCH_BUILD)/poppy/$(TEST).log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/poppy/$(TEST).log
 
@@ -56,7 +59,7 @@ bench-sim-all: $(KIT_MODELS)
 	    start=$$(date +%s.%N); \
 	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
 	        $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
-	        +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
+	        $(BANK_DEFINE) +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
 	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_BUILD)/poppy/$$test.log | tail -n 1); \
 	    printf "%-14s %-12s %6.1f s\n" $$test "$$last" $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    [ "$$last" = "BENCH PASS" ] || failed=1; \
@@ -81,7 +84,7 @@ stalls: $(BENCH_MODELS)
 	@for seed in $(STALL_SEEDS); do \
 	    poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed $$seed \
 	        $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) tb/stall_probe.sv \
-	        +test=$(STALL_TEST) +seed=$$seed +period_ns=$(BENCH_PERIOD) \
+	        $(BANK_DEFINE) +test=$(STALL_TEST) +seed=$$seed +period_ns=$(BENCH_PERIOD) \
 	        > $(STALL_BUILD)/$(STALL_TEST)_$$seed.log 2>&1 & \
 	done; wait
 	@failed=0; for seed in $(STALL_SEEDS); do \
@@ -119,26 +122,26 @@ xcheck: $(KIT_MODELS)
 
 bench-vl-build: $(KIT_MODELS)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) -j 8 \
-	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 \
-	    || (tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1)
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_VL_DIR) -o $(BENCH_TOP) -j 8 -DBENCH_BANKS=$(BANKS) \
+	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_VL_DIR).log 2>&1 \
+	    || (tail -n 40 $(BENCH_VL_DIR).log; exit 1)
 
 bench-vl: bench-vl-build
 	$(BENCH_VL_BIN) +test=$(TEST) +seed=$(SEED) $(EXTRA) +period_ns=$(BENCH_PERIOD) \
-	    2>&1 | tee $(BENCH_BUILD)/verilator/$(TEST).log
-	@grep -qx "BENCH PASS" $(BENCH_BUILD)/verilator/$(TEST).log && ! grep -q "BENCH FAIL\|%Error" $(BENCH_BUILD)/verilator/$(TEST).log
+	    2>&1 | tee $(BENCH_VL_DIR)/$(TEST).log
+	@grep -qx "BENCH PASS" $(BENCH_VL_DIR)/$(TEST).log && ! grep -q "BENCH FAIL\|%Error" $(BENCH_VL_DIR)/$(TEST).log
 
 bench-vl-all: bench-vl-build
 	@failed=0; total=0; for test in $(BENCH_TESTS); do \
 	    start=$$(date +%s.%N); \
 	    $(BENCH_VL_BIN) +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) \
-	        > $(BENCH_BUILD)/verilator/$$test.log 2>&1; \
+	        > $(BENCH_VL_DIR)/$$test.log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    total=$$(echo "$$total + $$seconds" | bc); \
-	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_BUILD)/verilator/$$test.log | tail -n 1); \
-	    grep -q "%Error" $(BENCH_BUILD)/verilator/$$test.log && last="BENCH FAIL"; \
+	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_VL_DIR)/$$test.log | tail -n 1); \
+	    grep -q "%Error" $(BENCH_VL_DIR)/$$test.log && last="BENCH FAIL"; \
 	    printf "%-14s %-12s %6.2f s  %s\n" $$test "$$last" $$seconds \
-	        "$$(grep -h '^FIGURE' $(BENCH_BUILD)/verilator/$$test.log | tr '\n' ' ')"; \
+	        "$$(grep -h '^FIGURE' $(BENCH_VL_DIR)/$$test.log | tr '\n' ' ')"; \
 	    [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; printf "%-27s %6.2f s\n" total $$total; exit $$failed
 
