@@ -95,7 +95,9 @@ module rdma_retire_tb;
   // Device under test
   // ---------------------------------------------------------------------------
 
-  rdma_retire dut (
+  rdma_retire #(
+    .BANKS (BANKS)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .tsclk     (tsclk),

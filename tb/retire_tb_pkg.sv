@@ -8,7 +8,11 @@ package retire_tb_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int BANKS    = 8;
+`ifndef BENCH_BANKS
+  `define BENCH_BANKS 8
+`endif
+
+  localparam int BANKS    = `BENCH_BANKS;
   localparam int TAGS     = 256 * BANKS;
   localparam int QPS      = 512;
   localparam int RECORDS  = 16;
