@@ -211,6 +211,7 @@ Type  Name            Meaning
 0     ACK             PSNs first to last of the QP are retired
 1     NAK             An error on the QP (syndrome 1 or 2 disable the QP)
 2     DRAINED         PSNs first to last of a disabled QP are drained, tags free
+                      (PSN bits 23:22 as in section 8)
 3     REJECT          A descriptor was refused; its tag is free
 4     CPL_ERROR       A completion was refused
 5     FATAL           Uncorrectable ROB word at retire; the block stops
@@ -251,40 +252,49 @@ Bits       Field       Meaning
 6.1 Coalescing
 --------------
 
-Retired PSNs that are contiguous on one QP are merged into one ACK. Pending ACKs
-are held for up to 32 QPs at once. A pending ACK is sent when:
+Retired PSNs that are contiguous on one QP, modulo 2^24, are merged into one ACK
+(0xFFFFFF is followed by 0). Pending ACKs are held for up to 32 QPs at once. A
+pending ACK is sent when:
 
 1. the number of PSNs it covers reaches COALESCE.limit,
-2. the NIC time since its first retire reaches COALESCE.timeout_ns,
+2. the NIC time since its first retire reaches COALESCE.timeout_ns (each entry
+   is checked once in 32 cycles, so the ACK may leave up to 40 cycles later),
 3. the operation just merged is a FLUSH, an ATOMIC WRITE or fenced,
 4. the next retire of its QP is not contiguous, or a NAK follows for its QP,
 5. the table is full and another QP retires (the oldest entry is sent),
-6. the time base has been stale for more than 1 us (section 9).
+6. the time base is stale (section 9).
 
 The same rules hold for DRAINED descriptors, which are never merged with ACKs. A
 NAK is sent after the pending ACK of its QP. The order of descriptors of one QP
 on the ACK stream is the order of retirement. Descriptors of different QPs, and
-responses against ACKs, may appear in any order.
+responses against ACKs, may appear in any order. REJECT descriptors and
+configuration responses keep their arrival order.
 
 7 Registers
 ===========
 
 Registers are 64 bits wide and addressed by word. Every access answers with one
-response. A write to a read-only register, and any access to an unlisted address,
-answers with status 2 and changes nothing. The registers are listed below.
+response. A write to a read-only register, a read of QP_SETUP, and any access to
+an unlisted address answer with status 2 and data 0 and change nothing. The
+registers are listed below.
 
 =========  =================  ====  ===========================================
 Address    Name               Type  Contents
 =========  =================  ====  ===========================================
-0x0000     CONTROL            rw    [0] ops_enable, reset 0
-0x0001     STATUS             ro    [0] init_done, [1] fatal, [2] time_valid,
-                                    [3] time_stale, [6:4] fences outstanding
+0x0000     CONTROL            rw    [0] ops_enable, reset 0, cleared only
+                                    while no operation is in flight
+0x0001     STATUS             ro    [0] init_done, [1] fatal, [2] time_valid
+                                    (set by the first valid snapshot after
+                                    ``rst_n``, and kept while the time is
+                                    stale), [3] time_stale, [6:4] fences
+                                    outstanding
 0x0002     COALESCE           rw    [4:0] limit (1 to 16, reset 16),
                                     [63:32] timeout_ns (reset 2000)
 0x0003     QP_SETUP           wo    [8:0] qp, [16] enable, [63:40] start PSN
 0x0004     INJECT             rw    [3:0] memory, [5:4] mode, [13:8] bit,
                                     [14] codeword
-0x0008     RETIRED            ro    Operations retired (48 bits)
+0x0008     RETIRED            ro    Operations acknowledged by ACK (48 bits),
+                                    drained operations not counted
 0x0009     REJECTED           ro    Descriptors refused (48 bits)
 0x000A     CPL_ERRORS         ro    Completions refused (48 bits)
 0x000B     CPL_DISCARDED      ro    Completions discarded (48 bits)
@@ -295,8 +305,9 @@ Address    Name               Type  Contents
 0x0011+2i  ECC_TIME_i         ro    [31:0] timestamp, [63:32] 0
 =========  =================  ====  ===========================================
 
-A COALESCE.limit of 0 acts as 1 and one above 16 as 16; the register reads back
-as written.
+A COALESCE.limit of 0 acts as 1 and one above 16 as 16, and the register reads
+back as written. A new limit and time-out apply at once, to the ACKs already
+pending too.
 
 7.1 QP set-up
 -------------
@@ -304,10 +315,13 @@ as written.
 A write to QP_SETUP is a pseudo-operation. It passes through the ordering engine
 in order with the operations, and sets the QP's next retire PSN to the start PSN
 and its enable bit as written. A write with enable 0 disables the QP. It is
-accepted only when the QP has no operation in flight and no ACK pending, and then
-answers with status 0. Otherwise it answers with status 1 and changes nothing. An
-operation for the QP that arrives after the QP_SETUP packet is checked against
-the new state, as arrival order requires. After reset every QP is disabled, with next PSN 0.
+accepted only when the QP has no operation in flight and no ACK pending in the
+coalescer's table, and then answers with status 0. Otherwise it answers with
+status 1 and changes nothing. An ACK of the QP that has left the table and waits
+on ``ack_ready`` does not hold the write back, and is still sent ahead of the
+QP's later ACKs. An operation for the QP that arrives after the QP_SETUP packet
+is checked against the new state, as arrival order requires. After reset every
+QP is disabled, with next PSN 0.
 
 7.2 Error injection
 -------------------
@@ -318,6 +332,12 @@ written to that memory is written with bit ``bit`` inverted, and in mode 2 also
 bit ``bit + 1`` modulo 64. For a QP context macro, ``codeword`` selects the low
 (0) or high (1) codeword of the 128-bit word. The mode returns to 0 after that
 write. Codeword bits 56:0 hold the data and bits 63:57 the check bits.
+
+In a ROB bank the error shows only when the word is read from its macro. An
+operation whose retire takes its word from the write path, before the word has
+reached the macro, sees no error. The atomic buffer writes its macro through a
+queue of two words, so the next word written can belong to a FLUSH or ATOMIC
+WRITE that was accepted shortly before the INJECT write.
 
 7.3 ECC records
 ---------------
@@ -373,10 +393,16 @@ drained too, because the transport engine may already have started their host
 writes. A QP_SETUP write re-enables the QP once it has drained, and is refused
 with status 1 while any of its operations is in flight.
 
-In the fatal state, ``dma_valid`` stays low, retirement stops, operation
-descriptors are refused with REJECT syndrome 6, completions are discarded, and
-configuration packets are still answered, so that the log and counters can be
-read. Only ``rst_n`` leaves the fatal state.
+After a NAK syndrome 1, the NAK and the DRAINED descriptors of that QP take PSN
+bits 23:22 from the failed context word, because the ROB word holds only bits
+21:0. The transport engine therefore matches them by QP and PSN bits 21:0.
+
+In the fatal state, retirement stops and no new DMA command is issued. A command
+requested before the fatal state (at most two) is still offered on
+``dma_valid`` and held until it transfers. Operation descriptors are refused
+with REJECT syndrome 6, completions are discarded, and pending ACKs are still
+sent by the rules of section 6.1. Configuration packets are still answered, so
+that the log and counters can be read. Only ``rst_n`` leaves the fatal state.
 
 9 Time base
 ===========
@@ -425,7 +451,8 @@ Case                                     Outcome
 Operations of one QP                     Retired in arrival order, which the transport engine
                                          keeps equal to PSN order. Placement, then flush, then
                                          commit, as the operations arrived.
-Operations of different QPs              Order free, except across a fence.
+Operations of different QPs              Order free. A fence holds only the fenced
+                                         operation, not the operations after it.
 Fenced operation                         Retired after every operation accepted before it, on
                                          any QP. Its DMA command, if any, is issued only then.
 Two fences                               The second is retired after the first.
@@ -449,7 +476,7 @@ Held ``dma_ready`` or ``ack_ready``      Retirement stalls; nothing is lost or r
 At peak the block accepts one request and one completion and retires one
 operation per cycle. Retirement of consecutive done operations of one QP runs at
 one per cycle. Over a sustained mixed workload with sequential or random tags
-(design specification, section 10), at least 800 operations retire per 1,000
+(Design Specification, section 9.1), at least 800 operations retire per 1,000
 cycles. A completion that makes a FLUSH or ATOMIC WRITE retirable, with nothing
 else in flight, gives its DMA command on ``dma_valid`` at most 9 cycles after the
 completion's transfer edge.
