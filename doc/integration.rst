@@ -109,10 +109,12 @@ the minimum.
 3.2 Resets and enable
 ---------------------
 
-Both resets are synchronous, active low and registered at the pin, and each is
-held low for at least one cycle of its clock. The sequence from power-up is
-listed below (Interface Specification, section 10, and Design Specification,
-section 5.3).
+Both resets are synchronous, active low and registered at the pin. ``ts_rst_n``
+is held low for at least one tsclk cycle, and ``rst_n`` for at least three clk
+cycles. The longer ``rst_n`` is needed at power-up, because the clk side of the
+time handshake has no reset and can otherwise take the power-up contents of the
+held register as a valid NIC time. The sequence from power-up is listed below
+(Interface Specification, section 10, and Design Specification, section 5.3).
 
 ====  ==========================================================================
 Step  Action
