@@ -63,7 +63,7 @@
       "+test=random_even",
       "+test=peak +then=pick_order,held_evict",
       "+test=dma_latency +then=buffer_slots",
-      "+test=ordering +then=walk_append",
+      "+test=ordering +then=walk_append,append_race",
       "+test=qp_setup +then=tail_table,held_setup",
       "+test=ecc +then=held_fatal",
       "+test=protocol +then=coalesce_table,held_context",

@@ -3880,6 +3880,256 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // append_race
+  // ---------------------------------------------------------------------------
+
+  // Every accepted operation must be acknowledged, no tag may stay busy and
+  // RETIRED must count every accepted operation.
+  task automatic expect_all_acknowledged(string what, int limit = 1500);
+    longint     start;
+    longint     accepted;
+    bit [63:0]  value;
+    string      busy;
+    int         shown;
+
+    while (req_valid || req_queue.size() != 0)
+      tick();
+    start = cycle;
+    while ((model.busy_count != 0 || completions_owed() != 0) && cycle < start + limit)
+      tick();
+
+    if (model.busy_count != 0) begin
+      busy  = "";
+      shown = 0;
+      for (int t = 0; t < TAGS && shown < 6; t++)
+        if (model.op_busy[t]) begin
+          busy = {busy, $sformatf(" %0d (QP %0d PSN %06h)", t, model.op_qp[t], model.op_psn[t])};
+          shown++;
+        end
+      tb_fail($sformatf("%s: %0d operations still busy %0d cycles after the last request, tags%s",
+                        what, model.busy_count, limit, busy));
+    end
+
+    accepted = model.retired + model.drained + model.busy_count;
+    cfg_read(REG_RETIRED, value);
+    if (value[47:0] != accepted || model.drained != 0)
+      tb_fail($sformatf("%s: RETIRED reads %0d of %0d accepted operations, %0d drained",
+                        what, value[47:0], accepted, model.drained));
+  endtask
+
+  // planned WRITEs of one part
+  typedef struct {
+    int      qp;
+    int      tag;
+    longint  request_edge;
+    longint  cpl_edge;
+  } race_write_t;
+
+  race_write_t race_plan [$];
+
+  function automatic void race_write(int qp, int tag, longint request_edge, longint cpl_edge);
+    race_write_t w;
+    w.qp           = qp;
+    w.tag          = tag;
+    w.request_edge = request_edge;
+    w.cpl_edge     = cpl_edge;
+    race_plan.push_back(w);
+  endfunction
+
+  // Each WRITE of the plan transfers its descriptor and its completion at
+  // the edges planned. A part that ran otherwise fails, because it did not
+  // test the case it names.
+  task automatic race_play(string what);
+    race_write_t sorted [$];
+
+    sorted = race_plan;
+    sorted.sort(w) with (w.request_edge);
+    foreach (sorted[i]) begin
+      wait_cycles_until(sorted[i].request_edge - 1);
+      void'(issue(OP_WRITE, sorted[i].qp, 0, 0, sorted[i].tag));
+      planned[sorted[i].tag] = 1;
+      schedule_cpl(sorted[i].tag, 2'd0, sorted[i].cpl_edge);
+    end
+    foreach (sorted[i])
+      while (cycle <= sorted[i].cpl_edge + 1)
+        tick();
+
+    foreach (sorted[i])
+      if (req_xfer_edge[sorted[i].tag] != sorted[i].request_edge || cpl_xfer_edge[sorted[i].tag] != sorted[i].cpl_edge)
+        tb_fail($sformatf("%s: tag %0d ran with its descriptor at %0d and completion at %0d, planned %0d and %0d",
+                          what, sorted[i].tag, req_xfer_edge[sorted[i].tag], cpl_xfer_edge[sorted[i].tag],
+                          sorted[i].request_edge, sorted[i].cpl_edge));
+    race_plan.delete();
+  endtask
+
+  task automatic race_restart();
+    restart();
+    bring_up();
+    traffic_defaults();
+    cfg_write(REG_COALESCE, {32'd200, 32'd2});
+  endtask
+
+  // QP 113 appends tag 24 in the cycle in which the word of tag 23, its
+  // tail, is still held at the intake and tag 23 is offered for retire.
+  task automatic race_tail_held();
+    longint  c;
+    bit      hung;
+
+    setup_qp(346, 1, 24'h12_3400);
+    setup_qp(113, 1, 24'hFE_1CEE);
+    void'(issue(OP_WRITE, 113, 0, 0, 18));
+    void'(issue(OP_WRITE, 113, 0, 0, 19));
+    void'(issue(OP_WRITE, 346, 0, 0, 20));
+    void'(issue(OP_WRITE, 346, 0, 0, 21));
+    for (int t = 18; t < 22; t++)
+      wait_tag_done(t);
+    void'(issue(OP_WRITE, 346, 0, 1, 22));
+    while (req_xfer_edge[22] < 0)
+      tick();
+    tick(20);
+
+    c = cycle + 4;
+    wait_cycles_until(c - 1);
+    release_cpl(22, 1);
+    race_write(113, 23, c, c + 1);
+    race_write(113, 24, c + 1, c + 2);
+    race_play("tail held at the intake");
+
+    wait_retired(24, "WRITE PSN fe1cf1 appended as its tail fe1cf0 is read for retire", hung);
+    expect_all_acknowledged("tail held at the intake");
+  endtask
+
+  // Every tag in bank 0. QP 209 appends P2 and P3 while five WRITEs of
+  // three other QPs retire.
+  task automatic race_bank_zero();
+    longint  t;
+    int      others [5] = '{210, 211, 212, 210, 211};
+    int      p3;
+    bit      hung;
+
+    for (int q = 209; q < 213; q++)
+      setup_qp(q, 1, 24'h20_0000 * (q - 208));
+    t = cycle + 4;
+    for (int i = 0; i < 5; i++)
+      race_write(others[i], BANKS * (4 + i), t + 3 + i, t + 5 + i + (i == 4 ? 1 : 0));
+    race_write(209, BANKS * 9, t + 8, t + 13);
+    race_write(209, BANKS * 10, t + 10, t + 12);
+    p3 = BANKS * 11;
+    race_write(209, p3, t + 15, t + 17);
+    race_play("every tag in bank 0");
+
+    wait_retired(p3, "QP 209 appending with every tag in bank 0", hung);
+    expect_all_acknowledged("every tag in bank 0");
+  endtask
+
+  // X is the only operation of its QP and completes lag cycles after its
+  // descriptor, Y is appended offset cycles after that completion, and a
+  // WRITE of another QP in the bank below completes with the descriptor of
+  // X. Every combination has a QP pair of its own, so one loss shows alone.
+  task automatic race_sweep();
+    int     banks  [3];
+    int     lags   [2] = '{1, 4};
+    int     cases;
+    int     x;
+    int     y;
+    int     z;
+    int     tail_qp;
+    int     other_qp;
+    longint e;
+    longint y_edge;
+    int     missed;
+    int     case_x   [$];
+    int     case_y   [$];
+    string  case_of  [$];
+
+    banks = '{0, BANKS / 2, BANKS - 1};
+    cases = 0;
+    foreach (banks[b])
+      foreach (lags[l])
+        for (int offset = -4; offset <= 4; offset++) begin
+          if (lags[l] + offset < 1)
+            continue;
+          tail_qp  = 256 + cases;
+          other_qp = 384 + cases;
+          setup_qp(tail_qp, 1, 24'h10_0000 + 24'h100 * cases);
+          setup_qp(other_qp, 1, 24'h00_0010 + 24'h100 * cases);
+          z = free_tag_in_bank((banks[b] + BANKS - 1) % BANKS, cases);
+          x = free_tag_in_bank(banks[b], cases);
+          y = free_tag_in_bank((banks[b] + 1) % BANKS, cases);
+          void'(issue(OP_WRITE, other_qp, 0, 1, z));
+          while (req_xfer_edge[z] < 0)
+            tick();
+          tick(6);
+
+          e      = cycle + 4;
+          y_edge = e + lags[l] + offset;
+          wait_cycles_until(e - 1);
+          release_cpl(z, 1);
+          race_write(tail_qp, x, e, e + lags[l]);
+
+          // one completion an edge
+          race_write(tail_qp, y, y_edge, y_edge + 1 == e + lags[l] ? y_edge + 2 : y_edge + 1);
+          race_play($sformatf("sweep bank %0d lag %0d offset %0d", banks[b], lags[l], offset));
+
+          case_x.push_back(x);
+          case_y.push_back(y);
+          case_of.push_back($sformatf("bank %0d, completion %0d after the descriptor, append %0d after the completion",
+                                      banks[b], lags[l], offset));
+          cases++;
+          tick(12);
+        end
+
+    tick(400);
+    missed = 0;
+    foreach (case_y[i])
+      if (model.op_busy[case_x[i]] || model.op_busy[case_y[i]]) begin
+        missed++;
+        tb_fail($sformatf("append sweep, %s: tags %0d and %0d busy %s", case_of[i], case_x[i], case_y[i],
+                          model.op_busy[case_x[i]] ? "both" : "for the appended WRITE"));
+      end
+    note($sformatf("append sweep: %0d of %0d cases lost an operation", missed, cases));
+    expect_all_acknowledged("append sweep");
+  endtask
+
+  task automatic race_random();
+    int qps [$];
+
+    for (int i = 0; i < 16; i++) begin
+      qps.push_back(20 + 3 * i);
+      setup_qp(20 + 3 * i, 1, random_next() & 24'hFFFFFF);
+    end
+    write_latency_min   = 1;
+    write_latency_max   = 3;
+    dma_latency_min     = 1;
+    dma_latency_max     = 3;
+    stream_qps          = qps;
+    stream_random_tags  = 1;
+    stream_write_pct    = 90;
+    stream_flush_pct    = 5;
+    stream_fence_one_in = 0;
+    stream_kind         = STREAM_MIXED;
+    tick(2000);
+    stream_kind = STREAM_OFF;
+    expect_all_acknowledged("random run with completions 1 to 3 cycles after the descriptor");
+  endtask
+
+  // Each part starts from rst_n, so that an operation lost in one part does
+  // not hold up the next.
+  task automatic run_append_race();
+    bring_up();
+    traffic_defaults();
+    cfg_write(REG_COALESCE, {32'd200, 32'd2});
+    race_tail_held();
+    race_restart();
+    race_bank_zero();
+    race_restart();
+    race_sweep();
+    race_restart();
+    race_random();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -3922,6 +4172,7 @@ module rdma_retire_tb;
       "held_fatal":      run_held_fatal();
       "held_reset":      run_held_reset();
       "held_evict":      run_held_evict();
+      "append_race":     run_append_race();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask
