@@ -66,7 +66,7 @@
       "+test=ordering +then=walk_append,append_race",
       "+test=qp_setup +then=tail_table,held_setup",
       "+test=ecc +then=held_fatal",
-      "+test=protocol +then=coalesce_table,held_context",
+      "+test=protocol +then=coalesce_table,held_context,psn_boundary",
       "+test=backpressure +then=link_neighbour",
       "+test=reset_clk +then=time_steps",
       "+test=reset_ts +then=pick_neighbour",

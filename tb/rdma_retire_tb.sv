@@ -205,6 +205,8 @@ module rdma_retire_tb;
   longint          fatal_edge;
   int              watch_qp;
   longint          watch_edges [$];
+  bit [127:0]      watch_acks [$];
+  bit [255:0]      watch_commands [$];
   bit [47:0]       ts_reset_time;
 
   // measurement window
@@ -719,6 +721,8 @@ module rdma_retire_tb;
     if (dma_fire) begin
       model.on_command_transfer(dma_data);
       after_command();
+      if (int'(dma_data[24:16]) == watch_qp)
+        watch_commands.push_back(dma_data);
     end
 
     if (ack_fire) begin
@@ -735,6 +739,8 @@ module rdma_retire_tb;
         fatal_edge = cycle;
       if (ack_data[3:0] == T_ACK && int'(ack_data[40:32]) == watch_qp)
         watch_edges.push_back(cycle);
+      if ((ack_data[3:0] == T_ACK || ack_data[3:0] == T_NAK) && int'(ack_data[40:32]) == watch_qp)
+        watch_acks.push_back(ack_data);
       if (ack_data[3:0] == T_ACK && cycle >= window_from && cycle < window_to)
         window_psns += model.last_count;
     end
@@ -4130,6 +4136,88 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // psn_boundary
+  // ---------------------------------------------------------------------------
+
+  // Sends the operations of one QP with the PSNs given and checks the PSNs
+  // acknowledged in order, the NAK 3 PSNs and the command PSNs.
+  task automatic psn_sequence(string what, int qp, bit [23:0] start, bit [23:0] psns [$],
+                              bit [3:0] opcodes [$], bit [23:0] naks [$]);
+    bit [23:0]  acked [$];
+    bit [23:0]  nacked [$];
+    bit [23:0]  commanded [$];
+    bit [23:0]  expect_commands [$];
+    bit [23:0]  first;
+    int         count;
+
+    setup_qp(qp, 1, start);
+    watch_qp = qp;
+    watch_acks.delete();
+    watch_commands.delete();
+    foreach (psns[i]) begin
+      void'(issue(opcodes[i], qp, 0, 0, -1, 0, psns[i]));
+      if (opcodes[i] != OP_WRITE)
+        expect_commands.push_back(psns[i]);
+      tick(random_range(1, 6));
+    end
+    wait_idle();
+    watch_qp = -1;
+
+    foreach (watch_acks[i]) begin
+      first = watch_acks[i][87:64];
+      if (watch_acks[i][3:0] == T_NAK) begin
+        if (watch_acks[i][7:4] == NAK_SEQUENCE)
+          nacked.push_back(first);
+        continue;
+      end
+      count = psn_span(first, watch_acks[i][111:88]);
+      for (int k = 0; k < count && k < 64; k++)
+        acked.push_back(psn_add(first, k));
+    end
+    foreach (watch_commands[i])
+      commanded.push_back(watch_commands[i][55:32]);
+
+    if (acked != psns)
+      tb_fail($sformatf("%s: ACKs cover PSNs %p, expected %p", what, acked, psns));
+    if (nacked != naks)
+      tb_fail($sformatf("%s: NAK 3 for PSNs %p, expected %p", what, nacked, naks));
+    if (commanded != expect_commands)
+      tb_fail($sformatf("%s: commands carry PSNs %p, expected %p", what, commanded, expect_commands));
+  endtask
+
+  task automatic run_psn_boundary();
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 2;
+    write_latency_max = 40;
+    dma_latency_min   = 2;
+    dma_latency_max   = 40;
+
+    // gap of three up to 0x400000, then in sequence
+    psn_sequence("gap to 0x400000", 71, 24'h3F_FFFA,
+                 '{24'h3F_FFFA, 24'h3F_FFFB, 24'h3F_FFFC, 24'h40_0000, 24'h40_0001, 24'h40_0002,
+                   24'h40_0003, 24'h40_0004, 24'h40_0005},
+                 '{OP_WRITE, OP_WRITE, OP_WRITE, OP_FLUSH, OP_WRITE, OP_WRITE,
+                   OP_WRITE, OP_ATOMIC, OP_WRITE},
+                 '{24'h40_0000});
+
+    // same gap with a WRITE at 0x400000
+    psn_sequence("WRITE after a gap to 0x400000", 72, 24'h3F_FFFA,
+                 '{24'h3F_FFFA, 24'h3F_FFFB, 24'h3F_FFFC, 24'h40_0000, 24'h40_0001, 24'h40_0002,
+                   24'h40_0003},
+                 '{OP_WRITE, OP_WRITE, OP_WRITE, OP_WRITE, OP_WRITE, OP_WRITE, OP_FLUSH},
+                 '{24'h40_0000});
+
+    // repeat of 0xFFFFFF where 0x000000 is expected
+    psn_sequence("repeat of 0xFFFFFF", 73, 24'h00_0000,
+                 '{24'hFF_FFFF, 24'h00_0000, 24'h00_0001, 24'h00_0002, 24'h00_0003},
+                 '{OP_WRITE, OP_WRITE, OP_WRITE, OP_FLUSH, OP_WRITE},
+                 '{24'hFF_FFFF});
+
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -4173,6 +4261,7 @@ module rdma_retire_tb;
       "held_reset":      run_held_reset();
       "held_evict":      run_held_evict();
       "append_race":     run_append_race();
+      "psn_boundary":    run_psn_boundary();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -362,6 +362,8 @@ package retire_model_pkg;
         return int'(syndrome);
       end
 
+      psn = full_psn(qp_arrival_psn[q], psn);
+
       op_busy[tag]          = 1;
       op_next[tag]          = -1;
       op_code[tag]          = opcode;
@@ -399,6 +401,14 @@ package retire_model_pkg;
         stalled_behind = 0;
       end
       return 0;
+    endfunction
+
+    // The ROB word keeps PSN bits 21:0 only. The full PSN is the one nearest
+    // the expected PSN with those bits, which is exact for a gap below 2^21.
+    function bit [23:0] full_psn(bit [23:0] expected, bit [23:0] psn);
+      bit [21:0] difference;
+      difference = psn[21:0] - expected[21:0];
+      return expected + {{2{difference[21]}}, difference};
     endfunction
 
     // The intake queue takes at most four descriptors behind a waiting
