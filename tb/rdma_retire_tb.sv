@@ -85,9 +85,16 @@ module rdma_retire_tb;
   int            ts_edge_of [bit [31:0]];
   int            ts_edges = 0;
 
+  // steps of the NIC time, modulo 2^48
+  bit [47:0]     ts_offset = '0;
+
+  function automatic bit [47:0] nic_time();
+    return TIME_BASE + ts_offset + 48'($rtoi($realtime));
+  endfunction
+
   always @(posedge tsclk) begin
-    ts_time <= TIME_BASE + 48'($rtoi($realtime));
-    ts_edge_of[32'(TIME_BASE + 48'($rtoi($realtime)))] = ts_edges;
+    ts_time <= nic_time();
+    ts_edge_of[32'(nic_time())] = ts_edges;
     ts_edges++;
   end
 
@@ -4218,6 +4225,98 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // time_wrap
+  // ---------------------------------------------------------------------------
+
+  localparam longint WRAP_LEAD_NS = 4000;
+
+  // Waits for the ACK of one WRITE of the QP, which only the time-out can
+  // send, and checks its edge against the time-out from the completion.
+  task automatic expect_timeout_ack(string what, int qp, int tag, longint timeout_ns);
+    longint  due;
+    longint  late;
+    longint  early;
+
+    // The time inside the block lags by up to 60 ns, the table is scanned
+    // once in 32 cycles and the retire follows the completion within 12.
+    due   = longint'(real'(timeout_ns) / period_ns);
+    early = longint'(real'(TIME_LAG_NS) / period_ns);
+    late  = early + 40 + 12;
+    while (cpl_xfer_edge[tag] < 0 || (model.op_busy[tag] && cycle < cpl_xfer_edge[tag] + due + 3000))
+      tick();
+    if (model.op_busy[tag])
+      tb_fail($sformatf("%s: no ACK within %0d cycles of the completion", what, due + 3000));
+    else if (last_ack_edge[qp] < cpl_xfer_edge[tag] + due - early ||
+             last_ack_edge[qp] > cpl_xfer_edge[tag] + due + late)
+      tb_fail($sformatf("%s: ACK %0d cycles after the completion, the time-out of %0d ns allows %0d to %0d",
+                        what, last_ack_edge[qp] - cpl_xfer_edge[tag], timeout_ns, due - early, due + late));
+    else
+      note($sformatf("%s: ACK %0d cycles after the completion", what, last_ack_edge[qp] - cpl_xfer_edge[tag]));
+  endtask
+
+  // The NIC time counts from 2^48 - 4,000 ns through its wrap to 0.
+  task automatic run_time_wrap();
+    longint     wrap_edge;
+    longint     time_low;
+    bit [31:0]  stamp;
+    bit [63:0]  value;
+    int         records;
+    int         p;
+    int         last;
+
+    // The step is made with rst_n low, so the block never sees the earlier
+    // time and the step is not a restart from a lower value.
+    ts_offset = 48'(-WRAP_LEAD_NS) - nic_time() + ts_offset;
+    tick(100);
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 4;
+    write_latency_max = 4;
+    for (int q = 80; q < 84; q++)
+      setup_qp(q, 1, 24'h00_1000 * q);
+    setup_qp(43, 1, 24'h00_4300);
+    cfg_write(REG_COALESCE, {32'd2000, 32'd16});
+    expect_time_valid("before the NIC time wraps");
+
+    // time-out running across the wrap
+    while (nic_time() < 48'hFFFF_FFFF_FFFF - 48'd1500)
+      tick();
+    wrap_edge = cycle + longint'(real'(49'h1_0000_0000_0000 - 49'(nic_time())) / period_ns);
+    p = issue(OP_WRITE, 80);
+    expect_timeout_ack("time-out started 1,500 ns before the wrap", 80, p, 2000);
+
+    // fresh after the stale limit
+    wait_cycles_until(wrap_edge + STALE_CYCLES + 200);
+    expect_time_valid($sformatf("%0d cycles after the NIC time wrapped", cycle - wrap_edge));
+
+    // coalescing and time-out after the wrap
+    p    = issue(OP_WRITE, 81);
+    last = issue(OP_WRITE, 81);
+    expect_timeout_ack("time-out after the wrap", 81, p, 2000);
+    wait_tag_done(last, 200);
+    if (ack_count[81] != 1 || last_ack_count[81] != 2)
+      tb_fail($sformatf("two WRITEs after the wrap sent %0d ACKs, the last for %0d PSNs, not one for both",
+                        ack_count[81], last_ack_count[81]));
+
+    // timestamps after the wrap
+    time_low = longint'(ts_time[31:0]);
+    stamped_event(3, stamp, records);
+    if (records == 0 || longint'(stamp) < time_low - TIME_LAG_NS || stamp > ts_time[31:0])
+      tb_fail($sformatf("ECC timestamp %0d after the wrap, NIC time %0d to %0d", stamp, time_low - TIME_LAG_NS,
+                        ts_time[31:0]));
+    check_ecc_counters(records, 0, 0);
+
+    // a source restarting 1 ms lower is still refused
+    ts_offset = ts_offset - 48'd1_000_000;
+    tick(STALE_CYCLES + 100);
+    cfg_read(REG_STATUS, value);
+    if (!value[3])
+      tb_fail($sformatf("STATUS %016h after the NIC time went back by 1 ms, not stale", value));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -4262,6 +4361,7 @@ module rdma_retire_tb;
       "held_evict":      run_held_evict();
       "append_race":     run_append_race();
       "psn_boundary":    run_psn_boundary();
+      "time_wrap":       run_time_wrap();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4283,6 +4383,13 @@ module rdma_retire_tb;
   task automatic restart();
     assert_rst();
     tick(2);
+
+    // Return the NIC time to its base while rst_n is low, and let several
+    // snapshots pass, so that the block starts from the new time.
+    if (ts_offset != 0) begin
+      ts_offset = '0;
+      tick(100);
+    end
     pool_reset();
     drop_held();
     cpl_schedule.delete();
