@@ -68,7 +68,7 @@
       "+test=ecc +then=held_fatal",
       "+test=protocol +then=coalesce_table,held_context,psn_boundary",
       "+test=backpressure +then=link_neighbour",
-      "+test=reset_clk +then=time_steps",
+      "+test=reset_clk +then=time_steps,time_jump",
       "+test=reset_ts +then=pick_neighbour,time_wrap",
       "+test=drain +then=ecc_banks,held_reset"
     ]

@@ -4317,6 +4317,62 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // time_jump
+  // ---------------------------------------------------------------------------
+
+  // One WRITE retires with its ACK pending, then the NIC time steps forward
+  // past the time-out. The ACK must leave within one scan of the table once
+  // the block has the new time.
+  task automatic jump_after_retire(int qp, bit [31:0] timeout_ns, bit [47:0] step_ns);
+    longint  step_edge;
+    int      limit;
+    int      p;
+
+    cfg_write(REG_COALESCE, {timeout_ns, 32'd16});
+    p = issue(OP_WRITE, qp);
+    while (cpl_xfer_edge[p] < 0 || cycle < cpl_xfer_edge[p] + 200)
+      tick();
+    if (!model.op_busy[p]) begin
+      tb_fail($sformatf("time-out %0d ns: ACK sent before the NIC time stepped", timeout_ns));
+      return;
+    end
+
+    step_edge = cycle;
+    ts_offset = ts_offset + step_ns;
+    limit     = int'(real'(TIME_LAG_NS) / period_ns) + 40;
+    while (model.op_busy[p] && cycle < step_edge + 3000)
+      tick();
+    if (model.op_busy[p])
+      tb_fail($sformatf("time-out %0d ns, NIC time stepped by %0d ns: no ACK within 3000 cycles",
+                        timeout_ns, step_ns));
+    else if (last_ack_edge[qp] > step_edge + limit)
+      tb_fail($sformatf("time-out %0d ns, NIC time stepped by %0d ns: ACK %0d cycles after the step, limit %0d",
+                        timeout_ns, step_ns, last_ack_edge[qp] - step_edge, limit));
+    else
+      note($sformatf("time-out %0d ns, step %0d ns: ACK %0d cycles after the step",
+                     timeout_ns, step_ns, last_ack_edge[qp] - step_edge));
+  endtask
+
+  task automatic run_time_jump();
+    bring_up();
+    traffic_defaults();
+    write_latency_min = 4;
+    write_latency_max = 4;
+    setup_qp(90, 1, 24'h00_9000);
+    setup_qp(91, 1, 24'h00_9100);
+    expect_time_valid("before the steps");
+
+    jump_after_retire(90, 32'd2000, 48'h1_0000_0000 + 48'd1000);
+    jump_after_retire(91, 32'hFFFF_F000, 48'hFFFF_F000 + 48'd5000);
+    expect_time_valid("after the steps");
+
+    // an ACK still held by the long time-out leaves under the short one
+    cfg_write(REG_COALESCE, COALESCE_RESET);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -4362,6 +4418,7 @@ module rdma_retire_tb;
       "append_race":     run_append_race();
       "psn_boundary":    run_psn_boundary();
       "time_wrap":       run_time_wrap();
+      "time_jump":       run_time_jump();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask
