@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=random_even",
       "+test=peak +then=pick_order,held_evict",
-      "+test=dma_latency +then=buffer_slots",
+      "+test=dma_latency +then=buffer_slots,fence_latency",
       "+test=ordering +then=walk_append,append_race",
       "+test=qp_setup +then=tail_table,held_setup",
       "+test=ecc +then=held_fatal",

@@ -4373,6 +4373,67 @@ module rdma_retire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // fence_latency
+  // ---------------------------------------------------------------------------
+
+  // A FLUSH or ATOMIC WRITE waits for one WRITE, whose completion is held
+  // 150 cycles. A WRITE of its own QP retires first, so that its context is
+  // warm. Edges are counted as in dma_latency.
+  task automatic measure_fenced(bit [3:0] opcode, int writer_qp, int fenced_qp, bit fence, output int cycles);
+    int      w;
+    int      f;
+    int      b;
+    longint  start;
+
+    b = issue(OP_WRITE, fenced_qp, 0, 1);
+    w = issue(OP_WRITE, writer_qp, 0, 1);
+    f = issue(opcode, fenced_qp, fence);
+    tick(4);
+    release_cpl(b, 2);
+    while (req_xfer_edge[f] < 0 || model.op_busy[b])
+      tick();
+    start = req_xfer_edge[f];
+
+    while (cycle < start + 150 || cycle - last_any_xfer < 20 || dma_valid === 1'b1 || ack_valid === 1'b1)
+      tick();
+    if (dma_present_edge[f] >= 0)
+      tb_fail($sformatf("tag %0d gave its command before the WRITE it waits for completed", f));
+
+    release_cpl(w, 1);
+    start = cycle;
+    while (dma_present_edge[f] < 0 && cycle - start < 200)
+      tick();
+    cycles = dma_present_edge[f] < 0 ? 9999 : int'(dma_present_edge[f] - cpl_xfer_edge[w]);
+    wait_idle();
+  endtask
+
+  task automatic run_fence_latency();
+    bit [3:0]  opcodes [2] = '{OP_FLUSH, OP_ATOMIC};
+    string     names   [2] = '{"FLUSH", "ATOMIC WRITE"};
+    int        writers [3] = '{95, 96, 96};
+    bit        fences  [3] = '{1, 1, 0};
+    string     cases   [3] = '{"fenced, freed by a WRITE of another QP", "fenced, behind a WRITE of its QP",
+                               "behind a WRITE of its QP"};
+    int        cycles;
+
+    bring_up();
+    setup_qp(95, 1, 24'h00_0950);
+    setup_qp(96, 1, 24'h00_0960);
+    traffic_defaults();
+    dma_latency_min = 20;
+    dma_latency_max = 20;
+
+    foreach (opcodes[i])
+      foreach (cases[k]) begin
+        measure_fenced(opcodes[i], writers[k], 96, fences[k], cycles);
+        $display("fence_latency %s %s: command %0d cycles after the completion", names[i], cases[k], cycles);
+        if (cycles > 9)
+          tb_fail($sformatf("%s %s: command %0d cycles after the completion, above 9", names[i], cases[k], cycles));
+      end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -4419,6 +4480,7 @@ module rdma_retire_tb;
       "psn_boundary":    run_psn_boundary();
       "time_wrap":       run_time_wrap();
       "time_jump":       run_time_jump();
+      "fence_latency":   run_fence_latency();
       default:           tb_fail($sformatf("unknown test %s", name));
     endcase
   endtask
