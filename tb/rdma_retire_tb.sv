@@ -4419,6 +4419,7 @@ module rdma_retire_tb;
     bring_up();
     setup_qp(95, 1, 24'h00_0950);
     setup_qp(96, 1, 24'h00_0960);
+    cfg_write(REG_COALESCE, {32'd200, 32'd16});
     traffic_defaults();
     dma_latency_min = 20;
     dma_latency_max = 20;
