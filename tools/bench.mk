@@ -147,28 +147,27 @@ bench-vl-all: bench-vl-build
 	done; printf "%-27s %6.2f s\n" total $$total; exit $$failed
 
 # ---------------------------------------------------------------------------
-# Sustained rate at 6, 8 and 10 banks, Verilator
+# Sustained rate at 6, 8 and 10 banks, Poppy
 # ---------------------------------------------------------------------------
 
 # random_even on every seed at every bank count, one thread a run and at most
-# three runs at once. A figure below 800 or a run that does not pass is
+# RATE_JOBS runs at once. A figure below 800 or a run that does not pass is
 # marked with ! and fails the target.
 RATE_BANKS ?= 6 8 10
 RATE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
-RATE_JOBS  ?= 3
+RATE_JOBS  ?= 4
 RATE_BUILD ?= $(BENCH_BUILD)/rates
 
 .PHONY: bank-rates
 
 bank-rates: $(KIT_MODELS)
-	@for banks in $(RATE_BANKS); do \
-	    $(MAKE) --no-print-directory bench-vl-build BANKS=$$banks || exit 1; \
-	done
 	@mkdir -p $(RATE_BUILD)
 	@rm -f $(RATE_BUILD)/random_even_*.log
 	@for banks in $(RATE_BANKS); do for seed in $(RATE_SEEDS); do echo $$banks $$seed; done; done | \
-	    xargs -P $(RATE_JOBS) -n 2 sh -c '$(BENCH_BUILD)/verilator$$([ $$0 = 8 ] || echo _$$0)/$(BENCH_TOP) \
-	        +test=random_even +seed=$$1 +period_ns=$(BENCH_PERIOD) > $(RATE_BUILD)/random_even_$$0_$$1.log 2>&1 || true'
+	    xargs -P $(RATE_JOBS) -n 2 sh -c 'poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	        --top $(BENCH_TOP) --seed $$1 $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	        +define+BENCH_BANKS=$$0 +test=random_even +seed=$$1 +period_ns=$(BENCH_PERIOD) \
+	        > $(RATE_BUILD)/random_even_$$0_$$1.log 2>&1 || true'
 	@failed=0; printf "%-6s" seed; \
 	for banks in $(RATE_BANKS); do printf "%10s" "$$banks banks"; done; echo; \
 	for seed in $(RATE_SEEDS); do \
@@ -177,7 +176,7 @@ bank-rates: $(KIT_MODELS)
 	        log=$(RATE_BUILD)/random_even_$${banks}_$$seed.log; \
 	        figure=$$(sed -n 's/^FIGURE random_retire_per_kcycle //p' $$log 2>/dev/null); \
 	        mark=""; \
-	        grep -qsx "BENCH PASS" $$log && ! grep -qs "BENCH FAIL\|%Error" $$log || mark="!"; \
+	        grep -qsx "BENCH PASS" $$log && ! grep -qs "BENCH FAIL" $$log || mark="!"; \
 	        [ -n "$$figure" ] && [ "$$figure" -ge 800 ] || mark="!"; \
 	        [ -z "$$mark" ] || failed=1; \
 	        printf "%10s" "$${figure:-none}$$mark"; \
