@@ -195,9 +195,10 @@ decoded, logged nor counted.
 A retire read of a slot whose initial write or link write-back is still pending
 takes the newest pending word instead of the SRAM word (forwarding). Pending
 words are those in the intake's hold register, in the bank queue and in the
-write-back register. A link update whose read has been made but whose write-back
-has not yet been formed is not forwarded. Section 4.6 covers a retire that meets
-it.
+write-back register. A held word that takes link N in the cycle of the read is
+forwarded with link N, as it is written. A link update whose read has been made
+but whose write-back has not yet been formed passes only its link. Both links
+reach P1 beside the forwarded codeword, which is left unchanged.
 
 4.5 Ordering engine
 -------------------
@@ -242,9 +243,11 @@ At P2 one of the following happens to S, in this order of precedence.
    issued bit of its buffer slot is clear). The buffer slot is read, the DMA
    command is requested, ``done`` is cleared, ``head`` is set, and the walk ends.
 5. Link wait: S has no link and tail[q] is not S, or an operation of q is
-   accepted in the same cycle. A link update to S is pending. S is not retired:
-   it waits in the link-wait register until the link of S is written, and is
-   then made head again, so that it is picked and read with its link.
+   accepted in the same cycle. A link of S is on its way, so S is not retired.
+   When a link update of S is queued or being accepted, S waits in the
+   link-wait register until the link of S is written, and is then made head
+   again, so that it is picked and read with its link. Otherwise S is made
+   head again at once (section 4.11, rule 5).
 6. Retire: the context is updated, the epoch count is decremented, the buffer
    slot of a FLUSH or ATOMIC WRITE is freed, the retire is sent to the ACK
    coalescer, and ``busy``, ``done`` and ``head`` of S are cleared. If S has no
@@ -403,9 +406,11 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
    rewritten through its bank while the entry waits in the link-wait register,
    and the entry is then read again. The error is logged once.
 5. An entry without a link at P2 waits in the link-wait register when a link
-   update of it is queued or being accepted, is made head again when the
-   update was read in the cycle before, and otherwise retires and clears the
-   tail.
+   update of it is queued or being accepted. It is made head again when the
+   update is being read or was read while P1 was held, or when tail[q] is not
+   the entry and no update is seen. Otherwise it retires and clears the tail.
+   The tail compare reads the row of the entry's QP from registers at the
+   start of P2.
 6. When the link-wait, command-wait or park register that an entry needs is
    taken, the entry is made head again rather than stalling the engine. The
    command-wait register holds a FLUSH or ATOMIC WRITE whose issue pass found

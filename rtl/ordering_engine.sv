@@ -53,6 +53,9 @@ module ordering_engine
   // request intake
   input  logic                  link_target_valid,
   input  logic [TAG_WIDTH-1:0]  link_target_tag,
+  output logic [QP_WIDTH-1:0]   tail_check_qp,
+  output logic [TAG_WIDTH-1:0]  tail_check_tag,
+  input  logic                  tail_check_match,
   output logic                  tail_clear_valid,
   output logic [QP_WIDTH-1:0]   tail_clear_qp,
   input  logic [1:0]            oldest_epoch,
@@ -331,7 +334,7 @@ module ordering_engine
     if (!p1_stall) begin
       p1_walk_q          <= walk_go;
       p1_tag_q           <= walk_go ? p1_word.link : source_tag;
-      p1_override_q      <= override_valid & ~forward_valid;
+      p1_override_q      <= override_valid;
       p1_override_link_q <= override_link;
     end
   end
@@ -443,6 +446,7 @@ module ordering_engine
   logic                 p2_link_none;
   logic                 p2_link_pending;
   logic                 p2_link_in_flight;
+  logic                 p2_link_unseen;
   logic                 p2_scrub;
   logic                 p2_retire;
   logic                 p2_link_wait;
@@ -469,6 +473,13 @@ module ordering_engine
   assign p2_link_pending   = query_queued | (link_target_valid & (link_target_tag == p2_tag_q));
   assign p2_link_in_flight = query_in_flight | p2_late_link_q;
 
+  // An entry without a link that is no longer its QP's tail has a link on
+  // its way that neither query shows. It is read again rather than retired,
+  // so that its successor is never lost.
+  assign tail_check_qp  = p2_word_q.qp;
+  assign tail_check_tag = p2_tag_q;
+  assign p2_link_unseen = ~tail_check_match;
+
   // A held entry waits a cycle longer for P2, in which a link update of its
   // slot can be read and formed unseen. P2 is empty then, so the held entry
   // takes the query.
@@ -484,8 +495,9 @@ module ordering_engine
   assign p2_finish       = p2_clean & ~p2_park_needed & ~p2_issue_needed;
 
   // An entry without a link whose link update is still queued waits for it.
-  // One whose update is being formed now is simply read again later.
-  assign p2_retire       = p2_finish & ~(p2_link_none & (p2_link_pending | p2_link_in_flight));
+  // One whose update is being formed now, or whose link is unseen, is simply
+  // read again later.
+  assign p2_retire       = p2_finish & ~(p2_link_none & (p2_link_pending | p2_link_in_flight | p2_link_unseen));
   assign p2_link_wait    = ((p2_finish & p2_link_none & p2_link_pending & ~p2_link_in_flight) | p2_scrub)
                          & ~link_wait_valid_q;
   assign p2_issue        = p2_clean & p2_issue_needed & command_free;
@@ -493,7 +505,10 @@ module ordering_engine
   assign p2_park         = p2_clean & p2_park_needed & ~park_valid_q[p2_word_q.epoch];
   assign p2_replay       = p2_valid_q & ~p2_fatal & ~p2_retire & ~p2_link_wait & ~p2_issue
                          & ~p2_command_wait & ~p2_park;
-  assign p2_follow       = p2_retire;
+
+  // A walked entry in P1 follows a P2 entry that has a link, for which the
+  // retire needs no link check, so those checks stay off the P1 path.
+  assign p2_follow       = p2_finish & ~p2_link_none;
 
   // context update
   assign p2_full_psn     = {p2_context_q.next_psn[PSN_WIDTH-1:ROB_PSN_WIDTH], p2_word_q.psn};

@@ -129,6 +129,7 @@ module rdma_retire
   logic                       hold_valid;
   logic [TAG_WIDTH-1:0]       hold_tag;
   logic [CODE_BITS-1:0]       hold_codeword;
+  logic                       hold_link_valid;
   logic                       walk_read;
   logic [TAG_WIDTH-1:0]       walk_tag;
   logic                       walk_taken;
@@ -153,6 +154,9 @@ module rdma_retire
   // intake and engine
   logic                       link_target_valid;
   logic [TAG_WIDTH-1:0]       link_target_tag;
+  logic [QP_WIDTH-1:0]        tail_check_qp;
+  logic [TAG_WIDTH-1:0]       tail_check_tag;
+  logic                       tail_check_match;
   logic                       tail_clear_valid;
   logic [QP_WIDTH-1:0]        tail_clear_qp;
   logic [1:0]                 oldest_epoch;
@@ -284,8 +288,12 @@ module rdma_retire
     .hold_valid           (hold_valid),
     .hold_tag             (hold_tag),
     .hold_codeword        (hold_codeword),
+    .hold_link_valid      (hold_link_valid),
     .link_target_valid    (link_target_valid),
     .link_target_tag      (link_target_tag),
+    .tail_check_qp        (tail_check_qp),
+    .tail_check_tag       (tail_check_tag),
+    .tail_check_match     (tail_check_match),
     .tail_clear_valid     (tail_clear_valid),
     .tail_clear_qp        (tail_clear_qp),
     .oldest_epoch         (oldest_epoch),
@@ -394,6 +402,8 @@ module rdma_retire
     .hold_valid          (hold_valid),
     .hold_tag            (hold_tag),
     .hold_codeword       (hold_codeword),
+    .hold_link_valid     (hold_link_valid),
+    .hold_link           (link_value),
     .walk_read           (walk_read),
     .walk_tag            (walk_tag),
     .walk_taken          (walk_taken),
@@ -466,6 +476,9 @@ module rdma_retire
     .head_set_tag          (head_set_tag),
     .link_target_valid     (link_target_valid),
     .link_target_tag       (link_target_tag),
+    .tail_check_qp         (tail_check_qp),
+    .tail_check_tag        (tail_check_tag),
+    .tail_check_match      (tail_check_match),
     .tail_clear_valid      (tail_clear_valid),
     .tail_clear_qp         (tail_clear_qp),
     .oldest_epoch          (oldest_epoch),

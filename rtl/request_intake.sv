@@ -43,10 +43,14 @@ module request_intake
   output logic                          hold_valid,
   output logic [TAG_WIDTH-1:0]          hold_tag,
   output logic [CODE_BITS-1:0]          hold_codeword,
+  output logic                          hold_link_valid,
 
   // ordering engine
   output logic                          link_target_valid,
   output logic [TAG_WIDTH-1:0]          link_target_tag,
+  input  logic [QP_WIDTH-1:0]           tail_check_qp,
+  input  logic [TAG_WIDTH-1:0]          tail_check_tag,
+  output logic                          tail_check_match,
   input  logic                          tail_clear_valid,
   input  logic [QP_WIDTH-1:0]           tail_clear_qp,
   output logic [1:0]                    oldest_epoch,
@@ -278,8 +282,9 @@ module request_intake
       .gated_clk (row_clock)
     );
 
-    // The engine clears a row only when no acceptance of its QP is linking
-    // to the entry, so the two never meet on one row.
+    // The engine clears a row only when it holds the retiring tag and no
+    // acceptance of its QP is linking to the entry, so the two never meet on
+    // one row.
     always_ff @(posedge row_clock) begin
       valid_q <= tail_write[q] & rst_n_q;
       tag_q   <= a2_q.descriptor.tag;
@@ -288,6 +293,9 @@ module request_intake
     assign tail_valid[q] = valid_q;
     assign tail_tag[q]   = tag_q;
   end
+
+  // tail compare of the entry in P2
+  assign tail_check_match = tail_valid[tail_check_qp] & (tail_tag[tail_check_qp] == tail_check_tag);
 
   // ---------------------------------------------------------------------------
   // Look-up stage
@@ -689,6 +697,8 @@ module request_intake
   assign hold_valid = hold_valid_q;
   assign hold_tag   = hold_tag_q;
   assign hold_patch = accept_go & a2_tail_valid_q & tail_in_hold;
+
+  assign hold_link_valid = hold_patch;
 
   assign write_valid    = hold_valid_q;
   assign write_tag      = hold_tag_q;

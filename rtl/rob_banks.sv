@@ -24,6 +24,8 @@ module rob_banks
   input  logic                            hold_valid,
   input  logic [TAG_WIDTH-1:0]            hold_tag,
   input  logic [CODE_BITS-1:0]            hold_codeword,
+  input  logic                            hold_link_valid,
+  input  logic [TAG_WIDTH-1:0]            hold_link,
 
   // retire reads of the walk and the picker, and the one taken
   input  logic                            walk_read,
@@ -439,20 +441,27 @@ module rob_banks
   // is newest, then an initial write in the queue, then the write-back
   // register. A link update whose write-back is being formed passes only its
   // link.
+  //
+  // The held word that an acceptance links in this cycle is forwarded as
+  // the held codeword with the new link passed beside it, which keeps the
+  // late acceptance off the codeword path. The codeword itself has no link
+  // and stays clean for the decoder.
   for (genvar p = 0; p < 2; p++) begin : g_forward
     logic                 hold_match;
     logic                 queue_match;
     logic                 wb_match;
+    logic                 flight_match;
+    logic [TAG_WIDTH-1:0] flight_value;
     logic [CODE_BITS-1:0] queue_word;
     logic [CODE_BITS-1:0] wb_word;
 
     always_comb begin
-      queue_match       = 1'b0;
-      queue_word        = '0;
-      wb_match          = 1'b0;
-      wb_word           = '0;
-      override_valid[p] = 1'b0;
-      override_link[p]  = '0;
+      queue_match  = 1'b0;
+      queue_word   = '0;
+      wb_match     = 1'b0;
+      wb_word      = '0;
+      flight_match = 1'b0;
+      flight_value = '0;
       for (int b = 0; b < BANKS; b++) begin
         if (read_bank[p] == BANK_BITS'(b)) begin
           for (int k = 0; k < DEPTH; k++) begin
@@ -466,8 +475,8 @@ module rob_banks
             wb_word  = wb_codeword[b];
           end
           if (flight_valid[b] & ~flight_keep[b] & (flight_row[b] == read_row[p])) begin
-            override_valid[p] = 1'b1;
-            override_link[p]  = flight_link[b];
+            flight_match = 1'b1;
+            flight_value = flight_link[b];
           end
         end
       end
@@ -475,6 +484,10 @@ module rob_banks
 
     assign hold_match       = hold_valid & (hold_tag == read_tag[p]);
     assign forward_valid[p] = hold_match | queue_match | wb_match;
+
+    // link override
+    assign override_valid[p] = hold_match ? hold_link_valid : flight_match & ~queue_match & ~wb_match;
+    assign override_link[p]  = hold_match ? hold_link : flight_value;
 
     always_comb begin
       if (hold_match) begin
