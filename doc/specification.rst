@@ -275,9 +275,15 @@ The context of the QP being retired is held in a register. The update loop, from
 the register through the 24-bit increment, the PSN compare, the fence check and
 the forwarding mux back to the register, takes one cycle, so back-to-back
 operations of one QP retire every cycle. The PSN of S is checked against the low
-22 bits of the next retire PSN, and the full PSN is taken from the context. A
-mismatch sends NAK syndrome 3, and the operation still retires with next PSN =
-its own PSN plus one.
+22 bits of the next retire PSN. A mismatch sends NAK syndrome 3, and the
+operation still retires with next PSN = its own PSN plus one.
+
+The full PSN of S is the PSN nearest the next retire PSN E whose bits 21:0 are
+those of the word, that is E plus the 22-bit difference of the two, taken as a
+signed number. It is exact for every gap below 2^21 in either direction, across
+a multiple of 2^22 and across the 2^24 wrap (E = 0x3FFFFD and word bits 0x000000
+give 0x400000). The full PSN is carried by the NAK 3, the ACK and the DMA
+command, and sets the next retire PSN.
 
 The cache holds the contexts of the last 8 QPs retired. A hit costs nothing. A
 miss stalls P1 while the context is read from its macro, and the least recently
@@ -687,7 +693,10 @@ Reset tree                     clock to output 76, 6 buffer stages 240, wire 116
 =============================  ========================================================  ========  =====
 
 In the context loop the PSN compare, fence check and select (about 360 ps) run
-beside the increment and are not longer. The busy and done look-up is kept off
+beside the increment and are not longer. Bits 23:22 of the next PSN are
+selected from E[23:22] and E[23:22] plus and minus one (section 4.6) by a 21-bit
+compare of the low bits (about 240 ps), and the candidates are formed beside
+the compare. The busy and done look-up is kept off
 the macro pins: the read of the next slot is sent without it, and the look-up
 only selects the read that P1 takes (section 4.11). The read of the next slot is
 the tightest path to the macros, and its slack holds only with the ordering

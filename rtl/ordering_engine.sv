@@ -456,6 +456,14 @@ module ordering_engine
   logic                 p2_replay;
   logic [PSN_WIDTH-1:0] p2_full_psn;
   logic                 p2_psn_match;
+  logic                 p2_low_below;
+  logic                 p2_psn_below;
+  logic                 p2_distance_sign;
+  logic                 p2_block_up;
+  logic                 p2_block_down;
+  logic                 p2_psn_carry;
+  logic [1:0]           p2_block;
+  logic [1:0]           p2_block_next;
   logic                 command_free;
   logic                 link_wait_valid_q;
   logic                 command_wait_valid_q;
@@ -510,13 +518,41 @@ module ordering_engine
   // retire needs no link check, so those checks stay off the P1 path.
   assign p2_follow       = p2_finish & ~p2_link_none;
 
-  // context update
-  assign p2_full_psn     = {p2_context_q.next_psn[PSN_WIDTH-1:ROB_PSN_WIDTH], p2_word_q.psn};
-  assign p2_psn_match    = p2_word_q.psn == p2_context_q.next_psn[ROB_PSN_WIDTH-1:0];
+  // full PSN
+  // The word holds PSN bits 21:0, and the full PSN is the one nearest the
+  // expected PSN. Bit 21 of the 22-bit distance comes from one 21-bit compare,
+  // and the candidate high bits are formed beside it, so that the loop adds
+  // only the compare and a select to the increment.
+  assign p2_psn_match     = p2_word_q.psn == p2_context_q.next_psn[ROB_PSN_WIDTH-1:0];
+  assign p2_low_below     = p2_word_q.psn[ROB_PSN_WIDTH-2:0] < p2_context_q.next_psn[ROB_PSN_WIDTH-2:0];
+  assign p2_distance_sign = p2_word_q.psn[ROB_PSN_WIDTH-1] ^ p2_context_q.next_psn[ROB_PSN_WIDTH-1] ^ p2_low_below;
+  assign p2_psn_below     = (p2_word_q.psn[ROB_PSN_WIDTH-1] == p2_context_q.next_psn[ROB_PSN_WIDTH-1])
+                          ? p2_low_below : p2_context_q.next_psn[ROB_PSN_WIDTH-1];
+  assign p2_block_up      = p2_psn_below & ~p2_distance_sign;
+  assign p2_block_down    = ~p2_psn_below & p2_distance_sign;
+  assign p2_psn_carry     = &p2_word_q.psn;
 
   always_comb begin
+    logic [1:0] high;
+    high = p2_context_q.next_psn[PSN_WIDTH-1:ROB_PSN_WIDTH];
+    if (p2_block_up) begin
+      p2_block      = high + 2'd1;
+      p2_block_next = high + 2'd1 + 2'(p2_psn_carry);
+    end else if (p2_block_down) begin
+      p2_block      = high - 2'd1;
+      p2_block_next = high - 2'd1 + 2'(p2_psn_carry);
+    end else begin
+      p2_block      = high;
+      p2_block_next = high + 2'(p2_psn_carry);
+    end
+  end
+
+  assign p2_full_psn = {p2_block, p2_word_q.psn};
+
+  // context update
+  always_comb begin
     p2_context_next          = p2_context_q;
-    p2_context_next.next_psn = p2_full_psn + 1'b1;
+    p2_context_next.next_psn = {p2_block_next, p2_word_q.psn + 1'b1};
   end
 
   assign tail_clear_valid = p2_retire & p2_link_none;
