@@ -519,11 +519,15 @@ handshake that works as follows.
    the tsclk side idle again.
 
 A round trip takes three or four tsclk cycles. The clk side takes a copied
-snapshot as the NIC time only if its valid bit is set and it is not earlier than
-the current time. The time inside the block therefore never runs backwards,
-and a time source that restarts from a lower value is refused. The time then
-turns stale until the source has passed the old value again or ``rst_n`` clears
-it.
+snapshot as the NIC time only if its valid bit is set and it lies 0 to
+2^47 - 1 ns ahead of the current time, modulo 2^48. The wrap of ``ts_time``
+from 2^48 - 1 to 0 is therefore time going on, and a forward step of any size
+below 2^47 ns is taken. The time inside the block never runs backwards, and a
+time source that restarts from a lower value is refused. The time then turns
+stale until the source has passed the old value again or ``rst_n`` clears it.
+Note that a restart is recognized only where it lands less than 2^47 ns (about
+39 hours) behind the current time. One that lands further behind is taken as a
+forward step.
 
 Because the held register does not change between a request and its
 acknowledgement, its paths into the clk domain need only a bound on their delay.

@@ -73,6 +73,7 @@ module time_base
   logic                   snapshot_clock;
   logic [TIME_WIDTH-1:0]  snapshot_time_q;
   logic                   snapshot_valid_q;
+  logic [TIME_WIDTH-1:0]  time_step;
   logic                   time_forward;
   logic                   accept;
   logic                   now_clock;
@@ -117,8 +118,11 @@ module time_base
     end
   end
 
-  // monotonic update
-  assign time_forward = ~time_valid_q | (snapshot_time_q >= now_ns_q);
+  // monotonic update, modulo 2^48
+  // A snapshot up to 2^47 - 1 ns ahead is forward, so the wrap of ts_time
+  // to 0 is time going on. One that lies behind is refused.
+  assign time_step    = snapshot_time_q - now_ns_q;
+  assign time_forward = ~time_valid_q | ~time_step[TIME_WIDTH-1];
   assign accept       = snapshot_valid_q & time_forward;
 
   clock_gate u_gate_now (
