@@ -529,6 +529,14 @@ Note that a restart is recognized only where it lands less than 2^47 ns (about
 39 hours) behind the current time. One that lands further behind is taken as a
 forward step.
 
+The ACK coalescer keeps bits 39:0 of the NIC time at the first retire of each
+pending entry and checks each entry once in 32 cycles. The elapsed time is the
+40-bit difference to the current time, and a value of 2^32 ns or more counts as
+past any time-out. An accepted step of 2^32 ns or more marks every pending entry
+for sending at once, as a stale time base does. Smaller steps move the time by
+less than 2^38 ns between two checks of an entry, so the elapsed time never
+wraps before it is judged, and a time-out near 2^32 ns cannot be passed unseen.
+
 Because the held register does not change between a request and its
 acknowledgement, its paths into the clk domain need only a bound on their delay.
 Each path from the held register and valid bit to clk registers, and from each

@@ -33,6 +33,7 @@ module ack_coalescer
   output logic                  query_pending,
   input  logic [TIME_WIDTH-1:0] now_ns,
   input  logic                  time_stale,
+  input  logic                  time_leap,
   input  logic [4:0]            coalesce_limit,
   input  logic [31:0]           coalesce_timeout,
   output logic                  retired_increment,
@@ -46,6 +47,7 @@ module ack_coalescer
   localparam int PAIRS      = ENTRIES * (ENTRIES - 1) / 2;
   localparam int COUNT_BITS = 5;
   localparam int LIMIT_MAX  = 16;
+  localparam int START_BITS = 40;
 
   localparam logic [1:0] KIND_ACK     = ACK_ACK[1:0];
   localparam logic [1:0] KIND_NAK     = ACK_NAK[1:0];
@@ -67,9 +69,9 @@ module ack_coalescer
   // Fields fixed at allocation. A NAK entry keeps its syndrome in the low bits
   // of start, which it never needs because it is marked at once.
   typedef struct packed {
-    logic [1:0]          kind;
-    logic [QP_WIDTH-1:0] qp;
-    logic [31:0]         start;
+    logic [1:0]            kind;
+    logic [QP_WIDTH-1:0]   qp;
+    logic [START_BITS-1:0] start;
   } entry_key_t;
 
   // The entry covers PSNs next_psn - count to next_psn - 1.
@@ -249,14 +251,14 @@ module ack_coalescer
   // Event
   // ---------------------------------------------------------------------------
 
-  logic                 event_valid;
-  logic [QP_WIDTH-1:0]  event_qp;
-  logic [PSN_WIDTH-1:0] event_psn;
-  logic [PSN_WIDTH-1:0] event_next_psn;
-  logic [1:0]           event_kind;
-  logic                 event_send_now;
-  logic [31:0]          event_start;
-  logic                 event_done;
+  logic                  event_valid;
+  logic [QP_WIDTH-1:0]   event_qp;
+  logic [PSN_WIDTH-1:0]  event_psn;
+  logic [PSN_WIDTH-1:0]  event_next_psn;
+  logic [1:0]            event_kind;
+  logic                  event_send_now;
+  logic [START_BITS-1:0] event_start;
+  logic                  event_done;
 
   always_comb begin
     if (nak_turn_q) begin
@@ -264,13 +266,13 @@ module ack_coalescer
       event_psn      = nak_q.psn;
       event_kind     = KIND_NAK;
       event_send_now = 1'b1;
-      event_start    = 32'(nak_q.syndrome);
+      event_start    = START_BITS'(nak_q.syndrome);
     end else begin
       event_qp       = retire_head.qp;
       event_psn      = retire_head.psn;
       event_kind     = retire_head.drained ? KIND_DRAINED : KIND_ACK;
       event_send_now = retire_head.send_now | limit_one_q;
-      event_start    = now_ns[31:0];
+      event_start    = now_ns[START_BITS-1:0];
     end
   end
 
@@ -337,7 +339,7 @@ module ack_coalescer
     assign claim[i]      = event_valid & lowest_free[i];
     assign allocate[i]   = need_entry & lowest_free[i];
     assign mark[i]       = merge_mark[i] | flush[i] | evict[i] | scan_mark[i]
-                         | (time_stale & entry_valid_q[i]);
+                         | ((time_stale | time_leap) & entry_valid_q[i]);
   end
 
   always_ff @(posedge clk) begin
@@ -441,10 +443,17 @@ module ack_coalescer
   // One entry is read each cycle. Its elapsed time is formed in the next cycle
   // and judged in the one after. An entry that was open when read and is still
   // open then is the same entry, because a sent entry stays free for a cycle.
+  //
+  // The start keeps 40 bits of the NIC time. Between two reads of an entry
+  // the time moves on by less than 2^32 ns a snapshot, since a larger step
+  // marks every entry, so the 40-bit elapsed time never wraps before it is
+  // judged. Its bits 39:32 count as over any time-out.
   logic [INDEX_BITS-1:0] scan_pointer_q;
   logic [INDEX_BITS-1:0] scan_slot;
   logic                  scan_read_open_q;
-  logic [31:0]           scan_start_q;
+  logic [START_BITS-1:0] scan_start_q;
+  logic [START_BITS-1:0] scan_difference;
+  logic                  scan_over_q;
   logic [COUNT_BITS-1:0] scan_count_q;
   logic                  scan_open_q;
   logic [31:0]           scan_elapsed_q;
@@ -463,15 +472,18 @@ module ack_coalescer
     end
   end
 
+  assign scan_difference = now_ns[START_BITS-1:0] - scan_start_q;
+
   always_ff @(posedge clk) begin
     scan_start_q   <= entry_key[scan_pointer_q].start;
     scan_count_q   <= entry_span[scan_pointer_q].count;
-    scan_elapsed_q <= now_ns[31:0] - scan_start_q;
+    scan_elapsed_q <= scan_difference[31:0];
+    scan_over_q    <= |scan_difference[START_BITS-1:32];
     scan_full_q    <= scan_count_q >= limit_q;
   end
 
   assign scan_slot = scan_pointer_q - INDEX_BITS'(2);
-  assign scan_due  = scan_open_q & (at_least(scan_elapsed_q, coalesce_timeout) | scan_full_q);
+  assign scan_due  = scan_open_q & (scan_over_q | at_least(scan_elapsed_q, coalesce_timeout) | scan_full_q);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_scan
     assign scan_mark[i] = scan_due & (scan_slot == INDEX_BITS'(i)) & entry_valid_q[i] & ~entry_marked_q[i];

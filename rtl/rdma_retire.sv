@@ -62,6 +62,7 @@ module rdma_retire
   logic [TIME_WIDTH-1:0]      now_ns;
   logic                       time_valid;
   logic                       time_stale;
+  logic                       time_leap;
   logic                       ops_enable;
   logic [4:0]                 coalesce_limit;
   logic [31:0]                coalesce_timeout;
@@ -646,6 +647,7 @@ module rdma_retire
     .query_pending      (query_pending),
     .now_ns             (now_ns),
     .time_stale         (time_stale),
+    .time_leap          (time_leap),
     .coalesce_limit     (coalesce_limit),
     .coalesce_timeout   (coalesce_timeout),
     .retired_increment  (retired_increment),
@@ -736,7 +738,8 @@ module rdma_retire
     .ts_time    (ts_time),
     .now_ns     (now_ns),
     .time_valid (time_valid),
-    .time_stale (time_stale)
+    .time_stale (time_stale),
+    .time_leap  (time_leap)
   );
 
 endmodule

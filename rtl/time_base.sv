@@ -13,7 +13,8 @@ module time_base
   input  logic [TIME_WIDTH-1:0] ts_time,
   output logic [TIME_WIDTH-1:0] now_ns,
   output logic                  time_valid,
-  output logic                  time_stale
+  output logic                  time_stale,
+  output logic                  time_leap
 );
 
   localparam int STALE_WIDTH = $clog2(STALE_CYCLES + 1);
@@ -80,6 +81,7 @@ module time_base
   logic [TIME_WIDTH-1:0]  now_ns_q;
   logic                   time_valid_q;
   logic                   time_stale_q;
+  logic                   time_leap_q;
   logic [STALE_WIDTH-1:0] stale_count_q;
 
   // The request synchronizer and the acknowledge toggle run on through rst_n,
@@ -155,8 +157,19 @@ module time_base
     end
   end
 
+  // A forward step of 2^32 ns or more passes every coalescing time-out, and
+  // is flagged in the cycle in which the new time shows.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      time_leap_q <= 1'b0;
+    end else begin
+      time_leap_q <= accept & time_valid_q & (|time_step[TIME_WIDTH-2:32]);
+    end
+  end
+
   assign now_ns     = now_ns_q;
   assign time_valid = time_valid_q;
   assign time_stale = time_stale_q;
+  assign time_leap  = time_leap_q;
 
 endmodule
