@@ -206,7 +206,8 @@ reach P1 beside the forwarded codeword, which is left unchanged.
 The engine retires up to one operation a cycle in three stages.
 
 * P0, issue. The slot S comes from the walk (the raw link of the word in P1) or,
-  when the walk has ended, from the held pick or else the picker's offer. The
+  when the walk has ended, from a parked operation whose epoch is free (section
+  4.7), from the held pick or else from the picker's offer, in that order. The
   retire read of S is sent to its bank. The picker clears ``head`` of the slot
   that it offers, so that the engine owns a picked slot. A slot that the walk
   reaches has ``head`` clear already, because its predecessor was still in the
@@ -321,6 +322,12 @@ held pick ends its prefetch: an install still due is dropped and the QP is
 forgotten. ``rst_n`` clears the prefetch with the held pick, and the fatal state
 is covered in section 4.8.
 
+While no pick is held, the operation parked in the epoch after the free one
+(section 4.7) is prefetched in the same two steps, from a registered copy of
+the QP that its park register holds. Unlike the held pick's, this prefetch is
+made again whenever the context has left the cache, so the parked operation
+normally hits when its epoch is freed.
+
 QP set-up (interface section 7.1) enters the engine as a pseudo-operation when
 the intake has found the QP idle. It writes the cached entry if there is one, and
 otherwise installs one (section 4.11, rule 3). A set-up has the cycle over a
@@ -333,11 +340,22 @@ Every operation carries a 2-bit epoch. The intake holds the current epoch and a
 count of outstanding operations for each of the four epochs. A fenced operation
 opens a new epoch and belongs to it, and operations after it belong to it too.
 The oldest epoch pointer advances while the oldest epoch's count is 0 and it is
-not the current one. A fenced operation is free when its epoch is the oldest.
-Opening a new epoch when all four are in use stalls the acceptance stage, so at
-most three fences are outstanding. A parked operation is made head again when its
-epoch becomes the oldest. It never blocks the operations that it waits for,
-because it is outside the picker's view.
+not the current one. Opening a new epoch when all four are in use stalls the
+acceptance stage, so at most three fences are outstanding.
+
+A fenced operation is free when its epoch is the engine's free epoch. This is
+normally the oldest epoch. The intake also tells the engine when the oldest
+epoch is closed (it is not the current one) and holds a single operation, net
+of a release in the same cycle. When that operation retires at P2, the next
+epoch becomes the free epoch from the following cycle, two cycles before the
+pointer reaches it. The early view is dropped once the pointer has moved.
+
+A parked operation never blocks the operations that it waits for, because it is
+outside the picker's view. It is read again by P0 from its park register once
+its epoch is free. In the cycle in which the last operation of a closed oldest
+epoch is at P2, or fills its context at P1 after a miss, the parked operation
+of the next epoch is read already. P2 checks its fence again, so it parks again
+if that last operation did not retire.
 
 4.8 Drain and fatal state
 -------------------------
@@ -387,6 +405,30 @@ Edge  Step
 
 This gives 8 against the limit of 9 (interface section 12).
 
+A fenced FLUSH or ATOMIC WRITE f of another QP, parked behind w, where w is the
+last operation of the oldest epoch, reaches the command output as follows.
+
+====  ===================================================================
+Edge  Step
+====  ===================================================================
+1     Completion checked, ``done`` of w set
+2     Picker's group summary registered
+3     Picker selects w (P0), retire read of w sampled by the SRAM
+4     Word of w at the output (P1), context looked up
+5     w retired (P2), next epoch freed, read of f from its park register
+      sampled
+6     Word of f at the output (P1), context looked up
+7     Issue pass of f (P2), buffer read sampled
+8     Buffer words decoded, command in the output register
+9     First edge at which ``dma_valid`` is seen high
+====  ===================================================================
+
+This gives 9. A fenced f of the same QP is read by the walk as in the first
+table and gives 8. A context miss of w adds one cycle to the first table but
+not to the second, because f is read while w fills its context. The context of
+f hits through the prefetch of section 4.6, unless it was evicted in the last
+few cycles before w retired, which adds one cycle.
+
 4.11 Implementation rules
 -------------------------
 
@@ -427,8 +469,9 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
 8. A completion that arrives between the tag stage and a refusal of its WRITE
    with syndrome 2 is absorbed without a CPL_ERROR.
 9. STATUS reports the fences outstanding as the current epoch minus the oldest,
-   modulo 4. The oldest epoch pointer is registered, so a fence may wait one
-   cycle longer than the epoch counts require.
+   modulo 4, from the intake's registered pointer. The engine frees an epoch
+   two cycles before that pointer moves (section 4.7), so in those cycles
+   STATUS still counts a fence that the engine treats as free.
 10. NAK 1 carries PSN bits 21:0 from the operation and bits 23:22 from the
     failed context word. An uncorrectable high codeword of a context also
     gives NAK 1.
@@ -453,14 +496,15 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
 14. The read of L is sent before the busy and done look-up of L completes,
     whenever the word in P1 has a link, its context is at hand and it does not
     stop the walk. The look-up only decides whether P1 takes that read. The
-    pick (the held pick first) is read in another bank in the same cycle, and
-    if the walk goes its word is used only for the QP of the prefetch. It waits
-    a cycle when it needs the bank of L, or a bank holding a link write-back,
-    because a run of such reads would otherwise hold the write-back off. A read
-    of L that is not taken costs its bank one cycle. The held pick is therefore
-    read in every cycle in which the read of L is sent and its bank allows,
-    and in no other cycle of the walk. No read is made while P1 is stalled on
-    a miss or the event queue holds P0.
+    pick (a free parked operation first, then the held pick) is read in
+    another bank in the same cycle, and if the walk goes a held pick's word is
+    used only for the QP of its prefetch. It waits a cycle when it needs the
+    bank of L, or a bank holding a link write-back, because a run of such
+    reads would otherwise hold the write-back off. A read of L that is not
+    taken costs its bank one cycle. The held pick is therefore read in every
+    cycle in which the read of L is sent, its bank allows and no parked
+    operation is ready, and in no other cycle of the walk. No read is made
+    while P1 is stalled on a miss or the event queue holds P0.
 
 5 Clocks, resets and test
 =========================

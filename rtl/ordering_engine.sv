@@ -59,6 +59,7 @@ module ordering_engine
   output logic                  tail_clear_valid,
   output logic [QP_WIDTH-1:0]   tail_clear_qp,
   input  logic [1:0]            oldest_epoch,
+  input  logic                  oldest_last,
   output logic                  epoch_release_valid,
   output logic [1:0]            epoch_release,
   output logic                  slot_free_valid,
@@ -242,6 +243,8 @@ module ordering_engine
   // given back, and is read before the picker's next offer. Its QP, seen at
   // the first read beside a walk, lets the context macro be read while the
   // walk goes on, so the held pick seldom misses the context cache.
+  //
+  // A parked entry whose epoch is free is read ahead of the held pick.
   rob_word_t            p1_word;
   logic [CODE_BITS-1:0] p1_codeword;
   logic                 p1_port;
@@ -253,6 +256,12 @@ module ordering_engine
   logic                 walk_go;
   logic                 held_valid_q;
   logic [TAG_WIDTH-1:0] held_tag_q;
+  logic                 held_go;
+  logic                 park_ready;
+  logic [TAG_WIDTH-1:0] park_tag;
+  logic [1:0]           free_epoch;
+  logic                 owned_valid;
+  logic [TAG_WIDTH-1:0] owned_tag;
   logic                 source_valid;
   logic [TAG_WIDTH-1:0] source_tag;
   logic [BANK_BITS-1:0] pick_bank;
@@ -277,19 +286,22 @@ module ordering_engine
 
   assign p1_has_link = p1_word.link != LINK_NONE;
   assign p1_stop     = (is_command(p1_word.opcode) & ~issued_query)
-                     | (p1_word.fence & (p1_word.epoch != oldest_epoch));
+                     | (p1_word.fence & (p1_word.epoch != free_epoch));
 
   assign ready_query_tag   = SLOT_BITS'(p1_word.link);
   assign issued_query_slot = p1_word.slot;
 
   assign walk_send    = p1_valid_q & p1_has_link & p1_context_hit & ~p1_stop & p0_allow;
   assign walk_go      = walk_send & ready_query;
-  assign source_valid = held_valid_q | pick_valid;
-  assign source_tag   = held_valid_q ? held_tag_q : TAG_WIDTH'(pick_tag);
+  assign owned_valid  = park_ready | held_valid_q;
+  assign owned_tag    = park_ready ? park_tag : held_tag_q;
+  assign source_valid = owned_valid | pick_valid;
+  assign source_tag   = owned_valid ? owned_tag : TAG_WIDTH'(pick_tag);
   assign pick_bank    = bank_of(source_tag);
   assign pick_blocked = walk_send & ((bank_of(p1_word.link) == pick_bank) | write_back_pending[pick_bank]);
   assign pick_read    = source_valid & p0_allow & ~p1_stall & ~pick_blocked;
   assign pick_go      = pick_read & ~walk_go;
+  assign held_go      = pick_go & ~park_ready;
   assign pick_take    = pick_valid & ~held_valid_q & ~fatal_q;
 
   assign read_pick_tag = source_tag;
@@ -299,7 +311,7 @@ module ordering_engine
     if (!rst_n_q) begin
       held_valid_q <= 1'b0;
     end else begin
-      held_valid_q <= (pick_take | held_valid_q) & ~pick_go;
+      held_valid_q <= (pick_take | held_valid_q) & ~held_go;
     end
   end
 
@@ -498,7 +510,7 @@ module ordering_engine
   assign p2_scrub        = p2_valid_q & ~p2_uncorrectable & p2_corrected;
   assign p2_clean        = p2_valid_q & ~p2_uncorrectable & ~p2_corrected;
   assign p2_enabled      = p2_context_q.enable;
-  assign p2_park_needed  = p2_enabled & p2_word_q.fence & (p2_word_q.epoch != oldest_epoch);
+  assign p2_park_needed  = p2_enabled & p2_word_q.fence & (p2_word_q.epoch != free_epoch);
   assign p2_issue_needed = p2_enabled & ~p2_park_needed & is_command(p2_word_q.opcode) & ~p2_issued_q;
   assign p2_finish       = p2_clean & ~p2_park_needed & ~p2_issue_needed;
 
@@ -649,10 +661,9 @@ module ordering_engine
   logic                            link_wait_released_q;
   logic [SLOT_BITS-1:0]            command_wait_tag_q;
   logic [EPOCHS-1:0][TAG_WIDTH-1:0] park_tag_q;
-  logic [EPOCHS-1:0]               park_free;
+  logic [EPOCHS-1:0][QP_WIDTH-1:0]  park_qp_q;
   logic                            link_wait_release;
   logic                            command_wait_release;
-  logic [EPOCHS-1:0]               park_release;
 
   // link wait, also used while a corrected word is rewritten
   always_ff @(posedge clk) begin
@@ -704,19 +715,70 @@ module ordering_engine
     end
   end
 
+  // Early release of an epoch
+  //
+  // The retire of the last operation of the oldest epoch frees the next one
+  // two cycles before the intake's pointer moves. The oldest epoch is closed
+  // then, so the pointer moves at least that far, and the early view is
+  // dropped as soon as it does.
+  logic [1:0] next_epoch;
+  logic       p2_epoch_last;
+  logic       fill_epoch_last;
+  logic       epoch_freed;
+  logic       ahead_q;
+  logic [1:0] ahead_from_q;
+  logic [1:0] park_epoch;
+
+  assign next_epoch    = oldest_epoch + 2'd1;
+  assign p2_epoch_last = p2_valid_q & (p2_word_q.epoch == oldest_epoch) & oldest_last
+                       & ~(is_command(p2_word_q.opcode) & ~p2_issued_q);
+  assign epoch_freed   = p2_retire & p2_epoch_last;
+  assign free_epoch    = ahead_q ? ahead_from_q + 2'd1 : oldest_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      ahead_q <= 1'b0;
+    end else begin
+      ahead_q <= epoch_freed | (ahead_q & (oldest_epoch == ahead_from_q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (epoch_freed) begin
+      ahead_from_q <= oldest_epoch;
+    end
+  end
+
+  // Parked entry offered to P0. While the oldest epoch's last operation is in
+  // P2, the next epoch's entry is read before that retire is known, and P2
+  // checks its fence again. An operation filling its context after a miss
+  // reaches P2 in the next cycle, so its raw word gives the same hint a cycle
+  // earlier.
+  rob_word_t fill_word;
+
+  assign fill_word       = rob_word_t'(p1_held_codeword_q[DATA_BITS-1:0]);
+  assign fill_epoch_last = p1_fill & (fill_word.epoch == oldest_epoch) & oldest_last & ~is_command(fill_word.opcode);
+
+  assign park_epoch = (p2_epoch_last | fill_epoch_last) ? next_epoch : free_epoch;
+  assign park_ready = park_valid_q[park_epoch];
+  assign park_tag   = park_tag_q[park_epoch];
+
   // fenced entries, one per epoch
   for (genvar e = 0; e < EPOCHS; e++) begin : g_park
     logic [TAG_WIDTH-1:0] tag_q;
+    logic [QP_WIDTH-1:0]  qp_q;
     logic                 load;
+    logic                 release_entry;
 
-    assign load = p2_park & (p2_word_q.epoch == 2'(e));
+    assign load          = p2_park & (p2_word_q.epoch == 2'(e));
+    assign release_entry = pick_go & park_ready & (park_epoch == 2'(e));
 
     always_ff @(posedge clk) begin
       if (!rst_n_q) begin
         park_valid_q[e] <= 1'b0;
       end else if (load) begin
         park_valid_q[e] <= 1'b1;
-      end else if (park_release[e]) begin
+      end else if (release_entry) begin
         park_valid_q[e] <= 1'b0;
       end
     end
@@ -724,18 +786,18 @@ module ordering_engine
     always_ff @(posedge clk) begin
       if (load) begin
         tag_q <= p2_tag_q;
+        qp_q  <= p2_word_q.qp;
       end
     end
 
     assign park_tag_q[e] = tag_q;
-    assign park_free[e]  = park_valid_q[e] & (oldest_epoch == 2'(e));
+    assign park_qp_q[e]  = qp_q;
   end
 
   // head port: P3 first, then released entries
   always_comb begin
     link_wait_release    = 1'b0;
     command_wait_release = 1'b0;
-    park_release         = '0;
     head_set_valid       = 1'b1;
     head_set_tag         = SLOT_BITS'(p3_retire_q ? p3_word_q.link : p3_tag_q);
     if (!p3_head_needed) begin
@@ -747,14 +809,6 @@ module ordering_engine
         head_set_tag         = command_wait_tag_q;
       end else begin
         head_set_valid = 1'b0;
-        for (int e = EPOCHS - 1; e >= 0; e--) begin
-          if (park_free[e]) begin
-            park_release    = '0;
-            park_release[e] = 1'b1;
-            head_set_valid  = 1'b1;
-            head_set_tag    = SLOT_BITS'(park_tag_q[e]);
-          end
-        end
       end
     end
   end
@@ -931,7 +985,7 @@ module ordering_engine
   assign setup_done    = setup_go;
 
   // ---------------------------------------------------------------------------
-  // Context prefetch of the held pick
+  // Context prefetch of the held pick and the next parked entry
   // ---------------------------------------------------------------------------
 
   // The QP is taken from the raw word of the held pick's read beside a walk,
@@ -945,12 +999,24 @@ module ordering_engine
   // stalled cycle, so the install waits then too. Otherwise the victim's
   // write-back would be dropped for the read, and the fill that follows could
   // give the QP a second entry.
+  //
+  // Without a held pick, the entry parked in the epoch after the free one is
+  // prefetched instead, and again whenever its context has been evicted, so
+  // that it hits when its epoch is freed. Its QP is registered first to keep
+  // the epoch selection off the macro pins.
   logic                held_seen_q;
   logic                held_qp_valid_q;
   logic [QP_WIDTH-1:0] held_qp_q;
-  logic                held_cached;
+  logic [1:0]          waiting_epoch;
+  logic                waiting_valid_q;
+  logic [QP_WIDTH-1:0] waiting_qp_q;
+  logic                prefetch_wanted;
+  logic [QP_WIDTH-1:0] prefetch_qp;
+  logic                prefetch_cached;
   logic                prefetch_done_q;
   logic                prefetch_sent_q;
+  logic                prefetch_held_q;
+  logic [QP_WIDTH-1:0] prefetch_qp_q;
   logic                prefetch_read;
   logic                prefetch_install;
   logic                p1_picked;
@@ -960,15 +1026,19 @@ module ordering_engine
   assign seen_word = rob_word_t'(p1_forward_q[READ_PICK] ? p1_forward_codeword_q[READ_PICK][DATA_BITS-1:0]
                                                          : pick_codeword[DATA_BITS-1:0]);
 
+  assign waiting_epoch = free_epoch + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       held_seen_q     <= 1'b0;
       held_qp_valid_q <= 1'b0;
+      waiting_valid_q <= 1'b0;
       prefetch_done_q <= 1'b0;
       prefetch_sent_q <= 1'b0;
     end else begin
-      held_seen_q     <= pick_read & walk_go & ~held_qp_valid_q;
-      held_qp_valid_q <= held_valid_q & ~pick_go & (held_qp_valid_q | held_seen_q);
+      held_seen_q     <= pick_read & walk_go & ~park_ready & ~held_qp_valid_q;
+      waiting_valid_q <= park_valid_q[waiting_epoch];
+      held_qp_valid_q <= held_valid_q & ~held_go & (held_qp_valid_q | held_seen_q);
       prefetch_sent_q <= prefetch_read;
       if (~held_qp_valid_q | (prefetch_sent_q & ~prefetch_install)) begin
         prefetch_done_q <= 1'b0;
@@ -984,29 +1054,43 @@ module ordering_engine
     end
   end
 
+  always_ff @(posedge clk) begin
+    waiting_qp_q <= park_qp_q[waiting_epoch];
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_read) begin
+      prefetch_held_q <= held_qp_valid_q;
+      prefetch_qp_q   <= prefetch_qp;
+    end
+  end
+
+  assign prefetch_wanted = held_qp_valid_q | waiting_valid_q;
+  assign prefetch_qp     = held_qp_valid_q ? held_qp_q : waiting_qp_q;
+
   always_comb begin
-    held_cached = 1'b0;
+    prefetch_cached = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (cache_valid_q[i] & (cache_qp[i] == held_qp_q)) begin
-        held_cached = 1'b1;
+      if (cache_valid_q[i] & (cache_qp[i] == prefetch_qp)) begin
+        prefetch_cached = 1'b1;
       end
     end
   end
 
-  assign prefetch_read    = held_qp_valid_q & ~prefetch_done_q & ~held_cached & ~p1_read & ~install;
-  assign prefetch_install = prefetch_sent_q & held_valid_q & ~p1_picked & ~p1_stalled_q & ~setup_go
-                          & ~context_corrected & ~context_uncorrectable;
+  assign prefetch_read    = prefetch_wanted & ~prefetch_done_q & ~prefetch_cached & ~p1_read & ~install;
+  assign prefetch_install = prefetch_sent_q & (held_valid_q | ~prefetch_held_q) & ~p1_picked & ~p1_stalled_q
+                          & ~setup_go & ~context_corrected & ~context_uncorrectable;
 
   // install of a fill, a set-up or a prefetch, with write-back of a dirty
   // victim
   assign install         = p1_fill | setup_install | prefetch_install;
-  assign install_qp      = p1_fill ? p1_word.qp : (setup_install ? setup_qp : held_qp_q);
+  assign install_qp      = p1_fill ? p1_word.qp : (setup_install ? setup_qp : prefetch_qp_q);
   assign install_context = p1_fill ? fill_context : (setup_install ? setup_context : context_read_data);
   assign install_dirty   = setup_install | context_corrected | context_uncorrectable;
 
   assign context_valid      = p1_read | prefetch_read | (install & cache_valid_q[victim] & cache_dirty_q[victim]);
   assign context_write      = ~p1_read & ~prefetch_read;
-  assign context_qp         = p1_read ? p1_word.qp : (prefetch_read ? held_qp_q : cache_qp[victim]);
+  assign context_qp         = p1_read ? p1_word.qp : (prefetch_read ? prefetch_qp : cache_qp[victim]);
   assign context_write_data = cache_context[victim];
 
   assign context_taken    = p1_fill;

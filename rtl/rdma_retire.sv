@@ -161,6 +161,7 @@ module rdma_retire
   logic                       tail_clear_valid;
   logic [QP_WIDTH-1:0]        tail_clear_qp;
   logic [1:0]                 oldest_epoch;
+  logic                       oldest_last;
   logic                       epoch_release_valid;
   logic [1:0]                 epoch_release;
   logic                       slot_free_valid;
@@ -298,6 +299,7 @@ module rdma_retire
     .tail_clear_valid     (tail_clear_valid),
     .tail_clear_qp        (tail_clear_qp),
     .oldest_epoch         (oldest_epoch),
+    .oldest_last          (oldest_last),
     .fences_outstanding   (fences_outstanding),
     .epoch_release_valid  (epoch_release_valid),
     .epoch_release        (epoch_release),
@@ -483,6 +485,7 @@ module rdma_retire
     .tail_clear_valid      (tail_clear_valid),
     .tail_clear_qp         (tail_clear_qp),
     .oldest_epoch          (oldest_epoch),
+    .oldest_last           (oldest_last),
     .epoch_release_valid   (epoch_release_valid),
     .epoch_release         (epoch_release),
     .slot_free_valid       (slot_free_valid),

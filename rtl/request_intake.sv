@@ -54,6 +54,7 @@ module request_intake
   input  logic                          tail_clear_valid,
   input  logic [QP_WIDTH-1:0]           tail_clear_qp,
   output logic [1:0]                    oldest_epoch,
+  output logic                          oldest_last,
   output logic [2:0]                    fences_outstanding,
   input  logic                          epoch_release_valid,
   input  logic [1:0]                    epoch_release,
@@ -401,6 +402,15 @@ module request_intake
 
   assign oldest_epoch       = oldest_epoch_q;
   assign fences_outstanding = {1'b0, current_epoch_q - oldest_epoch_q};
+
+  // The oldest epoch is closed and one operation is left in it, net of a
+  // release in this cycle.
+  logic oldest_release;
+
+  assign oldest_release = epoch_release_valid & (epoch_release == oldest_epoch_q);
+  assign oldest_last    = (oldest_epoch_q != current_epoch_q)
+                        & (((epoch_count_q[oldest_epoch_q] == TAG_WIDTH'(1)) & ~oldest_release)
+                           | ((epoch_count_q[oldest_epoch_q] == TAG_WIDTH'(2)) & oldest_release));
 
   // ---------------------------------------------------------------------------
   // Buffer slots
