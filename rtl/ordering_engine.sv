@@ -28,6 +28,7 @@ module ordering_engine
   output logic                  pick_read,
   output logic [TAG_WIDTH-1:0]  read_pick_tag,
   input  logic [BANKS-1:0]      write_back_pending,
+  input  logic [BANKS-1:0][2:0] queue_count,
   input  logic [1:0]            forward_valid,
   input  logic [1:0][CODE_BITS-1:0] forward_codeword,
   input  logic [1:0]            override_valid,
@@ -237,7 +238,10 @@ module ordering_engine
   // chooses which read P1 takes. A pick is read beside it in another bank
   // and dropped if the walk goes. It waits a cycle when it needs the walk's
   // bank, or a bank with a link write-back, which a run of dropped picks
-  // would otherwise hold off.
+  // would otherwise hold off. Once its QP has been seen, a held pick also
+  // waits while its bank's queue is not empty, because repeating its read
+  // for the whole walk would stall the intake on that queue. It is then read
+  // in the cycle after the walk ends.
   //
   // An offer that P1 does not take is kept in the held pick rather than
   // given back, and is read before the picker's next offer. Its QP, seen at
@@ -262,9 +266,11 @@ module ordering_engine
   logic [1:0]           free_epoch;
   logic                 owned_valid;
   logic [TAG_WIDTH-1:0] owned_tag;
+  logic                 held_qp_valid_q;
   logic                 source_valid;
   logic [TAG_WIDTH-1:0] source_tag;
   logic [BANK_BITS-1:0] pick_bank;
+  logic [BANKS-1:0]     pick_bank_busy;
   logic                 pick_blocked;
   logic                 pick_go;
 
@@ -298,13 +304,18 @@ module ordering_engine
   assign source_valid = owned_valid | pick_valid;
   assign source_tag   = owned_valid ? owned_tag : TAG_WIDTH'(pick_tag);
   assign pick_bank    = bank_of(source_tag);
-  assign pick_blocked = walk_send & ((bank_of(p1_word.link) == pick_bank) | write_back_pending[pick_bank]);
+  assign pick_blocked = walk_send & ((bank_of(p1_word.link) == pick_bank) | pick_bank_busy[pick_bank]);
   assign pick_read    = source_valid & p0_allow & ~p1_stall & ~pick_blocked;
   assign pick_go      = pick_read & ~walk_go;
   assign held_go      = pick_go & ~park_ready;
   assign pick_take    = pick_valid & ~held_valid_q & ~fatal_q;
 
   assign read_pick_tag = source_tag;
+
+  // banks that a pick beside the walk leaves alone, from registers only
+  for (genvar b = 0; b < BANKS; b++) begin : g_pick_bank
+    assign pick_bank_busy[b] = write_back_pending[b] | (held_qp_valid_q & (queue_count[b] != '0));
+  end
 
   // held pick
   always_ff @(posedge clk) begin
@@ -1005,7 +1016,6 @@ module ordering_engine
   // that it hits when its epoch is freed. Its QP is registered first to keep
   // the epoch selection off the macro pins.
   logic                held_seen_q;
-  logic                held_qp_valid_q;
   logic [QP_WIDTH-1:0] held_qp_q;
   logic [1:0]          waiting_epoch;
   logic                waiting_valid_q;

@@ -458,6 +458,7 @@ module rdma_retire
     .pick_read             (pick_read),
     .read_pick_tag         (read_pick_tag),
     .write_back_pending    (write_back_pending),
+    .queue_count           (queue_count),
     .forward_valid         (forward_valid),
     .forward_codeword      (forward_codeword),
     .override_valid        (override_valid),
