@@ -26,6 +26,7 @@ ROWS               = 256
 BANK_QUEUE         = 4
 CONTEXT_CACHE      = 8
 PREFETCH_CYCLES    = 3      # held pick's QP seen, its context read, then installed
+QP_KNOWN_CYCLES    = 2      # held pick's first read beside a walk to its QP registered
 WRITEBACK_BUFFER   = 1
 ACK_TABLE          = 32
 BUFFER_SLOTS       = 256
@@ -255,11 +256,17 @@ class Block:
     # which the walk sends its next read, unless it needs that bank or a bank
     # with a link write-back due. Its first such read gives its QP, and its
     # context is installed PREFETCH_CYCLES later, so that it is read without
-    # a miss. Where the walk ends at a successor that is not ready, the read of
-    # that successor is still made, and a pick in the same bank or in a bank
-    # with a write-back due waits a cycle.
+    # a miss. Once the QP is known, the held pick is not read in a bank whose
+    # queue is not empty. Where the walk ends at a successor that is not
+    # ready, the read of that successor is still made, and a pick that may
+    # not be read beside it waits a cycle.
     def write_back_due(self, bank, now):
         return bool(self.link_writes[bank]) and self.link_writes[bank][0] <= now
+
+    def pick_bank_busy(self, bank, seen, now):
+        if self.write_back_due(bank, now):
+            return True
+        return seen is not None and now - seen >= QP_KNOWN_CYCLES and bool(self.bank_queues[bank])
 
     def choose_read(self, now):
         walk = self.walk
@@ -279,7 +286,7 @@ class Block:
                             self.held_pick = [offer, None]
                     if self.held_pick is not None:
                         bank = self.held_pick[0].tag % self.banks
-                        if bank != link_bank and not self.write_back_due(bank, now):
+                        if bank != link_bank and not self.pick_bank_busy(bank, self.held_pick[1], now):
                             reads.append(bank)
                             self.held_reads += 1
                             if self.held_pick[1] is None:
@@ -299,7 +306,7 @@ class Block:
             self.held_pick = None
             return None, False, reads
         bank = operation.tag % self.banks
-        if reads and (bank == reads[0] or self.write_back_due(bank, now)):
+        if reads and (bank == reads[0] or self.pick_bank_busy(bank, seen, now)):
             self.held_pick = [operation, seen]
             return None, False, reads
         self.held_pick = None
