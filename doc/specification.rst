@@ -181,10 +181,11 @@ cycle a bank makes one access, with the priority listed below.
 4. The queue head, an initial write or a link update read.
 
 The engine sends the held pick's read beside the walk only to a bank without a
-pending link write-back, so in such a bank the write-back goes first. The
-intake stalls when the queue it needs is full. Because initial writes and link
-updates of a slot pass through one queue in order, a link update never reads a
-slot before its initial write.
+pending link write-back, and once the pick's QP is known only to a bank whose
+queue is empty, so in such a bank the write-back and the queue head go first.
+The intake stalls when the queue it needs is full. Because initial writes and
+link updates of a slot pass through one queue in order, a link update never
+reads a slot before its initial write.
 
 Each bank gives its read word to the engine on two paths, one for the read that
 P1 takes and one for the pick's read, so that the QP of a pick read beside a
@@ -261,12 +262,10 @@ stalls the engine until the first is released. A link update completes within a
 few cycles of its request, because the write-back has priority over queued
 entries and no other retire read repeats on one slot while it waits. The held
 pick's read is the exception. It is repeated in every cycle in which the walk
-sends the read of L (section 4.11, rule 14), so the queue head of its bank,
-with any link update behind it, waits until the walk ends and the held pick
-is issued one cycle later at most. The walk lasts only while its QP has done
-operations in turn, and the in-order intake stops accepting when that queue is
-full, so the wait is bounded by the operations already in the block. A held
-pick whose own link update waits this way reaches P2 without its link and
+sends the read of L until the pick's QP is known, and after that only while
+its bank's queue is empty (section 4.11, rule 14). The queue head of its bank
+therefore waits for at most two reads of one held pick. A held pick whose own
+link update is still queued when it is issued reaches P2 without its link and
 waits in the link-wait register, or is made head again (section 4.11, rule 5).
 
 4.6 Context register and cache
@@ -500,11 +499,15 @@ The RTL settles the points below, which sections 4.2 to 4.10 leave open.
     another bank in the same cycle, and if the walk goes a held pick's word is
     used only for the QP of its prefetch. It waits a cycle when it needs the
     bank of L, or a bank holding a link write-back, because a run of such
-    reads would otherwise hold the write-back off. A read of L that is not
-    taken costs its bank one cycle. The held pick is therefore read in every
-    cycle in which the read of L is sent, its bank allows and no parked
-    operation is ready, and in no other cycle of the walk. No read is made
-    while P1 is stalled on a miss or the event queue holds P0.
+    reads would otherwise hold the write-back off. From the second cycle after
+    the held pick's first read beside the walk, when its QP is registered, the
+    pick also waits while its bank's queue holds an entry. Repeated reads
+    would otherwise keep that queue, and so the intake, waiting for the whole
+    walk. A read of L that is not taken costs its bank one cycle. The held
+    pick is therefore read in every cycle in which the read of L is sent, its
+    bank allows and no parked operation is ready, and in no other cycle of the
+    walk. A pick that waits when the walk ends is read in the next cycle. No
+    read is made while P1 is stalled on a miss or the event queue holds P0.
 
 5 Clocks, resets and test
 =========================
@@ -1081,16 +1084,16 @@ the engine makes beside the walk.
 =====  ======  ===========  =========  =========  ==========  ===========
 BANKS  Macros  Macro area   Row width  Occupancy  Cells       Sustained
 =====  ======  ===========  =========  =========  ==========  ===========
-6      10      8,426.88     233.20     69%        93,896      827
-8      12      9,831.36     277.64     54%        104,459     866
-10     14      11,235.84    322.08     44%        not run     871
+6      10      8,426.88     233.20     66%        93,896      826 to 848
+8      12      9,831.36     277.64     51%        104,459     832 to 856
+10     14      11,235.84    322.08     42%        not run     841 to 856
 =====  ======  ===========  =========  =========  ==========  ===========
 
 Macro area is in um2, and row width is the narrowest macro row in um (step 6 of
-section 7.1). The cells come from the trial syntheses (runs r02 and r03), and
-the sustained figure (operations retired per 1,000 cycles, at least 800) from
-the throughput model (section 9.1), the lower of its sequential and random-tag
-workloads.
+section 7.1). The cells come from the trial syntheses (runs r02 and r03). The
+sustained figure is in operations retired per 1,000 cycles (at least 800),
+measured with the testbench's random_even run over seeds 1 to 10, lowest to
+highest (section 9.1).
 
 The block is about twice the planned size at every bank count, and each bank
 adds about 5,300 cells. Most of the cells are the three status bits of each
@@ -1124,12 +1127,12 @@ covered by ACKs in the measurement window, as the testbench counts them.
 The model charges the banks for the reads that the engine makes without
 issuing, as section 4.11, rule 14 gives them. The oldest ready head at the
 first cycle of a walk is held, and it is read in every cycle in which the walk
-goes on, unless it needs the walk's bank or a bank with a link write-back due.
+goes on, unless it needs the walk's bank, a bank with a link write-back due, or
+from the second cycle after its first read a bank whose queue is not empty.
 Its first such read gives its QP, and when it is issued three or more cycles
 later its context is taken as prefetched, with no stall (section 4.6). Where a
 walk ends at a successor that is not ready, the read of that successor is still
-charged, and a pick that needs the same bank or a bank with a write-back due
-waits a cycle.
+charged, and a pick that may not be read beside it waits a cycle.
 
 The sustained workload is 16 QPs with 90% WRITE, 5% FLUSH and 5% ATOMIC WRITE,
 one operation in 256 fenced, a request offered every cycle, and completions 16 to
@@ -1139,21 +1142,20 @@ operations retired per 1,000 cycles.
 =============  ============================================  =======  =======  ========
 Run            Traffic                                       6 banks  8 banks  10 banks
 =============  ============================================  =======  =======  ========
-workload       16 QPs, 90/5/5 mix, sequential tags           850      872      875
-random_even    16 even QPs, 90/5/5 mix, random tags          827      866      871
-few_qps        8 QPs, 80/10/10 mix, sequential tags          551      546      550
+workload       16 QPs, 90/5/5 mix, sequential tags           866      871      874
+random_even    16 even QPs, 90/5/5 mix, random tags          861      874      880
+few_qps        8 QPs, 80/10/10 mix, sequential tags          550      550      544
 peak           1 QP, WRITE, completions after 32 cycles      1000     1000     1000
-context_worst  16 QPs on one context macro, round robin,     766      766      760
+context_worst  16 QPs on one context macro, round robin,     759      761      761
                80/10/10 mix
 context_write  as context_worst, WRITE only, completions     998      998      998
                after 32 cycles
 =============  ============================================  =======  =======  ========
 
-From 8 banks up, the bank count hardly moves the sustained figure. At 6 banks
-the held pick's reads take the bank of its queue head for most of each walk,
-occupancy reaches about two thirds, and the intake waits on a full bank queue in
-about one cycle in six, so the random-tag figure falls to 827. It still passes
-800. The order within a QP limits the figure otherwise: a FLUSH or ATOMIC WRITE
+The bank count moves the sustained figure little. At 6 banks occupancy reaches
+about two thirds and the intake waits on a full bank queue in about one cycle
+in 25, so the random-tag figure is 861 against 874 at 8 banks. The order within
+a QP limits the figure otherwise: a FLUSH or ATOMIC WRITE
 issues its command only at the head of its QP, and
 nothing behind it retires until the completion returns. With few QPs and many
 FLUSH and ATOMIC WRITE operations the figure is therefore bounded by the round
@@ -1166,27 +1168,54 @@ Retirement that switches QP on every operation, with more active QPs than the
 cache, costs one context read, one write-back and one stall cycle per operation,
 so it is limited to 500 operations per 1,000 cycles. Under load the walk retires
 several operations of a QP per switch, and the prefetch of the held pick hides
-the miss whenever the walk before it lasts three cycles, so the model gives 760
-to 766 with the mix and 998 with WRITEs only. Placing all active QPs on one
+the miss whenever the walk before it lasts three cycles, so the model gives 759
+to 761 with the mix and 998 with WRITEs only. Placing all active QPs on one
 context macro does not lower these figures.
 
-With random tags the RTL stays below the model at 8 banks. The testbench's
-random-tag run gives 836 to 841 over its window of 100,000 cycles for seeds 1
-to 9 (run r27), against 866 to 882 from the model. About 20 of that gap is the
-picker's order: the model's picker takes the oldest ready head, and the RTL's
-takes an old head in an order that the tags set (section 4.11, rule 13). The
-model also leaves out the prefetch's wait for an idle context macro, the
-picker's summary register and its bubbles, the event queue, and the rewrite of
-corrected words. Run r25 measured rates over 10,000 cycles with its probe
-build, 823 to 862 with the held pick and 777 to 837 before it. The lost cycles
-before it were mostly context misses of picks (about 800 in 10,000 cycles, two
-of every three picks), while bank conflicts cost about 40.
-
-The figures are produced by this command.
+The model's figures are produced by this command.
 
 .. code-block:: sh
 
    python3 model/throughput.py --seeds 1 2 3 4 5
+
+With random tags the RTL stays below the model. Measured with the testbench's
+random_even run over its window of 100,000 cycles, seeds 1 to 10, it gives the
+figures below in operations retired per 1,000 cycles, against the model's over
+seeds 1 to 5.
+
+=====  =============  ==========
+BANKS  RTL            Model
+=====  =============  ==========
+6      826 to 848     861 to 891
+8      832 to 856     874 to 888
+10     841 to 856     880 to 892
+=====  =============  ==========
+
+Part of the gap is the picker's order. The model's picker takes the oldest
+ready head, and the RTL's takes an old head in an order that the tags set
+(section 4.11, rule 13). The model also leaves out the prefetch's wait for an
+idle context macro, the picker's summary register and its bubbles, the event
+queue, and the rewrite of corrected words.
+
+The lost retire cycles at 6 banks are listed below per 1,000 cycles, as means
+measured with the testbench's random_even run in its lost-cycle probe build over
+seeds 1 to 10.
+
+===============================================  =====
+Cause                                            Lost
+===============================================  =====
+Issue pass of a FLUSH or ATOMIC WRITE            84
+Context miss of a pick                           41
+Pick waiting for a bank beside the walk          19
+No ready slot                                    8
+Walk ending at a successor not done              4
+Picker bubble with a slot ready                  2
+Link wait, fence park, command wait and re-read  6
+===============================================  =====
+
+The issue passes belong to the workload. The intake waits on a full bank queue
+in about one cycle in ten and on a fourth fence epoch in about one in fifteen,
+which bounds the operations in flight and so the length of the walks.
 
 10 Verification
 ===============
