@@ -382,15 +382,15 @@ the intake, the ROB banks and the ordering engine, described in the Design
 Specification, section 9.1. It charges the held pick's read beside the walk and
 the read of a successor that the walk does not take, as the RTL issues them.
 Its figures for the two sustained workloads, the lowest over seeds 1 to 5, are
-listed below with the testbench's figure of the RTL at 8 banks, in operations
-retired per 1,000 cycles.
+listed below in operations retired per 1,000 cycles, with the RTL at 8 banks
+measured with the testbench's workload and random_even runs over seeds 1 to 9.
 
 =============  =======  =======  ========  ==================================
 Run            6 banks  8 banks  10 banks  RTL, 8 banks, seeds 1 to 9
 =============  =======  =======  ========  ==================================
-workload       850      872      875       866 to 883 over 10,000 cycles
-random_even    827      866      871       836 to 841 over 100,000 cycles
+workload       866      871      874       849 to 885 over 10,000 cycles
+random_even    861      874      880       832 to 856 over 100,000 cycles
 =============  =======  =======  ========  ==================================
 
-The RTL stays about 30 below the model with random tags. The Design
+The RTL stays about 35 below the model with random tags. The Design
 Specification, section 9.1, lists what the model leaves out.
