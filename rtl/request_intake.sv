@@ -372,6 +372,16 @@ module request_intake
   assign a2_fence   = a2_q.descriptor.fence;
   assign a2_epoch   = current_epoch_q + 2'(a2_fence);
 
+  // The acceptance decision arrives late, so it only selects between counts
+  // formed from the registers.
+  logic [EPOCHS-1:0][TAG_WIDTH-1:0]   epoch_count_up;
+  logic [EPOCHS-1:0][TAG_WIDTH-1:0]   epoch_count_down;
+
+  for (genvar e = 0; e < EPOCHS; e++) begin : g_epoch_count
+    assign epoch_count_up[e]   = epoch_count_q[e] + TAG_WIDTH'(1);
+    assign epoch_count_down[e] = epoch_count_q[e] - TAG_WIDTH'(1);
+  end
+
   // oldest epoch: step past empty epochs up to the current one
   always_comb begin
     oldest_next = oldest_epoch_q;
@@ -393,9 +403,11 @@ module request_intake
         current_epoch_q <= a2_epoch;
       end
       for (int e = 0; e < EPOCHS; e++) begin
-        epoch_count_q[e] <= epoch_count_q[e]
-                          + TAG_WIDTH'(accept_go & (a2_epoch == 2'(e)))
-                          - TAG_WIDTH'(epoch_release_valid & (epoch_release == 2'(e)));
+        case ({accept_go & (a2_epoch == 2'(e)), epoch_release_valid & (epoch_release == 2'(e))})
+          2'b10:   epoch_count_q[e] <= epoch_count_up[e];
+          2'b01:   epoch_count_q[e] <= epoch_count_down[e];
+          default: epoch_count_q[e] <= epoch_count_q[e];
+        endcase
       end
     end
   end
