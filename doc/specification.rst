@@ -1084,16 +1084,16 @@ the engine makes beside the walk.
 =====  ======  ===========  =========  =========  ==========  ===========
 BANKS  Macros  Macro area   Row width  Occupancy  Cells       Sustained
 =====  ======  ===========  =========  =========  ==========  ===========
-6      10      8,426.88     233.20     66%        93,896      826 to 848
-8      12      9,831.36     277.64     51%        104,459     832 to 856
-10     14      11,235.84    322.08     42%        not run     841 to 856
+6      10      8,426.88     233.20     66%        93,896      831 to 846
+8      12      9,831.36     277.64     51%        104,459     833 to 858
+10     14      11,235.84    322.08     42%        not run     841 to 857
 =====  ======  ===========  =========  =========  ==========  ===========
 
 Macro area is in um2, and row width is the narrowest macro row in um (step 6 of
 section 7.1). The cells come from the trial syntheses (runs r02 and r03). The
 sustained figure is in operations retired per 1,000 cycles (at least 800),
 measured with the testbench's random_even run over seeds 1 to 10, lowest to
-highest (section 9.1).
+highest (``make bank-rates``, run r47, section 9.1).
 
 The block is about twice the planned size at every bank count, and each bank
 adds about 5,300 cells. Most of the cells are the three status bits of each
@@ -1179,16 +1179,16 @@ The model's figures are produced by this command.
    python3 model/throughput.py --seeds 1 2 3 4 5
 
 With random tags the RTL stays below the model. Measured with the testbench's
-random_even run over its window of 100,000 cycles, seeds 1 to 10, it gives the
-figures below in operations retired per 1,000 cycles, against the model's over
+random_even run over its window of 100,000 cycles, seeds 1 to 10 (run r47), it
+gives the figures below in operations retired per 1,000 cycles, against the model's over
 seeds 1 to 5.
 
 =====  =============  ==========
 BANKS  RTL            Model
 =====  =============  ==========
-6      826 to 848     861 to 891
-8      832 to 856     874 to 888
-10     841 to 856     880 to 892
+6      831 to 846     861 to 891
+8      833 to 858     874 to 888
+10     841 to 857     880 to 892
 =====  =============  ==========
 
 Part of the gap is the picker's order. The model's picker takes the oldest
@@ -1199,15 +1199,15 @@ queue, and the rewrite of corrected words.
 
 The lost retire cycles at 6 banks are listed below per 1,000 cycles, as means
 measured with the testbench's random_even run in its lost-cycle probe build over
-seeds 1 to 10.
+seeds 1 to 10 (``make stalls BANKS=6``, run r47).
 
 ===============================================  =====
 Cause                                            Lost
 ===============================================  =====
 Issue pass of a FLUSH or ATOMIC WRITE            84
-Context miss of a pick                           41
-Pick waiting for a bank beside the walk          19
-No ready slot                                    8
+Context miss of a pick                           40
+Pick waiting for a bank beside the walk          18
+No ready slot                                    7
 Walk ending at a successor not done              4
 Picker bubble with a slot ready                  2
 Link wait, fence park, command wait and re-read  6
@@ -1257,7 +1257,7 @@ Run               What it shows                                                 
                   epochs and slots
 ================  ==============================================================  =============
 
-The sign-off command takes at most twelve runs, so fourteen directed tests
+The sign-off command takes at most twelve runs, so nineteen directed tests
 follow a run in the same simulation, each after a reset of the block
 (``+then=NAME``, or several names separated by commas). Each also runs alone
 with ``+test=NAME``. They are listed below.
@@ -1309,6 +1309,23 @@ Test                After               What it shows
                                         is not read ahead again, so it misses when the walk ends and
                                         the FLUSH behind it gives its command one cycle later than
                                         when the set-ups find their QPs cached (section 4.6)
+``append_race``     ``walk_append``     an operation appended in the cycles around its tail's retire,
+                                        from four before to four after the tail's completion, in three
+                                        banks, is acknowledged, and so is every operation of a short
+                                        random run with completions one to three cycles after their
+                                        descriptors, with no tag left busy (section 4.4)
+``psn_boundary``    ``held_context``    a PSN gap across 0x400000 and a repeat across the wrap from
+                                        0xFFFFFF give NAK 3, ACKs and commands with the nearest full
+                                        PSN (section 4.6)
+``time_jump``       ``time_steps``      a pending ACK leaves within 93 cycles of a forward step of the
+                                        NIC time by 2^32 ns or more, with time-outs of 2,000 ns and
+                                        0xFFFFF000 ns (section 5.2)
+``time_wrap``       ``pick_neighbour``  across the wrap of the NIC time at 2^48 ns the time base stays
+                                        fresh, and time-outs, coalescing and ECC timestamps go on, while
+                                        a step back is still refused (section 5.2)
+``fence_latency``   ``buffer_slots``    a fenced FLUSH or ATOMIC WRITE, of another QP or of the same QP,
+                                        gives its command within 9 cycles of the completion that frees
+                                        it, and an unfenced one of the same QP within 8 (section 4.10)
 ==================  ==================  ==============================================================
 
 The four held-pick tests hold a WRITE beside a chain of twelve done WRITEs
