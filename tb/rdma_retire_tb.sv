@@ -102,9 +102,7 @@ module rdma_retire_tb;
   // Device under test
   // ---------------------------------------------------------------------------
 
-  rdma_retire #(
-    .BANKS (BANKS)
-  ) dut (
+  rdma_retire dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .tsclk     (tsclk),
