@@ -30,6 +30,15 @@ SEED          ?= 1
 BANKS         ?= 8
 BANK_DEFINE   := +define+BENCH_BANKS=$(BANKS)
 
+# The bench never overrides the block's parameters, so another bank count is
+# built from a run-time copy of the top whose BANKS default is changed.
+bank_top      = $(BENCH_BUILD)/banks_$(1)/rdma_retire.sv
+bank_copy     = mkdir -p $(BENCH_BUILD)/banks_$(1) && \
+                sed 's/^  parameter int BANKS = 8$$/  parameter int BANKS = $(1)/' rtl/rdma_retire.sv > $(call bank_top,$(1)) && \
+                grep -q '^  parameter int BANKS = $(1)$$' $(call bank_top,$(1))
+BENCH_RTL_RUN  = $(if $(filter 8,$(BANKS)),$(BENCH_RTL),$(patsubst rtl/rdma_retire.sv,$(call bank_top,$(BANKS)),$(BENCH_RTL)))
+BANK_SETUP     = $(if $(filter 8,$(BANKS)),true,$(call bank_copy,$(BANKS)))
+
 .PHONY: bench-models bench-sim bench-sim-all bench-vl-build bench-vl bench-vl-all xcheck
 
 # ---------------------------------------------------------------------------
@@ -48,18 +57,20 @@ bench-models: $(KIT_MODELS)
 
 bench-sim: $(KIT_MODELS)
 	@mkdir -p $(BENCH_BUILD)/poppy
+	@$(BANK_SETUP)
 	poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
-	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	    $(BENCH_MODELS) $(BENCH_RTL_RUN) $(BENCH_SOURCES) \
 	    $(BANK_DEFINE) +test=$(TEST) +seed=$(SEED) $(EXTRA) +period_ns=$(BENCH_PERIOD) \
 	    2>&1 | tee $(BENCH_BUILD)/poppy/$(TEST).log
 	@grep -qx "BENCH PASS" $(BENCH_BUILD)/poppy/$(TEST).log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/poppy/$(TEST).log
 
 bench-sim-all: $(KIT_MODELS)
 	@mkdir -p $(BENCH_BUILD)/poppy
+	@$(BANK_SETUP)
 	@failed=0; for test in $(BENCH_TESTS); do \
 	    start=$$(date +%s.%N); \
 	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED) \
-	        $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	        $(BENCH_MODELS) $(BENCH_RTL_RUN) $(BENCH_SOURCES) \
 	        $(BANK_DEFINE) +test=$$test +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
 	    last=$$(grep -x "BENCH PASS\|BENCH FAIL" $(BENCH_BUILD)/poppy/$$test.log | tail -n 1); \
 	    printf "%-14s %-12s %6.1f s\n" $$test "$$last" $$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -82,9 +93,10 @@ STALL_BUILD ?= $(BENCH_BUILD)/stalls
 stalls: $(BENCH_MODELS)
 	@mkdir -p $(STALL_BUILD)
 	@rm -f $(STALL_BUILD)/$(STALL_TEST)_*.log
+	@$(BANK_SETUP)
 	@for seed in $(STALL_SEEDS); do \
 	    poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed $$seed \
-	        $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) tb/stall_probe.sv \
+	        $(BENCH_MODELS) $(BENCH_RTL_RUN) $(BENCH_SOURCES) tb/stall_probe.sv \
 	        $(BANK_DEFINE) +test=$(STALL_TEST) +seed=$$seed +period_ns=$(BENCH_PERIOD) \
 	        > $(STALL_BUILD)/$(STALL_TEST)_$$seed.log 2>&1 & \
 	done; wait
@@ -122,9 +134,10 @@ xcheck: $(KIT_MODELS)
 # ---------------------------------------------------------------------------
 
 bench-vl-build: $(KIT_MODELS)
+	@$(BANK_SETUP)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_VL_DIR) -o $(BENCH_TOP) -j 8 -DBENCH_BANKS=$(BANKS) \
-	    $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_VL_DIR).log 2>&1 \
+	    $(BENCH_MODELS) $(BENCH_RTL_RUN) $(BENCH_SOURCES) > $(BENCH_VL_DIR).log 2>&1 \
 	    || (tail -n 40 $(BENCH_VL_DIR).log; exit 1)
 
 bench-vl: bench-vl-build
@@ -163,9 +176,11 @@ RATE_BUILD ?= $(BENCH_BUILD)/rates
 bank-rates: $(KIT_MODELS)
 	@mkdir -p $(RATE_BUILD)
 	@rm -f $(RATE_BUILD)/random_even_*.log
+	@$(foreach banks,$(RATE_BANKS),$(call bank_copy,$(banks)) && ) true
 	@for banks in $(RATE_BANKS); do for seed in $(RATE_SEEDS); do echo $$banks $$seed; done; done | \
 	    xargs -P $(RATE_JOBS) -n 2 sh -c 'poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 \
-	        --top $(BENCH_TOP) --seed $$1 $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	        --top $(BENCH_TOP) --seed $$1 $(BENCH_MODELS) \
+	        $(patsubst rtl/rdma_retire.sv,$(BENCH_BUILD)/banks_$$0/rdma_retire.sv,$(BENCH_RTL)) $(BENCH_SOURCES) \
 	        +define+BENCH_BANKS=$$0 +test=random_even +seed=$$1 +period_ns=$(BENCH_PERIOD) \
 	        > $(RATE_BUILD)/random_even_$$0_$$1.log 2>&1 || true'
 	@failed=0; printf "%-6s" seed; \
