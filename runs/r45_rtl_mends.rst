@@ -123,7 +123,14 @@ of bank 0's macro. Its last net, from an XNOR2x2 to ``wd_in[30]``, is read as
 34.8 fF and 55.5 ps of wire from the global routes and as 47.6 fF and 171.9 ps
 from the extraction. The next worst path reads 9.0%. The layer R and C of
 ``flow/layer_rc.tcl`` were fitted on run r16 and were not fitted again, so
-the miss stands in ``signoff/pending`` with its figure. The views in
+the miss stands in ``signoff/pending`` with its figure.
+
+Trial run r49 split every net over 150 um at placement (``repair_design
+-max_wire_length 150``), at 4 threads and from the synthesis of r46. The RC
+correlation then read a mean error of 3.06% and a worst of 14.73%, again on
+paths into the write-data pins of bank 0's macro, which face the west edge of
+the die. Long nets alone do not explain the gap, so the trial is not in the
+flow. The per-layer R and C were not fitted again. The views in
 ``views/`` were then written from this layout, and the closing run r48 starts
 from that commit.
 
