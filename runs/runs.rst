@@ -135,9 +135,9 @@ r46    d4f3e46     full, to    +44.5      0.0        +11.8     108       0      
 r47    d4f3e46     bench,      --         --         --        --        --     --             r45_rtl_mends
                    6 to 10
                    banks
+r48    e83f92e     full        +56.6      0.0        +9.9      108       0      33,651         r48_closing_run
+                   sign-off
 r49    none        final, to   +42.5      0.0        see       82        0      33,572         r45_rtl_mends
        (trial)     RC check    (router)              record
                    (4 threads)
-r48    e83f92e     full        +56.6      0.0        +9.9      108       0      33,651         r48_closing_run
-                   sign-off
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
