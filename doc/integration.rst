@@ -63,7 +63,7 @@ Pin         Edge  Layer  Source
 runs on a divided clock, the block gets that divided clock, or its phase, at the
 boundary.
 
-The trees of the final layout (run r44, commit ``8689cb1``) are listed below,
+The trees of the final layout (run r48, commit ``31ef02e``) are listed below,
 timed on the extraction with the cuts' resistance. Insertion delay counts to
 the registers and SRAMs from the clock edge at the input of the
 ``BUFx2_ASAP7_75t_L`` that the constraints put on every input pin, clocks
@@ -74,14 +74,14 @@ distance of a port register from the mean arrival.
 Clock    Corner  Sinks  Mean (ps)   Least (ps)  Most (ps)   Skew (ps)  Port spread
                                                                        (ps)
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
-clk      SS      27682  273.9       253.1       291.8       38.7       11.5
-clk      FF      27682  182.5       163.7       203.2       39.5       11.9
-tsclk    SS      53     136.4       132.9       138.5       5.6        3.5
-tsclk    FF      53     79.8        76.5        81.9        5.4        3.3
+clk      SS      28011  272.2       254.6       289.4       34.8       11.0
+clk      FF      28011  181.8       166.3       205.1       38.8       11.1
+tsclk    SS      53     154.1       152.1       158.5       6.4        4.3
+tsclk    FF      53     89.2        86.6        91.9        5.2        2.6
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
 
 The insertion delay and skew of clk meet the 300 ps and 50 ps of the Design
-Specification, section 6.4, with 8.2 ps and 11.3 ps to spare at SS. The NIC
+Specification, section 6.4, with 10.6 ps and 15.2 ps to spare at SS. The NIC
 top balances its own registers against the mean arrival.
 
 The top must meet the external delays of every port, which are the sign-off
@@ -90,15 +90,15 @@ Specification, section 6.2. Each input is driven as by a ``BUFx2_ASAP7_75t_L``
 and each output sees 5 fF. The budgets count from the clock's arrival at one
 register of the block near the mean arrival, which the SDC procedures of the
 sign-off command choose. With the 5% derate of the constraints that arrival has an
-early and a late value, listed below for the final layout (run r44).
+early and a late value, listed below for the final layout (run r48).
 
 =======  ======  ==========  ==========  ==================================================
 Clock    Corner  Early (ps)  Late (ps)   Register
 =======  ======  ==========  ==========  ==================================================
-clk      SS      252.8       295.1       ``u_rob_status.g_group[42].g_slot[5].young_bit_q``
-clk      FF      166.5       198.6       ``u_request_intake.g_tail[60].tag_q[11]``
-tsclk    SS      126.1       146.7       ``u_time_base.held_time_q[45]``
-tsclk    FF      73.5        85.3        ``u_time_base.held_time_q[46]``
+clk      SS      251.0       293.4       ``u_rob_status.g_group[26].g_slot[1].young_bit_q``
+clk      FF      168.4       195.2       ``u_rob_status.g_group[19].g_slot[8].young_bit_q``
+tsclk    SS      141.9       166.2       ``u_time_base.held_time_q[10]``
+tsclk    FF      82.8        95.6        ``u_time_base.held_time_q[31]``
 =======  ======  ==========  ==========  ==================================================
 
 To time the ports against the budgets at the NIC top, the late arrival is added
@@ -156,7 +156,7 @@ mode ``scan_en`` is held at 0. In shift mode both clocks run at 100 MHz.
 --------
 
 The outline is 339.714 x 172.260 um. Every signal pin is a 0.5 um shape at the
-outline, on the layers and edges listed below for the final layout (run r44).
+outline, on the layers and edges listed below for the final layout (run r48).
 The north buses run west to east in the order of the transport engine's pins,
 each from its valid pin through its data bits from bit 0 upward to its ready
 pin. The positions are pin centres in um from the block's origin.
@@ -209,9 +209,10 @@ of each net every 1.152 um, across the full height of the block. The top lands
 on each M9 strap at points no more than 50 um apart along its length, which is
 what the grid of the block was sized for.
 
-The static drop and the power of the final layout at sign-off are listed below
-(run r44, at TT with every M9 pin shape held at the ideal supply). They rest on
-the stated power of the SRAM macros and are estimates.
+The static drop and the power at sign-off were last measured on the earlier
+layout of run r44, at TT with every M9 pin shape held at the ideal supply, and
+are listed below. They were not measured again on run r48. They rest on the
+stated power of the SRAM macros and are estimates.
 
 =============================  ====================================================
 Figure                         Value
@@ -267,47 +268,54 @@ The setup and hold checks of the models carry the 5% derate of the block's
 constraints, and their clock-to-output arcs carry none. The NIC top therefore
 derates the block's cell like its own cells and sets no check derate on it.
 The block's own timing credits an output with the clock path that its register
-shares with the reference register of section 3.1 (16.5 ps at SS and 10.0 ps
-at FF on most outputs, up to 29.8 ps on the ACK outputs). The NIC top cannot
-see that register, so it reads its output slacks without the credit.
+shares with the reference register of section 3.1. In run r48 the credit is
+15.9 ps at SS and 9.8 ps at FF on the data outputs, and for setup 22.6 ps and
+15.0 ps on the valid and ready outputs and up to 32.5 ps and 21.6 ps on the
+scan outputs. The NIC top cannot see that register, so it reads its output
+slacks without the credit.
 
 ``make check-views`` reads the released views into a parent of two instances,
 one for each NIC port, with each input driven by a ``BUFx2_ASAP7_75t_L``, 5 fF
 on each port and the budgets of the Design Specification, section 6.2. It holds
 every port's setup and hold slack to the block's flat timing on its routed
 database and SPEF within 1% or 0.5 ps. The worst port slacks of the final layout
-are listed below (run r44), in ps. Every one of the 2,260 port slacks agreed
-within 0.51 ps at SS and 0.29 ps at FF.
+are listed below (run r48), in ps, with the port of the block's worst slack
+without the credit. Every one of the 2,260 port slacks agreed within 0.93 ps at
+SS and 0.77 ps at FF.
 
 ======  =====  ===================  ==============  ========  ================
 Corner  Check  Block, with credit   Block, without  Parent    Port
 ======  =====  ===================  ==============  ========  ================
-SS      setup  +176.21              +160.50         +160.28   ``ack_valid``
-SS      hold   +37.77               +37.77          +37.70    ``ts_time[8]``
-FF      setup  +351.51              +351.51         +351.54   ``rst_n``
-FF      hold   +20.29               +10.43          +10.31    ``ack_data[20]``
+SS      setup  +155.84              +133.23         +132.71   ``req_ready``
+SS      hold   +34.54               +34.54          +34.19    ``ts_time[47]``
+FF      setup  +394.25              +382.64         +382.33   ``dma_valid``
+FF      hold   +14.10               +12.33          +12.21    ``ack_data[14]``
 ======  =====  ===================  ==============  ========  ================
+
+With the credit, the worst port at FF is ``dma_ready`` for setup and
+``ts_time[47]`` for hold.
 
 5.1 Hold at the ports
 ---------------------
 
 Hold at the ports is tightest at FF. An input may change no earlier than the
 early arrival of section 3.1 less its hold slack. With the
-``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets, the worst input holds with
-+11.7 ps (``req_data[10]``, and +11.8 ps at ``req_data[144]``, run r44). With an
-ideal driver, as the models are written, the worst input held with +4.7 ps on
-the layout of run r35, and that figure was not measured again on r44. The
-parent's launching register, driver and wire must together bring an input's
-change no earlier than that slack before the early arrival, and the driver of
-the budgets adds about 8 ps to it.
+``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets, the worst input held with
++11.7 ps at sign-off on the earlier layout of run r44 (``req_data[10]``, and
++11.8 ps at ``req_data[144]``). With an ideal driver, as the models are
+written, it held with +4.7 ps on the layout of run r35. Neither figure was
+measured again on run r48. The parent's launching register, driver and wire
+must together bring an input's change no earlier than that slack before the
+early arrival, and the driver of the budgets adds about 8 ps to it.
 
-The worst output holds with +10.4 ps at FF (``ack_data[20]``, run r44) against a
+The worst output holds with +12.3 ps at FF (``ack_data[14]``, run r48) against a
 capturing register with no hold time, clocked at the late arrival of section
 3.1. The parent's wire adds to this, and the hold time of its capturing
 register, and any lateness of its clock beyond that arrival, come out of it.
 
-Between registers inside the block, hold at FF is +11.7 ps at sign-off (run
-r44), above the 10 ps that the block keeps for flat timing at the top.
+Between registers inside the block, hold at FF on the final layout of run r48
+is +11.8 ps on the extraction, above the 10 ps that the block keeps for flat
+timing at the top. Sign-off last read it on run r44, at +11.7 ps.
 
 6 Inherited set-up
 ==================
@@ -338,37 +346,48 @@ File                                 Contents
 
 The RC table is judged on the 1,000 worst setup paths of the routed block,
 whose delays with the table's R and C are compared with those on the OpenRCX
-extraction. The figures of run r44 (commit ``8689cb1``) are listed below.
+extraction. The figures of run r48 (commit ``31ef02e``) are listed below.
 
 ==========================  ========  ========  ======
-RC correlation, 1,000       Limit     Run r44   State
+RC correlation, 1,000       Limit     Run r48   State
 worst setup paths
 ==========================  ========  ========  ======
-Mean error                  5%        1.83%     met
-Worst error                 10%       9.68%     met
+Mean error                  5%        2.69%     met
+Worst error                 10%       12.08%    missed
 ==========================  ========  ========  ======
 
+The worst error is that of one path, from the injection flag of bank 5 into
+the write data of bank 0's macro (``wd_in[30]``), whose extracted delay is
+145 ps above the estimate. Its last net is routed over 240 um and is extracted
+at 47.6 fF and 171.9 ps of wire, against 34.8 fF and 55.5 ps estimated from the
+global routes. The next worst path is at 9.0%. The table was not fitted again
+after run r16, and the miss is open at sign-off.
+
 The worst setup slack of each stage, in mode func at SS, is listed below
-against its margin, for run r44 (commit ``8689cb1``), in ps. The rows of the
+against its margin, for run r48 (commit ``31ef02e``), in ps. The rows of the
 clock ECO and the hold ECO give hold at FF.
 
 ==================================  ======  =========  ======
-Stage                               Margin  Run r44    State
+Stage                               Margin  Run r48    State
 ==================================  ======  =========  ======
-Placement                           80      +96.6      met
-Clock tree synthesis                50      +68.2      met
-Global route                        30      +46.7      met
-Detailed route, extracted           0       +27.6      met
-Setup ECO                           10      +29.3      met
-Clock ECO, hold at FF               --      +7.1       --
-Hold ECO, hold at FF                14      +13.6      missed
-Final layout, extracted             0       +28.9      met
-Sign-off                            0       +55.2      met
+Placement                           80      +94.8      met
+Clock tree synthesis                50      +64.5      met
+Global route                        30      +57.5      met
+Detailed route, extracted           0       +52.7      met
+Setup ECO                           10      +52.7      met
+Clock ECO, hold at FF               --      +8.3       --
+Hold ECO, hold at FF                14      +11.8      missed
+Final layout, extracted             0       +44.5      met
+Sign-off                            0       not read   --
 ==================================  ======  =========  ======
 
-Routing took 39.3 ps of the 50 ps kept at the clock tree, counted from the
-tree to the final layout. The clock ECO takes the late clk branches to SLVT
-on the extraction, which brings launches earlier and took hold at FF from +9.4
-to +7.1 ps, and the hold ECO after it mends those ends with the rest. It left
-4 ends under its aim of 14 ps, all above the 10 ps that the block keeps, and
-sign-off reads +11.7 ps of hold at FF.
+Routing took 20.0 ps of the 50 ps kept at the clock tree, counted from the
+tree to the final layout. The clock ECO takes the late clk branches to SLVT on
+the extraction (88 cells in run r48). Hold at FF read +6.9 ps after the setup
+ECO and +8.3 ps at the opening of the hold ECO, which then takes every end
+under its aim of 14 ps (2,294 in run r48). It left 25 of them, the worst at
++11.8 ps, all above the 10 ps that the block keeps.
+
+The sign-off command of run r48 stopped before its timing, power and IR drop
+checks. Sign-off setup was last read on the earlier layout of run r44, at
++55.2 ps at SS, and its hold is given in section 5.1.
