@@ -209,20 +209,19 @@ of each net every 1.152 um, across the full height of the block. The top lands
 on each M9 strap at points no more than 50 um apart along its length, which is
 what the grid of the block was sized for.
 
-The static drop and the power at sign-off were last measured on the earlier
-layout of run r44, at TT with every M9 pin shape held at the ideal supply, and
-are listed below. They were not measured again on run r48. They rest on the
-stated power of the SRAM macros and are estimates.
+The static drop and the power of the final layout at sign-off are listed below
+(run r48, at TT with every M9 pin shape held at the ideal supply). They rest on
+the stated power of the SRAM macros and are estimates.
 
 =============================  ====================================================
 Figure                         Value
 =============================  ====================================================
-Power at the workload          102.7 mW
-Static drop, VDD               0.22% (1.53 mV, at a clock buffer at x 114.0 um,
-                               y 87.2 um)
-Static drop, VSS               0.23% (1.58 mV, at a clock buffer at x 115.1 um,
-                               y 138.2 um)
-Left to the NIC top            1.78% of VDD and 1.77% of VSS
+Power at the workload          102.6 mW
+Static drop, VDD               0.25% (1.72 mV, at a clock buffer at x 190.7 um,
+                               y 136.4 um)
+Static drop, VSS               0.29% (2.02 mV, at a clock buffer at x 147.9 um,
+                               y 100.4 um)
+Left to the NIC top            1.75% of VDD and 1.71% of VSS
 =============================  ====================================================
 
 The drops of the levels add, so the chip's 2% on each rail is shared out. The
@@ -300,22 +299,21 @@ With the credit, the worst port at FF is ``dma_ready`` for setup and
 
 Hold at the ports is tightest at FF. An input may change no earlier than the
 early arrival of section 3.1 less its hold slack. With the
-``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets, the worst input held with
-+11.7 ps at sign-off on the earlier layout of run r44 (``req_data[10]``, and
-+11.8 ps at ``req_data[144]``). With an ideal driver, as the models are
-written, it held with +4.7 ps on the layout of run r35. Neither figure was
-measured again on run r48. The parent's launching register, driver and wire
-must together bring an input's change no earlier than that slack before the
-early arrival, and the driver of the budgets adds about 8 ps to it.
+``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets, the worst input holds with
++9.9 ps at sign-off (``req_data[47]``, and +10.3 ps at ``req_data[217]``, run
+r48). With an ideal driver, as the models are written, the worst input held
+with +4.7 ps on the layout of run r35, and that figure was not measured again
+on r48. The parent's launching register, driver and wire must together bring
+an input's change no earlier than that slack before the early arrival, and the
+driver of the budgets adds about 8 ps to it.
 
 The worst output holds with +12.3 ps at FF (``ack_data[14]``, run r48) against a
 capturing register with no hold time, clocked at the late arrival of section
 3.1. The parent's wire adds to this, and the hold time of its capturing
 register, and any lateness of its clock beyond that arrival, come out of it.
 
-Between registers inside the block, hold at FF on the final layout of run r48
-is +11.8 ps on the extraction, above the 10 ps that the block keeps for flat
-timing at the top. Sign-off last read it on run r44, at +11.7 ps.
+Between registers inside the block, hold at FF is +10.9 ps at sign-off (run
+r48), above the 10 ps that the block keeps for flat timing at the top.
 
 6 Inherited set-up
 ==================
@@ -361,11 +359,12 @@ the write data of bank 0's macro (``wd_in[30]``), whose extracted delay is
 145 ps above the estimate. Its last net is routed over 240 um and is extracted
 at 47.6 fF and 171.9 ps of wire, against 34.8 fF and 55.5 ps estimated from the
 global routes. The next worst path is at 9.0%. The table was not fitted again
-after run r16, and the miss is open at sign-off.
+after run r16, and the miss is listed as pending at sign-off.
 
 The worst setup slack of each stage, in mode func at SS, is listed below
-against its margin, for run r48 (commit ``31ef02e``), in ps. The rows of the
-clock ECO and the hold ECO give hold at FF.
+against its margin, for run r48 (commit ``31ef02e``, signed off at
+``e83f92e``, which changes only the testbench and its build), in ps. The rows
+of the clock ECO and the hold ECO give hold at FF.
 
 ==================================  ======  =========  ======
 Stage                               Margin  Run r48    State
@@ -378,7 +377,7 @@ Setup ECO                           10      +52.7      met
 Clock ECO, hold at FF               --      +8.3       --
 Hold ECO, hold at FF                14      +11.8      missed
 Final layout, extracted             0       +44.5      met
-Sign-off                            0       not read   --
+Sign-off                            0       +56.6      met
 ==================================  ======  =========  ======
 
 Routing took 20.0 ps of the 50 ps kept at the clock tree, counted from the
@@ -387,7 +386,3 @@ the extraction (88 cells in run r48). Hold at FF read +6.9 ps after the setup
 ECO and +8.3 ps at the opening of the hold ECO, which then takes every end
 under its aim of 14 ps (2,294 in run r48). It left 25 of them, the worst at
 +11.8 ps, all above the 10 ps that the block keeps.
-
-The sign-off command of run r48 stopped before its timing, power and IR drop
-checks. Sign-off setup was last read on the earlier layout of run r44, at
-+55.2 ps at SS, and its hold is given in section 5.1.
