@@ -165,7 +165,7 @@ Clock skew at SS                38.7 ps       34.8 ps
 ==============================  ============  ============
 
 Hold at FF is +9.9 ps at the input ``req_data[47]``, 0.1 ps under the 10 ps
-that the flow keeps for the parent. Between registers it is +13.7 ps. The
+that the flow keeps for the parent. Between registers it is +10.9 ps. The
 mutation check caught every mutant of both draws, mutant 1 among them, which
 survived in runs r35 and r44.
 
