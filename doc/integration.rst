@@ -63,7 +63,7 @@ Pin         Edge  Layer  Source
 runs on a divided clock, the block gets that divided clock, or its phase, at the
 boundary.
 
-The trees of the final layout (run r48, commit ``31ef02e``) are listed below,
+The trees of the final layout (run r48, commit ``e83f92e``) are listed below,
 timed on the extraction with the cuts' resistance. Insertion delay counts to
 the registers and SRAMs from the clock edge at the input of the
 ``BUFx2_ASAP7_75t_L`` that the constraints put on every input pin, clocks
@@ -344,7 +344,7 @@ File                                 Contents
 
 The RC table is judged on the 1,000 worst setup paths of the routed block,
 whose delays with the table's R and C are compared with those on the OpenRCX
-extraction. The figures of run r48 (commit ``31ef02e``) are listed below.
+extraction. The figures of run r48 (commit ``e83f92e``) are listed below.
 
 ==========================  ========  ========  ======
 RC correlation, 1,000       Limit     Run r48   State
@@ -359,11 +359,10 @@ the write data of bank 0's macro (``wd_in[30]``), whose extracted delay is
 145 ps above the estimate. Its last net is routed over 240 um and is extracted
 at 47.6 fF and 171.9 ps of wire, against 34.8 fF and 55.5 ps estimated from the
 global routes. The next worst path is at 9.0%. The table was not fitted again
-after run r16, and the miss is listed as pending at sign-off.
+after run r16, and the miss is listed as open.
 
 The worst setup slack of each stage, in mode func at SS, is listed below
-against its margin, for run r48 (commit ``31ef02e``, signed off at
-``e83f92e``, which changes only the testbench and its build), in ps. The rows
+against its margin, for run r48 (commit ``e83f92e``), in ps. The rows
 of the clock ECO and the hold ECO give hold at FF.
 
 ==================================  ======  =========  ======
