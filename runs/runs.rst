@@ -129,7 +129,7 @@ r43    0e9994d     bench,      --         --         --        --        --     
 r44    8689cb1     full        +55.2      0.0        +11.7     250       0      32,692         r44_closing_run
                    sign-off
 r45    1727407     clock tree  +57.4      0.0        +9.8      not run   not    --             r45_rtl_mends
-       (probe)     (4 threads) (router)              (router)            run
+       (probe)     4 threads   (router)              (router)            run
 r46    d4f3e46     full, to    +44.5      0.0        +11.8     108       0      33,651         r45_rtl_mends
                    RC check    (router)              (router)
 r47    d4f3e46     bench,      --         --         --        --        --     --             r45_rtl_mends
@@ -139,5 +139,5 @@ r48    e83f92e     full        +56.6      0.0        +9.9      108       0      
                    sign-off
 r49    none        final, to   +42.5      0.0        see       82        0      33,572         r45_rtl_mends
        (trial)     RC check    (router)              record
-                   (4 threads)
+                   4 threads
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
