@@ -172,8 +172,8 @@ survived in runs r35 and r44.
 4 Not checked
 -------------
 
-* The drc check drew 123 of the die's 612 windows. No further seeds were run
-  on this layout.
+* The drc check drew 123 of the die's 612 windows. Seeds 11 to 13 on this
+  layout, at ``-j 2`` each, were stopped unfinished after 42 minutes.
 * The routing check held nets with a non-default rule (the tree's trunk nets)
   to the LEF's spacing, not to that rule's.
 * Power and IR drop rest on the SRAMs' stated power and are estimates, as are
