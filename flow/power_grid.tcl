@@ -40,6 +40,66 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch(M8,M9)
 # Macro connections
 # ---------------------------------------------------------------------------
 
+# Over a macro, each bar keeps the stacks of one column in STEP, counted
+# from the macro's west edge and starting half a step in, and loses the
+# rest: the vias from V4 to V8 and their pads. Every bar keeps at least one.
+proc thin_macro_stacks {step} {
+    global kit_macros power_net ground_net
+    set block [ord::get_db_block]
+    set removed 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $kit_macros [[$inst getMaster] getName]] < 0} continue
+        set box [$inst getBBox]
+        set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+        foreach name [list $power_net $ground_net] {
+            set shapes {}
+            foreach swire [[$block findNet $name] getSWires] {
+                foreach sbox [$swire getWires] {
+                    set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                    set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+                    # The straps themselves run across the macro; a stack's
+                    # shapes are under 0.3 um.
+                    if {[$sbox getDX] > 300 || [$sbox getDY] > 300} continue
+                    lappend shapes [list $sbox $x $y]
+                }
+            }
+            # A stack's shapes share their row exactly and their column
+            # within a few tens of nm; the columns of a net are a strap
+            # pitch apart.
+            set columns {}
+            foreach x [lsort -integer -unique [lmap shape $shapes { lindex $shape 1 }]] {
+                if {[llength $columns] == 0 || $x - [lindex $columns end] > 100} {
+                    lappend columns $x
+                }
+            }
+            set rows [dict create]
+            foreach shape $shapes {
+                lassign $shape sbox x y
+                set index 0
+                while {$index + 1 < [llength $columns] && $x >= [lindex $columns [expr {$index + 1}]]} {
+                    incr index
+                }
+                dict set rows $y [expr {[dict exists $rows $y] ? [dict get $rows $y] : 0}]
+                if {$index % $step == $step / 2} {
+                    dict incr rows $y
+                    incr kept
+                } else {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                }
+            }
+            dict for {y count} $rows {
+                if {$count == 0} {
+                    error "thin_macro_stacks: the $name bar at y = $y of [$inst getName] lost all its stacks"
+                }
+            }
+        }
+    }
+    puts "thin_macro_stacks: $kept stack shapes kept, $removed removed over the macros"
+}
+
 # The SRAM supply pins are horizontal M4 bars across the whole macro; the
 # M9 straps over a macro drop onto each bar they cross.
 define_pdn_grid -name sram -macro -cells $kit_macros -voltage_domains CORE
@@ -48,5 +108,15 @@ add_pdn_connect -grid sram -layers {M4 M9} \
     -ongrid {M5 M7}
 
 pdngen
+
+# Each stack leaves a 54 nm square pad on M6, which with its spacing takes
+# three M6 tracks at that spot; at every crossing of a bar and a strap, 55
+# rows of 14 stacks a net over each macro, that chopped 70% of the M6 tracks
+# over the macro row into pieces of 1.2 um. M6 is the one horizontal layer
+# there, so the long nets into the macros' west pins wove between the pads
+# (a 240 um net into bank 0's write data took 202 M6-M7 vias, and extraction
+# read three times the wire delay that its global route gave). The macros
+# draw a few mW each, so every bar keeps only the stacks of a few columns.
+thin_macro_stacks $macro_stack_step
 
 save_stage 5_power_grid

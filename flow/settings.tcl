@@ -140,6 +140,10 @@ set rail_width          0.018
 set strap(M9)           {width 0.240 pitch 1.152 offset 0.544 spacing 0.336}
 set ring                {width 0.400 spacing 0.300 core_offset 0.300}
 set strap_stack_columns 2
+# Over each macro a bar keeps the stacks of one strap column in seven, two
+# columns of fourteen, about 8 um apart ('thin_macro_stacks' in the power
+# grid stage).
+set macro_stack_step    7
 set cut_pitch(M8,M9)    {0.114 0.114}
 set supply_voltage      0.63
 set ir_drop_limit       0.02
