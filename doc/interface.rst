@@ -393,9 +393,10 @@ drained too, because the transport engine may already have started their host
 writes. A QP_SETUP write re-enables the QP once it has drained, and is refused
 with status 1 while any of its operations is in flight.
 
-After a NAK syndrome 1, the NAK and the DRAINED descriptors of that QP take PSN
-bits 23:22 from the failed context word, because the ROB word holds only bits
-21:0. The transport engine therefore matches them by QP and PSN bits 21:0.
+After a NAK syndrome 1, the NAK takes PSN bits 23:22 from the failed context
+word, because the ROB word holds only bits 21:0, and the QP's DRAINED PSNs run
+on from the NAK's PSN. The transport engine therefore matches them by QP and PSN
+bits 21:0.
 
 In the fatal state, retirement stops and no new DMA command is issued. A command
 requested before the fatal state (at most two) is still offered on
