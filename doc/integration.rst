@@ -63,7 +63,7 @@ Pin         Edge  Layer  Source
 runs on a divided clock, the block gets that divided clock, or its phase, at the
 boundary.
 
-The trees of the final layout (run r48, commit ``e83f92e``) are listed below,
+The trees of the final layout (run r51, commit ``849e8c1``) are listed below,
 timed on the extraction with the cuts' resistance. Insertion delay counts to
 the registers and SRAMs from the clock edge at the input of the
 ``BUFx2_ASAP7_75t_L`` that the constraints put on every input pin, clocks
@@ -74,14 +74,14 @@ distance of a port register from the mean arrival.
 Clock    Corner  Sinks  Mean (ps)   Least (ps)  Most (ps)   Skew (ps)  Port spread
                                                                        (ps)
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
-clk      SS      28011  272.2       254.6       289.4       34.8       11.0
-clk      FF      28011  181.8       166.3       205.1       38.8       11.1
-tsclk    SS      53     154.1       152.1       158.5       6.4        4.3
-tsclk    FF      53     89.2        86.6        91.9        5.2        2.6
+clk      SS      28011  279.9       264.4       291.7       27.3       11.4
+clk      FF      28011  186.9       171.7       204.4       32.7       9.7
+tsclk    SS      53     151.6       150.4       156.0       5.6        4.3
+tsclk    FF      53     88.1        86.4        90.1        3.7        2.0
 =======  ======  =====  ==========  ==========  ==========  =========  ===========
 
 The insertion delay and skew of clk meet the 300 ps and 50 ps of the Design
-Specification, section 6.4, with 10.6 ps and 15.2 ps to spare at SS. The NIC
+Specification, section 6.4, with 8.3 ps and 22.7 ps to spare at SS. The NIC
 top balances its own registers against the mean arrival.
 
 The top must meet the external delays of every port, which are the sign-off
@@ -90,15 +90,15 @@ Specification, section 6.2. Each input is driven as by a ``BUFx2_ASAP7_75t_L``
 and each output sees 5 fF. The budgets count from the clock's arrival at one
 register of the block near the mean arrival, which the SDC procedures of the
 sign-off command choose. With the 5% derate of the constraints that arrival has an
-early and a late value, listed below for the final layout (run r48).
+early and a late value, listed below for the final layout (run r51).
 
 =======  ======  ==========  ==========  ==================================================
 Clock    Corner  Early (ps)  Late (ps)   Register
 =======  ======  ==========  ==========  ==================================================
-clk      SS      251.0       293.4       ``u_rob_status.g_group[26].g_slot[1].young_bit_q``
-clk      FF      168.4       195.2       ``u_rob_status.g_group[19].g_slot[8].young_bit_q``
-tsclk    SS      141.9       166.2       ``u_time_base.held_time_q[10]``
-tsclk    FF      82.8        95.6        ``u_time_base.held_time_q[31]``
+clk      SS      258.8       301.0       ``u_rob_status.g_group[1].g_slot[12].head_bit_q``
+clk      FF      171.7       202.1       ``u_request_intake.g_tail[324].tag_q[7]``
+tsclk    SS      140.0       163.2       ``u_time_base.held_time_q[17]``
+tsclk    FF      81.6        94.4        ``u_time_base.held_time_q[31]``
 =======  ======  ==========  ==========  ==================================================
 
 To time the ports against the budgets at the NIC top, the late arrival is added
@@ -156,7 +156,7 @@ mode ``scan_en`` is held at 0. In shift mode both clocks run at 100 MHz.
 --------
 
 The outline is 339.714 x 172.260 um. Every signal pin is a 0.5 um shape at the
-outline, on the layers and edges listed below for the final layout (run r48).
+outline, on the layers and edges listed below for the final layout (run r51).
 The north buses run west to east in the order of the transport engine's pins,
 each from its valid pin through its data bits from bit 0 upward to its ready
 pin. The positions are pin centres in um from the block's origin.
@@ -210,18 +210,18 @@ on each M9 strap at points no more than 50 um apart along its length, which is
 what the grid of the block was sized for.
 
 The static drop and the power of the final layout at sign-off are listed below
-(run r48, at TT with every M9 pin shape held at the ideal supply). They rest on
+(run r51, at TT with every M9 pin shape held at the ideal supply). They rest on
 the stated power of the SRAM macros and are estimates.
 
 =============================  ====================================================
 Figure                         Value
 =============================  ====================================================
-Power at the workload          102.6 mW
-Static drop, VDD               0.25% (1.72 mV, at a clock buffer at x 190.7 um,
-                               y 136.4 um)
-Static drop, VSS               0.29% (2.02 mV, at a clock buffer at x 147.9 um,
-                               y 100.4 um)
-Left to the NIC top            1.75% of VDD and 1.71% of VSS
+Power at the workload          103.1 mW
+Static drop, VDD               0.66% (4.59 mV, at ROB bank 3's macro at x 99.1
+                               um, y 23.3 um)
+Static drop, VSS               0.65% (4.58 mV, at ROB bank 7's macro at x
+                               257.1 um, y 22.9 um)
+Left to the NIC top            1.34% of VDD and 1.35% of VSS
 =============================  ====================================================
 
 The drops of the levels add, so the chip's 2% on each rail is shared out. The
@@ -267,10 +267,10 @@ The setup and hold checks of the models carry the 5% derate of the block's
 constraints, and their clock-to-output arcs carry none. The NIC top therefore
 derates the block's cell like its own cells and sets no check derate on it.
 The block's own timing credits an output with the clock path that its register
-shares with the reference register of section 3.1. In run r48 the credit is
-15.9 ps at SS and 9.8 ps at FF on the data outputs, and for setup 22.6 ps and
-15.0 ps on the valid and ready outputs and up to 32.5 ps and 21.6 ps on the
-scan outputs. The NIC top cannot see that register, so it reads its output
+shares with the reference register of section 3.1. In run r51 the credit is
+15.3 ps at SS and 9.7 to 13.5 ps at FF on the data outputs, and for setup
+25.3 ps and 9.7 ps on the valid and ready outputs and up to 25.3 ps and
+12.7 ps on the scan outputs. The NIC top cannot see that register, so it reads its output
 slacks without the credit.
 
 ``make check-views`` reads the released views into a parent of two instances,
@@ -278,21 +278,21 @@ one for each NIC port, with each input driven by a ``BUFx2_ASAP7_75t_L``, 5 fF
 on each port and the budgets of the Design Specification, section 6.2. It holds
 every port's setup and hold slack to the block's flat timing on its routed
 database and SPEF within 1% or 0.5 ps. The worst port slacks of the final layout
-are listed below (run r48), in ps, with the port of the block's worst slack
-without the credit. Every one of the 2,260 port slacks agreed within 0.93 ps at
-SS and 0.77 ps at FF.
+are listed below (run r51), in ps, with the port of the block's worst slack
+without the credit. Every one of the 2,260 port slacks agreed within 0.61 ps at
+SS and 0.65 ps at FF.
 
 ======  =====  ===================  ==============  ========  ================
 Corner  Check  Block, with credit   Block, without  Parent    Port
 ======  =====  ===================  ==============  ========  ================
-SS      setup  +155.84              +133.23         +132.71   ``req_ready``
-SS      hold   +34.54               +34.54          +34.19    ``ts_time[47]``
-FF      setup  +394.25              +382.64         +382.33   ``dma_valid``
-FF      hold   +14.10               +12.33          +12.21    ``ack_data[14]``
+SS      setup  +150.63              +150.63         +150.68   ``cpl_valid``
+SS      hold   +40.29               +40.29          +39.93    ``ts_time[38]``
+FF      setup  +379.12              +373.24         +372.97   ``ack_valid``
+FF      hold   +12.44               +11.80          +11.68    ``dma_data[98]``
 ======  =====  ===================  ==============  ========  ================
 
-With the credit, the worst port at FF is ``dma_ready`` for setup and
-``ts_time[47]`` for hold.
+With the credit, the worst port at FF is ``cpl_valid`` for setup and
+``req_data[86]`` for hold.
 
 5.1 Hold at the ports
 ---------------------
@@ -300,20 +300,20 @@ With the credit, the worst port at FF is ``dma_ready`` for setup and
 Hold at the ports is tightest at FF. An input may change no earlier than the
 early arrival of section 3.1 less its hold slack. With the
 ``BUFx2_ASAP7_75t_L`` driver and 5 fF of the budgets, the worst input holds with
-+9.9 ps at sign-off (``req_data[47]``, and +10.3 ps at ``req_data[217]``, run
-r48). With an ideal driver, as the models are written, the worst input held
++14.3 ps at sign-off (``ts_time[38]``, and +15.6 ps at ``ts_time[41]``, run
+r51). With an ideal driver, as the models are written, the worst input held
 with +4.7 ps on the layout of run r35, and that figure was not measured again
-on r48. The parent's launching register, driver and wire must together bring
+on r51. The parent's launching register, driver and wire must together bring
 an input's change no earlier than that slack before the early arrival, and the
 driver of the budgets adds about 8 ps to it.
 
-The worst output holds with +12.3 ps at FF (``ack_data[14]``, run r48) against a
+The worst output holds with +11.8 ps at FF (``dma_data[98]``, run r51) against a
 capturing register with no hold time, clocked at the late arrival of section
 3.1. The parent's wire adds to this, and the hold time of its capturing
 register, and any lateness of its clock beyond that arrival, come out of it.
 
-Between registers inside the block, hold at FF is +10.9 ps at sign-off (run
-r48), above the 10 ps that the block keeps for flat timing at the top.
+Between registers inside the block, hold at FF is +11.8 ps at sign-off (run
+r51), above the 10 ps that the block keeps for flat timing at the top.
 
 6 Inherited set-up
 ==================
@@ -336,7 +336,7 @@ File                                 Contents
                                      DEF
 ``flow/layer_rc.tcl``                per-layer R and C, cuts included, generated by
                                      ``make rc-fit`` (``flow/rc_fit.py``) from the routed
-                                     block of run r16 and its OpenRCX parasitics, with
+                                     block of run r48 and its OpenRCX parasitics, with
                                      the cuts' resistance
 ``flow/margins.tcl``                 setup and hold margins of every stage and of the two
                                      ECOs, read by the stages and by ``make check-margins``
@@ -344,44 +344,42 @@ File                                 Contents
 
 The RC table is judged on the 1,000 worst setup paths of the routed block,
 whose delays with the table's R and C are compared with those on the OpenRCX
-extraction. The figures of run r48 (commit ``e83f92e``) are listed below.
+extraction. The figures of run r51 (commit ``849e8c1``) are listed below.
 
 ==========================  ========  ========  ======
-RC correlation, 1,000       Limit     Run r48   State
+RC correlation, 1,000       Limit     Run r51   State
 worst setup paths
 ==========================  ========  ========  ======
-Mean error                  5%        2.69%     met
-Worst error                 10%       12.08%    missed
+Mean error                  5%        1.83%     met
+Worst error                 10%       6.54%     met
 ==========================  ========  ========  ======
 
-The worst error is that of one path, from the injection flag of bank 5 into
-the write data of bank 0's macro (``wd_in[30]``), whose extracted delay is
-145 ps above the estimate. Its last net is routed over 240 um and is extracted
-at 47.6 fF and 171.9 ps of wire, against 34.8 fF and 55.5 ps estimated from the
-global routes. The next worst path is at 9.0%. The table was not fitted again
-after run r16, and the miss is listed as open.
+The worst error is that of the path from ``wb_valid_q`` of ROB bank 1 into
+the write data of that bank's macro (``wd_in[20]``), whose extracted delay is
+above the estimate. The table is judged on a grid that keeps two supply stacks
+a bar over each macro (Design Specification, section 8.2).
 
 The worst setup slack of each stage, in mode func at SS, is listed below
-against its margin, for run r48 (commit ``e83f92e``), in ps. The rows
+against its margin, for run r51 (commit ``849e8c1``), in ps. The rows
 of the clock ECO and the hold ECO give hold at FF.
 
 ==================================  ======  =========  ======
-Stage                               Margin  Run r48    State
+Stage                               Margin  Run r51    State
 ==================================  ======  =========  ======
-Placement                           80      +94.8      met
-Clock tree synthesis                50      +64.5      met
-Global route                        30      +57.5      met
-Detailed route, extracted           0       +52.7      met
-Setup ECO                           10      +52.7      met
-Clock ECO, hold at FF               --      +8.3       --
-Hold ECO, hold at FF                14      +11.8      missed
-Final layout, extracted             0       +44.5      met
-Sign-off                            0       +56.6      met
+Placement                           80      +102.2     met
+Clock tree synthesis                50      +72.8      met
+Global route                        30      +72.5      met
+Detailed route, extracted           0       +43.1      met
+Setup ECO                           10      +43.7      met
+Clock ECO, hold at FF               --      +7.6       --
+Hold ECO, hold at FF                14      +12.5      missed
+Final layout, extracted             0       +43.8      met
+Sign-off                            0       +91.1      met
 ==================================  ======  =========  ======
 
-Routing took 20.0 ps of the 50 ps kept at the clock tree, counted from the
+Routing took 29.0 ps of the 50 ps kept at the clock tree, counted from the
 tree to the final layout. The clock ECO takes the late clk branches to SLVT on
-the extraction (88 cells in run r48). Hold at FF read +6.9 ps after the setup
-ECO and +8.3 ps at the opening of the hold ECO, which then takes every end
-under its aim of 14 ps (2,294 in run r48). It left 25 of them, the worst at
-+11.8 ps, all above the 10 ps that the block keeps.
+the extraction (91 cells in run r51). Hold at FF read +9.9 ps after the setup
+ECO and +7.6 ps at the opening of the hold ECO, which then takes every end
+under its aim of 14 ps (2,557 in run r51). It left 11 of them, the worst at
++12.5 ps, all above the 10 ps that the block keeps.

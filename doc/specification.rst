@@ -1029,6 +1029,18 @@ takes exactly one track of each vertical layer: 6.3% of M3, 8.3% of M5 and
 11.1% of M7. The width stays under the 0.5 um at which the wider M8 and M9
 spacing rule starts, and covers 42% of M9.
 
+Over a macro, each M4 supply bar keeps the stacks of two of the 14 strap
+columns of its net that cross the macro, the fourth and the eleventh from the
+macro's west edge, about 8 um apart; the power grid stage removes the others
+and stops if a bar would lose all of its stacks. Each stack leaves a 54 nm
+square pad on M6, which with the M6 spacing takes three M6 tracks where it
+stands, and over the macros M6 is the only horizontal layer. A stack at every
+crossing (55 rows of 14 a net over a 256x64 macro) would cut most M6 tracks
+over the macro row every 1.2 um, and the long nets into the macros' west pins
+would weave between the pads with far more vias than their global routes hold,
+which the RC correlation does not allow. Two stacks a bar and net carry a
+macro's few mA.
+
 8.3 Drop budget
 ---------------
 
@@ -1052,8 +1064,11 @@ Straps           VDD                 VSS
 0.24 at 1.152    5.36 mV, 0.85%      6.33 mV, 1.00%
 ===============  ==================  ==================
 
-Both rows are on the placed netlist of run r02. A NIC top landing on each M9
-strap every 50 um adds about 1.4 mV over cells and 4.1 mV over a 256x64 macro.
+Both rows are on the placed netlist of run r02. On the placed block of run
+r50, with two stacks a bar over each macro (section 8.2), the check reads
+6.93 mV (1.10%) on VDD and 5.28 mV (0.84%) on VSS. A NIC top landing on each
+M9 strap every 50 um adds about 1.4 mV over cells and 4.1 mV over a 256x64
+macro.
 
 8.4 Share of the drop
 ---------------------

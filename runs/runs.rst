@@ -140,4 +140,8 @@ r48    e83f92e     full        +56.6      0.0        +9.9      108       0      
 r49    none        final, to   +42.5      0.0        see       82        0      33,572         r45_rtl_mends
        (trial)     RC check    (router)              record
                    4 threads
+r50    28ffeb4     full, to    +43.8      0.0        +12.5     78        0      33,910         r50_macro_stacks
+                   RC check    (router)              (router)
+r51    849e8c1     full        +91.1      0.0        +11.8     78        0      33,910         r50_macro_stacks
+                   sign-off
 =====  ==========  ==========  =========  =========  ========  ========  =====  =============  ====================
